@@ -1,0 +1,312 @@
+Pontefract-RBB interface
+========================
+
+The rulebook builder takes one tile of voxels at a time on the voxel stream and
+returns its rulebook, the list of (input index, output index) pairs of a 3x3x3
+submanifold sparse convolution, on the rulebook stream. Everything that can be
+seen at the ports and registers of ``rbb_top`` is fixed here, and the reference
+model and the testbench follow it.
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``. Every input except
+``clk``, ``pclk``, ``rst_n`` and ``presetn`` is sampled on the rising edge of
+its clock.
+
+================== ===== ======= ==================================================
+port               dir   clock   use
+================== ===== ======= ==================================================
+``clk``            in    --      core clock, 1.0 GHz
+``rst_n``          in    async   core reset
+``vox_valid``      in    clk     voxel stream valid
+``vox_ready``      out   clk     voxel stream ready
+``vox_data[23:0]`` in    clk     {reserved[1:0], tile_last, z[4:0], y[7:0], x[7:0]}
+``rb_valid``       out   clk     rulebook stream valid
+``rb_ready``       in    clk     rulebook stream ready
+``rb_data[127:0]`` out   clk     rulebook beat, see below
+``ft_in[511:0]``   in    clk     feature bus from the feature buffer
+``ft_out[511:0]``  out   clk     feature bus to the sparse MAC array
+``pclk``           in    --      APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``        in    async   APB reset
+``paddr[11:0]``    in    pclk    APB address
+``psel``           in    pclk    APB select
+``penable``        in    pclk    APB enable
+``pwrite``         in    pclk    APB write
+``pwdata[31:0]``   in    pclk    APB write data
+``prdata[31:0]``   out   pclk    APB read data
+``pready``         out   pclk    APB ready
+``pslverr``        out   pclk    APB error
+``scan_en``        in    clk     scan shift enable, 0 in functional mode
+``scan_mode``      in    --      test mode, 0 in functional mode
+``scan_in[67:0]``  in    clk     scan chain inputs
+``scan_out[67:0]`` out   clk     scan chain outputs
+================== ===== ======= ==================================================
+
+Both streams use the usual valid/ready rule: a transfer happens on a rising
+edge where valid and ready are both 1. Once ``rb_valid`` is 1, ``rb_valid`` and
+``rb_data`` hold until the transfer. ``vox_ready`` may fall without a transfer.
+The reserved bits of ``vox_data`` are ignored.
+
+The scan ports are present in the RTL for the layout's chains. In the RTL,
+``scan_out`` is driven 0, and ``scan_en`` and ``scan_mode`` must be held 0 in
+functional operation.
+
+Tiles and indices
+-----------------
+
+A tile is the run of voxels from the first transfer after reset (or after the
+previous tile's last voxel) up to and including the voxel with ``tile_last`` = 1.
+The index of a voxel is its position in the tile, from 0. A tile holds at most
+4,096 voxels. The 4,096th voxel closes the tile even if its ``tile_last`` bit is
+0, and in that case sets the sticky status bit LONG. The following voxel then
+starts a new tile at index 0.
+
+A tile holds at least one voxel, since the stream has no transfer that carries
+none. A tile whose voxels have no neighbours has an empty rulebook: each of its
+26 offsets gets one beat with no valid lane (the empty tile of the test plan).
+
+Hash, owner slice and home window
+---------------------------------
+
+The coordinate ``c[20:0]`` is {z[4:0], y[7:0], x[7:0]}, as on ``vox_data``. The
+11-bit hash ``h`` is linear over GF(2): bit i is the parity of ``c & M[i]``.
+
+===== ============ ===== ============
+bit   M[i]         bit   M[i]
+===== ============ ===== ============
+0     ``0x00c4aa`` 6     ``0x021a89``
+1     ``0x01c530`` 7     ``0x0a8182``
+2     ``0x0190f4`` 8     ``0x0992b0``
+3     ``0x0c0a81`` 9     ``0x140d26``
+4     ``0x023581`` 10    ``0x1f2001``
+5     ``0x1222d0``
+===== ============ ===== ============
+
+The owner slice is ``h[10:8]`` and the home window is ``h[7:0]``. The masks were
+chosen so that any 64 x 64 plane parallel to two axes, at any position, spreads
+exactly evenly over the slices and the windows (every 11 columns of the matrix
+that such a plane spans have full rank).
+
+Insertion
+---------
+
+Each slice keeps a coordinate list of up to 1,024 entries and a hash table of 256
+windows of four slots. A slot holds {valid, coordinate, index}. The slices take
+their voxels in index order, and the result is the same as if each voxel were
+inserted alone, one after the other:
+
+1. If the owner's list already holds 1,024 entries, the voxel is dropped and
+   counted as an overflow. No duplicate search is made.
+2. Otherwise windows are read from the home window upwards (modulo 256). In
+   each window, a valid slot with the same coordinate makes the voxel a
+   duplicate: it is dropped and counted, and its index never appears in the
+   rulebook. Otherwise the lowest-numbered empty slot of the first window that
+   has one receives the voxel, and {coordinate, index} is appended to the list.
+
+The list therefore holds the slice's distinct voxels in index order. Two
+inserts to one window are done in index order, the earlier one taking the lower
+slot. The table never fills, because the list is checked first.
+
+A tile in which some slice's list holds more than 768 entries at the end of
+ingest is flagged for a split. A tile in which any voxel was dropped as an
+overflow is flagged as overflowed. The tile is processed in full either way.
+
+Offsets
+-------
+
+The 26 offsets are numbered so that no two consecutive offsets both lie in one
+axis plane (both have dx = 0, or both dy = 0, or both dz = 0). A flat tile then
+never has two dense offsets in a row, and the drain of one overlaps the queries
+of the next.
+
+== ============ == ============ == ============ == ============
+k  (dx,dy,dz)   k  (dx,dy,dz)   k  (dx,dy,dz)   k  (dx,dy,dz)
+== ============ == ============ == ============ == ============
+0  (+1, 0, 0)   7  ( 0,+1,-1)   14 ( 0,-1, 0)   21 (+1, 0,+1)
+1  ( 0,-1,-1)   8  (+1,+1, 0)   15 (-1,+1,-1)   22 ( 0,-1,+1)
+2  (-1,-1,-1)   9  (-1,-1,+1)   16 (+1,+1,+1)   23 (+1,+1,-1)
+3  (+1, 0,-1)   10 ( 0, 0,-1)   17 (-1, 0, 0)   24 (-1,-1, 0)
+4  ( 0,+1, 0)   11 (+1,-1, 0)   18 ( 0,+1,+1)   25 ( 0, 0,+1)
+5  (+1,-1,-1)   12 (-1,+1,+1)   19 (+1,-1,+1)
+6  (-1, 0,+1)   13 (-1, 0,-1)   20 (-1,+1, 0)
+== ============ == ============ == ============ == ============
+
+Queries and pairs
+-----------------
+
+For each offset k in order 0 to 25, each slice walks its list in order. For a
+listed source voxel s at coordinate c, the neighbour coordinate is
+c + offset(k). If any component leaves its range (x and y 0 to 255, z 0 to 31)
+no query is made. Otherwise a query looks the neighbour up in its owner's
+table, window by window from its home window. Each window also has an overflow
+bit, which an insert sets when it finds the window full and moves on, and which
+the clear resets. The query ends:
+
+- on a valid slot with the neighbour's coordinate (hit);
+- on a window with no match that has an empty slot or a clear overflow bit
+  (miss), since no insert can have passed it;
+- after all 256 windows (miss).
+
+The overflow bits change only how many windows a miss reads, never the pairs.
+
+A hit gives the pair (input index = the neighbour's index, output index = s's
+index) for offset k.
+
+Rulebook stream
+---------------
+
+============= ==================================================================
+bits          field
+============= ==================================================================
+23:0          lane 0: {input index[11:0], output index[11:0]}
+47:24         lane 1
+71:48         lane 2
+95:72         lane 3
+99:96         lane valid, bit 96 for lane 0
+104:100       offset k
+105           offset-last: the last beat of offset k
+106           tile-last: the last beat of the tile (offset 25's offset-last beat)
+107           split flag of the tile, on the tile-last beat, else 0
+108           overflow flag of the tile, on the tile-last beat, else 0
+127:109       reserved, 0
+============= ==================================================================
+
+Offsets leave strictly in order 0 to 25. Valid lanes are always lanes 0 to n-1
+of a beat. Every beat of an offset but the last carries at least one pair. The
+last beat of an offset has offset-last = 1 and zero to four pairs, so an offset
+with no pairs gets exactly one beat, with no valid lane. Each pair of the tile
+is sent exactly once.
+
+The owner of a pair is the slice that owns its input voxel, and its source is
+the slice that owns its output voxel. Within an offset, the pairs of one owner
+leave in the order in which their queries reached the owner, and the pairs of
+one owner and one source leave in increasing output index. How the pairs of
+different owners, or of different sources at one owner, interleave is free.
+
+Tile sequence and throughput
+----------------------------
+
+A tile passes through clear, ingest, query and drain.
+
+- Clear. After reset, and after the last query of each tile has been answered,
+  every slice invalidates its table, which takes 256 cycles. ``vox_ready`` is 0
+  until the clear is done.
+- Ingest. One voxel can be accepted each cycle. ``vox_ready`` falls when a
+  slice's insert queue is full.
+- Query. Queries of a tile start once all of its inserts are done and the
+  previous tile's tile-last beat has left. The clear that follows the last
+  answer lets the next tile's ingest overlap the end of this tile's drain.
+- Drain. Beats leave while the queries run. A stalled ``rb_ready`` stalls the
+  queries, without loss.
+
+The split and overflow flags of a tile are latched at the end of its ingest and
+copied to the drain flags when its queries start, so a later tile's ingest can't
+change the flags that its tile-last beat carries.
+
+A full tile of 4,096 voxels whose queries hit at most half the time completes
+within 24,000 cycles (first voxel accepted to tile-last beat accepted, with
+``rb_ready`` held at 1) as long as no slice lists more than 600 voxels. Heavier
+slices lengthen the query phase roughly in proportion, which is a known limit
+below the split threshold of 768.
+
+APB registers
+-------------
+
+The APB slave has no wait states, except for a CLEAR write while the previous
+one is still crossing to the core. Registers are 32 bits wide at word addresses.
+An access to an address not listed here, or with ``paddr[1:0]`` not 0, or a
+write to a read-only register, completes with ``pslverr`` = 1 and has no
+effect. A read that completes with ``pslverr`` = 1 returns 0.
+
+======= ============ ==== ============ ==============================================
+address name         type reset        content
+======= ============ ==== ============ ==============================================
+0x000   ID           RO   0x52424231   identifier
+0x004   STATUS       RO   0            [0] SPLIT, [1] OVERFLOW, [2] LONG (sticky);
+                                       [8] BUSY, a tile is in progress; [30] VALID,
+                                       a core snapshot has arrived; [31] CORE_RESET
+0x008   CLEAR        WO   --           write 1 to [0], [1], [2] to clear the sticky
+                                       bits, to [8] to clear DUPLICATES and DROPS;
+                                       reads 0 without error
+0x00C   TILES        RO   0            tiles completed since core reset, wraps
+0x010   DUPLICATES   RO   0            duplicates dropped, saturates at 0xFFFFFFFF
+0x014   DROPS        RO   0            overflow voxels dropped, saturates
+0x018   TILE_CYCLES  RO   0            last tile, first voxel to tile-last beat
+0x01C   QUERY_CYCLES RO   0            last tile, first query to last answer
+0x020   LOAD         RO   0            last tile: [10:0] entries of the heaviest
+                                       list, [14:12] its slice (lowest on a tie)
+0x024   PAIRS        RO   0            pairs sent for the last tile
+0x028   SCRATCH      RW   0            free for software
+======= ============ ==== ============ ==============================================
+
+Core values (STATUS bits other than VALID and CORE_RESET, and 0x00C to 0x024)
+are kept in the ``clk`` domain and copied to ``pclk`` as snapshots. A read
+returns the core's value of at most 16 ``pclk`` cycles before. TILE_CYCLES,
+QUERY_CYCLES, LOAD and PAIRS change together, at the tile-last beat. TILE_CYCLES
+and QUERY_CYCLES saturate at 0xFFFFFFFF. TILE_CYCLES is the number of ``clk``
+cycles from the transfer of the tile's first voxel to the transfer of its
+tile-last beat. QUERY_CYCLES counts from the first query that any slice sends to
+the last answer of offset 25. BUSY is 1 from the transfer of a tile's first
+voxel until its tile-last beat has been transferred.
+
+A CLEAR write is passed to the core by a handshake and acts there within 8
+``pclk`` cycles. An event in the same cycle as its clear sets the bit again.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the pins. Each is synchronised in
+its own domain and acts synchronously.
+
+================ =============== ======================================================
+reset            minimum length  effect
+================ =============== ======================================================
+``rst_n``        32 ``clk``      The core's state, the tile in progress and its
+                 cycles and 4    pairs are lost. ``vox_ready`` and ``rb_valid`` are
+                 ``pclk`` cycles 0 from the third rising ``clk`` edge after ``rst_n``
+                                 falls until after the release. After the release
+                                 the clear runs and ``vox_ready`` rises within 300
+                                 cycles. The next voxel starts a tile at index 0.
+                                 The APB side sees STATUS.CORE_RESET = 1 and VALID
+                                 = 0 until the first snapshot after the release.
+``presetn``      4 ``pclk``      The APB registers return to their reset values.
+                 cycles          ``pready`` is 0 from the third rising ``pclk`` edge
+                                 after ``presetn`` falls, and no access completes,
+                                 until the release. The core is not affected. VALID
+                                 is 0 until the first snapshot, at most 16 ``pclk``
+                                 cycles after the release.
+================ =============== ======================================================
+
+While the core is in reset, or before the first snapshot, the core registers read
+0, STATUS reads {CORE_RESET, VALID = 0, 0...}, and a CLEAR write completes with
+``pslverr`` = 1 and no effect. ID and SCRATCH work normally.
+
+Snapshots and CLEAR writes cross by four-phase request and acknowledge
+handshakes. A reset of either side during a handshake leaves no lasting
+effect: the side that comes out of reset waits for the other to return to idle.
+A CLEAR cut by a core reset is lost, since the core's state is lost anyway. A
+CLEAR cut by ``presetn`` may or may not act.
+
+Feature bus
+-----------
+
+``ft_out[255:0]`` is ``ft_in[255:0]`` delayed by exactly four ``clk`` cycles,
+and ``ft_out[511:256]`` is ``ft_in[511:256]`` delayed the same way. The bus has no
+reset and no handshake, and ``rst_n`` does not affect it.
+
+Contention
+----------
+
+================================ ==================================================
+requests that meet               outcome
+================================ ==================================================
+two inserts to one window        in index order; the earlier takes the lower slot
+a duplicate coordinate           the first kept; later ones dropped and counted
+eight generators to one owner    round-robin; the interleave of sources is free
+a full store half                the owner stalls; nothing is lost
+a slow ``rb_ready``              every stage stalls in turn; nothing is lost
+an APB access in core reset      see Resets
+a CLEAR write during a CLEAR     ``pready`` stays 0 until the first is taken
+a handshake cut by a reset       see Resets
+================================ ==================================================

@@ -1,0 +1,567 @@
+Pontefract-RBB plan
+===================
+
+The rulebook builder (RBB) takes one tile of lidar voxels and produces the
+rulebook of a 3x3x3 submanifold sparse convolution over it. The chip has two
+builders, one for each sparse-convolution engine, and we implement one block,
+``rbb_top``, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The block has two levels.
+The partition ``rbb_slice`` is hardened once and placed eight times, and the top
+logic sits in a spine between the two columns of partitions.
+
+The interface specification fixes what is seen at the ports and registers (the
+hash, the offset numbering, the probe rule, the rulebook format, the resets),
+and the slice interface fixes the ports and flow control between the two
+levels. This plan covers how we build the block to meet them.
+
+Operation of a tile
+-------------------
+
+The offset sequencer takes each tile through four phases.
+
+- Clear. Each slice writes one row of all four hash-table banks per cycle, so
+  the 256 rows take 256 cycles. The clear runs after every reset and after the
+  last query of a tile has been answered, where it overlaps the final drain.
+  ``vox_ready`` stays 0 until it ends.
+- Ingest. The block accepts one voxel a cycle. Its index is its position in the
+  tile. The 11-bit hash of its coordinate gives the owner slice (``h[10:8]``) and
+  the home window (``h[7:0]``). The owner appends {coordinate, index} to its
+  coordinate list and inserts the voxel into its hash table. The insert probe
+  finds duplicates, which are dropped and counted. The tile-last voxel ends the
+  ingest.
+- Query. Queries start when every slice has finished its inserts. For each
+  offset in the order of the interface specification, each query generator
+  walks its own list, adds the offset, drops neighbours outside the coordinate
+  range, hashes the rest and sends the 38-bit query {neighbour coordinate 21,
+  source index 12, offset 5} to the owner slice through the crossbar. After its
+  last query of an offset the generator sends one end-of-offset marker, which
+  the crossbar input copies into all eight of its virtual output queues (VOQs).
+  The owner's probe engine looks the neighbour up. A hit gives the pair (input
+  index = neighbour's index, output index = source's index), and the reorder
+  buffer (ROB) retires it in arrival order into the rulebook store.
+- Drain. The merge sends the offsets in order 0 to 25, four pairs a beat, and
+  marks the last beat of each offset. An offset without pairs still gets one
+  beat with no valid lane. The last beat of offset 25 carries tile-last and the
+  tile's split and overflow flags.
+
+The next tile's ingest starts as soon as the clear is done, but its first query
+waits until the previous tile-last beat has been accepted. Split and overflow
+are latched per tile at the end of ingest, apart from the sticky status bits,
+and loaded into a drain copy when the tile's queries start. A short next tile
+therefore cannot change the flags before the previous tile-last beat leaves
+(design review, R12).
+
+A tile is flagged for a split when a slice lists more than 768 entries, and it
+is still processed in full. A slice that already lists 1,024 entries drops
+further voxels of the tile and counts them as overflow. Both conditions set
+sticky APB status bits and travel on the tile-last beat (``rb_data[107]`` split,
+``rb_data[108]`` overflow).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - level
+     - unit
+     - job
+   * - top
+     - ``rbb_ingest``
+     - skid buffer on ``vox_``, indexing, slice hash, insert bus to the eight
+       slices with ``INS_DEPTH`` credits each
+   * - top
+     - ``rbb_xbar``
+     - 8x8 crossbar for 38-bit queries, VOQs of ``VOQ_DEPTH``, round-robin per
+       output, credit flow control, offset barrier per output
+   * - top
+     - ``rbb_offset_seq``
+     - phase machine, offset start, collection of the slices' done levels
+   * - top
+     - ``rbb_merge``
+     - eight drain inputs to the ``rb_`` stream
+   * - top
+     - ``rbb_apb_regs``
+     - APB slave on ``pclk``, control and status crossing to ``clk``
+   * - slice
+     - ``rbb_coord_list``
+     - 4 x fakeram7_256x34, 1,024 entries of {coordinate, index}
+   * - slice
+     - ``rbb_hash_table``
+     - 4 x fakeram7_256x34, slot {valid, coordinate, index}, window w is row w
+       of the four banks
+   * - slice
+     - ``rbb_insert``
+     - reads a window, takes its first empty slot and writes it, serialises
+       inserts that meet in one window
+   * - slice
+     - ``rbb_query_gen``
+     - list walk, offset add, range check, hash, query register next to the
+       spine-facing pins
+   * - slice
+     - ``rbb_probe``
+     - probe queue of ``PQ_DEPTH``, window issue, compare, ROB of
+       ``ROB_DEPTH`` entries
+   * - slice
+     - ``rbb_rb_store``
+     - 4 x fakeram7_256x32, two halves of 128 rows of four pairs, one half per
+       offset parity
+   * - slice
+     - feed register
+     - 256 flops of the feature bus, one stage per partition
+   * - both
+     - wrappers
+     - ``rbb_sram_*``, ``rbb_clock_gate`` (ICGx1), ``rbb_clock_mux``,
+       ``rbb_sync``, ``rbb_reset_sync``
+
+Each slice has 12 SRAMs, so the block has 96. The fakeram7_256x34 is
+8.93 x 42.0 um (375.1 um2) and the fakeram7_256x32 is 8.36 x 42.0 um
+(351.1 um2), so a slice carries 8 x 375.1 + 4 x 351.1 = 4,405 um2 of SRAM.
+
+The kit's fakeram simulation models OR each write into the old word and read X
+while ``ce_in`` is low, so they can neither clear the table nor reuse a store
+row (design review, R3). The ``rbb_sram_*`` wrappers come with our own
+behavioural models of the same macros, with plain writes and an X read without
+``ce_in``. Every simulation of the project uses them, and the sign-off
+configuration names them as the macro models.
+
+Probe rules
+-----------
+
+A query reads one four-slot window per cycle, starting at its home window and
+going upwards modulo 256. It ends on a matching valid slot (hit), on a window
+with an empty slot (miss), or after 256 windows (miss on a full table).
+
+- The path from the registered window data to the next window address is one
+  cycle, so one query can probe only every second cycle. Two or more queries in
+  flight interleave to keep the banks busy.
+- A query that continues has priority over a new one.
+- The ROB allocates in probe-queue order, completes out of order and retires in
+  order.
+- A full store half stalls retirement, which stalls the probe engine, which
+  holds back the credits of its crossbar output.
+
+Offset barrier and store
+------------------------
+
+Each owner keeps its own barrier at its crossbar output. The output passes
+queries of offset k+1 only after it has passed the eight end-of-offset markers
+of k. Every VOQ keeps its entries in arrival order, and the output skips a
+queue whose head belongs to a later offset, so the older offset always moves.
+All of an owner's offset-k queries therefore arrive before any of k+1, and
+pairs leave a slice in the order its queries arrived, across offsets too
+(design review, R1 and R4).
+
+The owner passes markers through its ROB and raises its done level for offset
+k when the eighth marker of k retires. Store half p holds offset k with
+k mod 2 = p as a 512-pair FIFO, which the merge drains while it fills. A pair of
+offset k that retires while its half still holds another offset waits. When
+offset k is complete, the half sends its last row with ``dr_last`` set, or a
+row with no lanes and ``dr_last`` if it holds nothing of k. Generators may run
+ahead into the next offset while the owners finish, which hides most of the
+imbalance between slices within one offset.
+
+The merge serves the offset it is on from any slice that has a row of it ready,
+in round-robin order, and it never waits for one slice while another has a row
+ready. It moves to offset k+1 after the eighth ``dr_last`` of k.
+
+Deadlock. We argue that the oldest offset not yet sent, m, the one the merge is
+on, always completes.
+
+- Every offset older than m has left the block, so each half of m's parity holds
+  only pairs of m, and the merge takes them as they come from any slice.
+- While some generator has not yet sent its marker of m, no output passes
+  anything newer than m. Each probe queue and ROB then holds only work of m,
+  because older offsets have left, and its pairs retire into a half that the
+  merge is draining. The owner keeps returning credits, so every generator can
+  send the rest of m.
+- Once all markers of m are sent, every owner finishes m in the same way and
+  sends its ``dr_last``. Its ROB retires in order, so its work of m is done
+  before any pair of m+1 can wait for space. An owner that has run ahead into m+1 fills the other
+  half, which holds nothing older than m+1 because m-1 has already left.
+
+The round-robin merge is required by the second point. A merge that drains
+slices one after another waits for slice a to finish offset m while slice b
+holds more than 512 pairs of m. Slice b's half fills, its ROB and probe queue
+stop, and its credits stop. A generator whose next query of m goes to slice b
+then stalls before it has sent its remaining queries and its marker to slice
+a, so slice a never finishes and the block hangs (design review, R11). A
+slice can own up to 1,024 voxels and get a hit on each of them in one offset,
+so this is an ordinary case of a dense or skewed tile.
+
+Throughput budget
+-----------------
+
+The requirement is 6 queries per cycle at 32 ROB entries, and a full tile of
+4,096 voxels whose queries hit at most half the time within 24,000 cycles. We
+budget the phases as follows.
+
+================================== ============= =====================================
+phase                              cycles        source
+================================== ============= =====================================
+ingest                             4,096         one voxel a cycle
+query                              17,750        26 x 4,096 / 6 queries a cycle
+clear                              about 260     256 rows and the phase handshake
+pipeline fill and final drain      about 200     estimate from the pipeline depths
+total                              about 22,300  1,700 cycles (7%) under 24,000
+================================== ============= =====================================
+
+The clear falls before the first voxel is accepted, so the measured
+``tile_cycles`` does not contain it. We keep it in the budget as margin.
+
+The heaviest slice sets the length of the query phase, not the average one.
+When 4,096 voxels spread over eight slices by the hash, the largest list holds
+about 545 entries on average and 559 at the 90th percentile (mean 512, standard
+deviation 21). That slice owns a share of the queries that depends on the hit
+rate, because hits go to the owner of an existing voxel and misses spread evenly.
+
+- At 50% hits it owns (545 / 4,096 + 1 / 8) / 2 = 12.9% of the queries.
+- At 0% hits it owns 1 / 8 = 12.5%, but every query is a miss, and a miss costs
+  more windows than a hit.
+
+Expected windows per query under linear probing in four-slot windows with a
+uniform hash:
+
+=========== ====== ===== ====== ==========================
+list size   load   hit   miss   miss with overflow bits
+=========== ====== ===== ====== ==========================
+512         0.50   1.05  1.23   1.09
+545         0.53   1.06  1.29   1.12
+600         0.59   1.09  1.42   1.19
+=========== ====== ===== ====== ==========================
+
+A probe engine reads one window per cycle. At 6 queries a cycle the hot
+engine's busy fraction is its hits per cycle times the windows per hit plus its
+misses per cycle times the windows per miss. At 545 entries and 50% hits this is
+3 x 0.133 x 1.06 + 3 x 0.125 x 1.29 = 0.91.
+
+=========== ======== ==================== ==========================
+list size   hits     probe engine busy    with overflow bits
+=========== ======== ==================== ==========================
+545         50%      91%                  84%
+545         0%       97%                  84%
+600         50%      101%                 92%
+600         0%       107%                 89%
+=========== ======== ==================== ==========================
+
+The generator of a slice with 545 entries walks 26 x 545 = 14,170 entries in
+17,750 cycles, so it is 80% busy (88% at 600 entries).
+
+The margin of the hot probe engine is under 10% at the average heaviest load
+and gone at 600 entries. A per-window overflow bit (256 flops a slice, set when
+an insert passes a full window and cleared with the table) lets a miss end at
+the first window that no insert has passed. It brings the hot engine back to
+84% to 92%. Without the bits, a tile at 600 entries and few hits still meets
+24,000 cycles (about 23,500 with a fully busy engine), but its query phase
+stretches to about 19,000 cycles, which is only 5.6 queries a cycle. The
+queueing model decides whether we add the bits, and it sizes the
+probe queue, the VOQs and the insert credits for the hottest slice with the
+offset barriers in place (runs/queue_model.rst).
+
+=================================== ========== ===========================
+figure                              planned    queueing model
+=================================== ========== ===========================
+queries per cycle, 545 entries      6.0        [pending runs/queue_model.rst]
+hot probe engine busy, 50% hits     91%        [pending runs/queue_model.rst]
+hot probe engine busy, 0% hits      97%        [pending runs/queue_model.rst]
+overflow bits                       open       [pending runs/queue_model.rst]
+queue depths (PQ, VOQ, INS)         8, 4, 8    [pending runs/queue_model.rst]
+tile cycles, full tile, 50% hits    22,300     [pending runs/queue_model.rst]
+tile cycles, heaviest slice 600     < 24,000   [pending runs/queue_model.rst]
+queries per cycle, xy, xz, yz       6.0        [pending runs/queue_model.rst]
+=================================== ========== ===========================
+
+The interface specification states 600 entries as the heaviest slice load at
+which a full tile still meets 24,000 cycles. Tiles whose heaviest slice lies
+between that and the split threshold of 768 are slower, roughly in proportion
+to the load, and are a known limit. At 768 entries the generator alone needs
+26 x 768 = 19,968 cycles and the tile takes about 34,000 (design review, R6). A
+completely full table ends a miss only after 256 windows, which is slow but
+bounded.
+
+Crossbar. An input-queued 8x8 crossbar with one queue per input saturates near
+62% of its ports under uniform traffic because of head-of-line blocking, which
+is about 5 queries a cycle. We therefore give each input one VOQ per output.
+
+Output. At 6 queries a cycle and 50% hits the block makes 3 pairs a cycle
+against 4 pairs a beat. A flat tile makes nearly one pair per query in the
+offsets that lie in its plane, more than the merge can send. In raster order
+the eight offsets with dz = 0 of a ground tile came one after another and held
+the block to about 5.4 queries a cycle (design review, R10). With the offset
+numbering of the interface specification no two consecutive offsets lie in one
+axis plane, so the drain of a dense offset overlaps the queries of a sparse
+one.
+
+Clocks, resets and test
+-----------------------
+
+=========== ======================== ============================ =======================================
+clock       ``func``                 ``shift``                    source
+=========== ======================== ============================ =======================================
+``clk``     1.0 ns                   10 ns                        west edge at the middle channel, H-tree
+                                                                  root at the spine centre
+``pclk``    10 ns, asynchronous to   replaced by ``clk`` through  west edge
+            ``clk``                  ``rbb_clock_mux`` when
+                                     ``scan_mode`` = 1
+=========== ======================== ============================ =======================================
+
+- ``rst_n`` and ``presetn`` are asynchronous at the pins. Each goes through an
+  ``rbb_reset_sync`` (two flops) in its own domain and then acts as a
+  synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+  Each slice registers the core reset once more. ``scan_mode`` bypasses the
+  synchronisers so that the reset is controlled from the pin in test.
+- Control and status cross between ``pclk`` and ``clk`` by four-phase request
+  and acknowledge handshakes through ``rbb_sync``. The interface specification
+  gives the effect of each reset alone, in the middle of a handshake too, and
+  the minimum length of each reset (section Resets).
+- The modes are ``func`` and ``shift``. An odb script swaps in scan flops
+  (SDFHx cells) and stitches them by location into eight chains per slice and
+  four at the top, 68 chains in all, balanced within 10%. Clock gates take
+  ``scan_en`` as their test enable.
+- ``rbb_clock_gate`` also opens while the synchronous reset is asserted
+  (enable or reset). A register behind a gate would otherwise never see its
+  reset (design review, R7).
+
+Clock tree
+----------
+
+The H-tree is our own script, on M6 and M7 with a non-default rule, and every
+buffer of it stands in the spine. With the outline below, the spine centre is
+at (184, 184) um.
+
+- ``clk`` enters on the west edge at the middle channel and runs along that
+  channel to the root at the spine centre, about 184 um.
+- A vertical trunk runs 92 um up and down from the root to two branch points
+  in the channels between rows 0 and 1 (y = 276 um) and rows 2 and 3
+  (y = 92 um).
+- From each branch point, horizontal stubs of 15 um reach both spine edges.
+- Vertical ends of 46 um reach the partition clock pins, which sit on the
+  spine-facing edge at mid-height of each partition.
+
+Each tap is therefore 92 + 15 + 46 = 153 um from the root, with the same wire
+and the same buffers. The spine's own flops get a conventional tree from the
+root, delayed to match the internal latency of the partitions.
+
+================================== ===================== ==============================
+figure                             budget                measured
+================================== ===================== ==============================
+insertion delay, port to flop      600 ps at most        [pending runs/clock_tree.rst]
+above the taps                     about 200 ps          [pending runs/clock_tree.rst]
+inside a partition                 about 250 ps          [pending runs/clock_tree.rst]
+tap arrival spread, both corners   25 ps                 [pending runs/clock_tree.rst]
+flop skew across both levels       100 ps                [pending runs/clock_tree.rst]
+================================== ===================== ==============================
+
+The 200 ps above the taps and 250 ps inside a partition leave about 150 ps of
+the insertion budget. The sign-off check holds clock-pin slew to 60 ps at the
+typical corner on ASAP7, and we size the tree buffers so that the slow corner
+meets it as well.
+
+Floorplan
+---------
+
+Partition ``rbb_slice``. The core area is (synthesised cell area + 4,405 um2) /
+0.54, with the partition about twice as wide as tall. The first estimate of
+23,000 cells at about 0.12 um2 each gives 2,800 um2 of cells. The core is then
+(2,800 + 4,405) / 0.54 = 13,340 um2, or 164 x 82 um at 2:1.
+
+- The SRAMs are 42 um tall, so two rows do not fit in 82 um. All twelve stand
+  in one row along the north edge.
+- Every fakeram pin (79 on the 256x34, 75 on the 256x32, all on M4) is on one
+  side edge. We therefore place the macros in six facing pairs (MY, pin
+  channel, R0), so that each channel serves two pin edges.
+- The row is 105 um of SRAM plus six pin channels of 5 to 8 um, sized from the
+  pin count and the hold buffers that each macro input needs. It sets the least
+  width of the partition at about 140 to 158 um.
+- From the spine-facing (east) edge the pairs are ordered hash table, rulebook
+  store, coordinate list, so that the probe loop and the drain sit next to the
+  crossbar and drain pins.
+- The logic region below the row is about 38 um tall.
+- The partition routes on M1 to M5 only, and M5 is the only layer over the
+  SRAMs.
+
+If synthesis gives fewer cells than planned, the width stays at the row's and
+the height follows from the 54% utilisation, so the aspect may rise a little
+above 2 (design review, R8). With 12,000 cells and about 1,800 um2, the core is
+about 11,500 um2, or 155 x 74 um.
+
+Partition pins. ``ft_in[255:0]`` is on the north edge and ``ft_out[255:0]`` on the
+south edge, both on M5, each bit at the same x on both edges. Every other
+signal pin (crossbar, drain, insert, sequencer, status, reset, scan) and the
+clock pin are on the east edge on M4.
+
+Top ``rbb_top``. The partitions stand in two columns of four.
+
+- Slice s is in column s / 4 (0 = west) and row s % 4 (0 = north). The west
+  column is R0 and the east column MY, so both face the spine with their pin
+  edge.
+- The spine is about 30 um wide, because about 800 wires of queries, drains and
+  the insert bus cross its middle. Its vertical M5 and M7 tracks (48 and 64 nm
+  pitch) give about 1,090 tracks across 30 um.
+- The channels between rows are 10 um (at most 12). Strips of about 5 um along
+  the four die edges hold the port buffers.
+- The crossbar arbitration and the merge sit at mid-height in the spine, so the
+  farthest rows are about 140 um from them.
+
+The first outline is 5 + 2 x 164 + 30 + 5 = 368 um wide and
+5 + 4 x 82 + 3 x 10 + 5 = 368 um tall (design review, R9). We recompute it from
+the partition size after synthesis.
+
+=================================== ====================== ==============================
+figure                              plan                   after synthesis
+=================================== ====================== ==============================
+partition core                      164 x 82 um            [pending runs/first_synthesis.rst]
+partition utilisation               54%                    [pending runs/first_synthesis.rst]
+die outline                         368 x 368 um           [pending runs/first_synthesis.rst]
+=================================== ====================== ==============================
+
+Top pins by edge:
+
+====== =========================================================================
+edge   ports
+====== =========================================================================
+north  ``ft_in[511:0]`` (bits 255:0 over the west column)
+south  ``ft_out[511:0]`` (bits 255:0 under the west column)
+west   ``clk``, ``rst_n``, ``vox_*``, ``pclk``, ``presetn``, APB, ``scan_*``
+east   ``rb_*``
+====== =========================================================================
+
+The top routes on M1 to M7. M6 and M7 over the partitions carry the nets from
+the west edge to the spine, the nets from the spine to the east edge, and the
+H-tree. No buffer can stand over a partition, so long nets are buffered in the
+channels or the spine. M8 and M9 carry power only.
+
+Power
+-----
+
+- In the partition, M1 and M2 followpins and vertical M5 straps. The straps are
+  the partition's power pins and also join the SRAMs' M4 power pins.
+- At the top, an M8 and M9 mesh fed from the bump grid below, with via stacks
+  down to the partitions' M5 straps. The via stacks keep a cut pitch that
+  respects the V6 spacing under the M6 and M7 signal tracks.
+- The 3% static drop is shared out as 1.5% for the partition and 1.5% for the
+  top, because the drops of the two levels add. At the typical 0.70 V this is
+  10.5 mV for each level. Each SRAM counts 2 mW while active.
+
+Bump grid. We assume bumps on a 92 um square grid over the block, with
+40 x 40 um pads above M9, alternating VDD and VSS like a checkerboard. The sites
+are at x and y of 46, 138, 230 and 322 um, so each of the eight partitions has
+one VDD and one VSS bump above it, and the spine is fed through the mesh. The
+IR analysis of the top feeds each rail at its eight bump centres on M9.
+
+Per-rail current:
+
+- SRAMs: 96 x 2 mW = 192 mW with all active, as in the query phase.
+- Logic and clock: about 100 mW for 200,000 cells at about 0.5 uW each. This is
+  an estimate until the workload run gives the power (runs/power_grid.rst).
+- Total about 290 mW, or 0.41 A per rail at 0.70 V. A partition draws
+  24 + 11 = 35 mW (50 mA per rail), and each bump carries about 52 mA.
+
+==================================== ============= ================================
+figure                               budget        measured
+==================================== ============= ================================
+block power, workload                about 290 mW  [pending runs/power_grid.rst]
+static drop, partition               1.5%          [pending runs/power_grid.rst]
+static drop, top                     1.5%          [pending runs/power_grid.rst]
+==================================== ============= ================================
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - path
+     - budget
+   * - cycle
+     - 1,000 ps less 30 ps setup uncertainty leaves 970 ps, with 5% OCV on
+       cells and nets
+   * - SRAM read
+     - clock to output 218 ps in the typical-only Liberty, timed as 240 ps with
+       the 10% derate for a typical-only view. Setup and hold are 50 ps
+   * - probe loop
+     - window registers, four 21-bit compares, slot select, next window
+       address, SRAM address setup, in one cycle. We plan about 400 ps of logic
+       for it, which leaves the rest for the wire into the pin channel
+   * - query latency
+     - 5 cycles at most without contention: slice query register, spine input
+       queue, arbitration and output register, slice input register, probe
+       queue. Each hop is one register to the next over at most about 150 um
+   * - feature bus
+     - one flop per partition. A flop-to-flop path spans one partition height
+       and one channel (92 um), over the SRAM row on M5. 500 ps at both block
+       edges
+   * - block I/O
+     - voxel stream 400 ps, rulebook stream 450 ps, feature bus 500 ps, APB
+       5 ns, counted from the mean clock arrival at the registers
+   * - hold
+     - 10 ps uncertainty. The feed flops of neighbouring rows hang off
+       different taps, so their hold sees the 25 ps tap spread, about 25 ps of
+       OCV on the two partition trees and the uncertainty, about 60 ps in all.
+       It is closed at FF with OCV
+   * - cells
+     - SLVT on at most 35% of cells, hold buffers under 10% of the
+       standard-cell area
+
+Size
+----
+
+=============== ======== ============================================================
+level           cells    main contents
+=============== ======== ============================================================
+``rbb_slice``   23,000   ROB (32 entries of about 60 bits), probe queue, window
+                         registers, generator, store control, 256 feed flops
+``rbb_top``     16,000   VOQs and crossbar multiplexers, merge, ingest, APB and
+                         synchronisers, about 1,300 port buffers after floorplan
+=============== ======== ============================================================
+
+Eight slices and the top make about 200,000 cells.
+
+The listed contents of a slice may need only 12,000 to 15,000 cells (about
+3,100 flops), so we check the estimate at the first synthesis (design review,
+R8). ``ROB_DEPTH`` is then set, within 16 to 48, to come nearest to 23,000
+cells. If no depth comes near, we correct the planned size in this plan and
+neither pad nor cut the logic. The throughput at 32 entries is measured
+whatever depth is chosen.
+
+=================================== ========== ================================
+figure                              planned    first synthesis
+=================================== ========== ================================
+``rbb_slice`` cells                 23,000     [pending runs/first_synthesis.rst]
+``rbb_top`` cells                   16,000     [pending runs/first_synthesis.rst]
+``ROB_DEPTH``                       32         [pending runs/first_synthesis.rst]
+=================================== ========== ================================
+
+Fixed names
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - names
+   * - levels
+     - ``rbb_top``, ``rbb_slice``. signoff/rbb_top.toml and
+       signoff/rbb_slice.toml include signoff/rbb_top.limits.toml and
+       signoff/rbb_slice.limits.toml
+   * - clocks
+     - ``clk``, ``pclk``
+   * - modes
+     - ``func``, ``shift``
+   * - top ports
+     - as in the interface specification, section Ports. ``scan_in`` and
+       ``scan_out`` bits 8s+7 to 8s belong to slice s, and bits 67 to 64 to
+       the top
+   * - slice port prefixes
+     - ``ins_`` insert, ``qo_`` query out, ``qi_`` query in, ``dr_`` drain,
+       ``seq_`` sequencer, ``st_`` status, and ``ft_in``, ``ft_out``,
+       ``scan_``, ``clk``, ``rst_n``
+   * - bench figures
+     - ``FIGURE tile_cycles`` (first voxel accepted to tile-last beat),
+       ``FIGURE queries_per_cycle`` (26 x voxels over the cycles from the first
+       query to the last retirement) and ``FIGURE heaviest_slice``. Only full
+       tiles of 4,096 voxels whose heaviest slice is within the specification's
+       600 entries print them. A heavier tile prints its cycles under another
+       name
