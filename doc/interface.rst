@@ -278,9 +278,12 @@ reset            minimum length  effect
                                  cycles after the release.
 ================ =============== ======================================================
 
-While the core is in reset, or before the first snapshot, the core registers read
-0, STATUS reads {CORE_RESET, VALID = 0, 0...}, and a CLEAR write completes with
-``pslverr`` = 1 and no effect. ID and SCRATCH work normally.
+STATUS.CORE_RESET rises within 4 ``pclk`` cycles after ``rst_n`` falls, since the
+core's reset crosses to ``pclk`` through a synchroniser. While it reads 1, or
+before the first snapshot, the core registers read 0, STATUS reads
+{CORE_RESET, VALID = 0, 0...}, and a CLEAR write completes with ``pslverr`` = 1
+and no effect. A CLEAR that completes before CORE_RESET rises is lost with the
+core's state. ID and SCRATCH work normally.
 
 Snapshots and CLEAR writes cross by four-phase request and acknowledge
 handshakes. A reset of either side during a handshake leaves no lasting
