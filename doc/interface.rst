@@ -83,10 +83,13 @@ bit   M[i]         bit   M[i]
 5     ``0x1222d0``
 ===== ============ ===== ============
 
-The owner slice is ``h[10:8]`` and the home window is ``h[7:0]``. The masks were
-chosen so that any 64 x 64 plane parallel to two axes, at any position, spreads
-exactly evenly over the slices and the windows (every 11 columns of the matrix
-that such a plane spans have full rank).
+The owner slice is ``h[10:8]`` and the home window is ``h[7:0]``. The masks
+spread planes parallel to two axes evenly. A 64 x 64 plane in x and y whose
+corner lies on multiples of 64 puts exactly 512 voxels in each slice and two in
+each window. At other positions a slice receives 496 to 528 of them and a window
+up to five. A plane that contains the z axis spans at most 32 in z. At any
+position, a 64 x 32 such plane puts exactly 256 voxels in each slice and at most
+two in a window, and a 128 x 32 plane exactly 512 and at most three.
 
 Insertion
 ---------
@@ -206,9 +209,13 @@ change the flags that its tile-last beat carries.
 
 A full tile of 4,096 voxels whose queries hit at most half the time completes
 within 24,000 cycles (first voxel accepted to tile-last beat accepted, with
-``rb_ready`` held at 1) as long as no slice lists more than 600 voxels. Heavier
-slices lengthen the query phase roughly in proportion, which is a known limit
-below the split threshold of 768.
+``rb_ready`` held at 1) as long as no slice lists more than 640 voxels. Up to
+592 voxels in the heaviest slice its queries also run at 6 or more a cycle.
+Heavier slices lengthen the query phase roughly in proportion, which is a known
+limit below the split threshold of 768. A slice that lists nearly 1,024 voxels
+has almost every window full and passed, so each miss there reads tens of
+windows. The skewed tile of the design review (R1), with 1,012 voxels in one
+slice and few hits, takes about 685,000 cycles.
 
 APB registers
 -------------

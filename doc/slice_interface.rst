@@ -13,20 +13,25 @@ no parameter override where the top instantiates it.
 constant       value   use
 ============== ======= =========================================================
 ``ROB_DEPTH``  32      reorder buffer entries, set after trial synthesis (16-48)
-``PQ_DEPTH``   8       probe queue entries, the credits of one crossbar output
-``VOQ_DEPTH``  4       entries of each virtual output queue, a generator's
+``PQ_DEPTH``   16      probe queue entries, the credits of one crossbar output
+``VOQ_DEPTH``  8       entries of each virtual output queue, a generator's
                        credits for one owner
-``INS_DEPTH``  8       insert queue entries, the ingest's credits for one slice
+``INS_DEPTH``  4       insert queue entries, the ingest's credits for one slice
 ============== ======= =========================================================
 
-The queueing model sets the last three.
+The queueing model sets the last three, each as the smallest depth that keeps
+every tile within 1% of its best cycle count (run record Queueing model runs).
+In that model ``ROB_DEPTH`` from 16 to 48 gives the same cycle counts, because a
+probe engine has at most two queries in flight and the reorder buffer never
+holds more than 12 entries on a tile within the specified load.
 
 Each slice keeps 256 window overflow bits in flip-flops beside the hash table
 (interface specification, section Queries and pairs). The insert sets the bit of
 every full window that it passes, the clear resets them all, and the probe reads
 the bit of each window together with its data, so a miss ends at the first
-window that no insert has passed. Without them the busiest slice's probe engine
-would run at about 97% of its windows on a low-hit tile.
+window that no insert has passed. On a low-hit tile with 577 voxels in its
+heaviest slice, the bits cut that slice's window reads from 18,755 to 15,841,
+against the 17,749 cycles that 6 queries a cycle allow.
 
 Ports
 -----

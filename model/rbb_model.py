@@ -21,6 +21,9 @@ A Tile has:
 
 Each query also carries the windows that it would read without the per-window
 overflow bit (windows_plain), which the queueing model uses for comparison.
+
+Also: OFFSETS (k -> (dx, dy, dz)), MASKS, hash11, slice_of_coord, home_window, pack,
+unpack, vox_word, split_stream and decode_beat (a 128-bit rb_data word to its fields).
 """
 
 import argparse

@@ -172,7 +172,7 @@ def wall_yz_tile(x=128):
 # DESIGN-REVIEW CASES
 
 def skewed_tile(seed=1, hot_slice=0, pairs=900, hot_entries=1012):
-    """900 voxels in the hot slice whose x-1 neighbours lie in other slices, filled to 4,096.
+    """`pairs` voxels in the hot slice whose x-1 neighbours lie in other slices, filled to 4,096.
 
     The neighbour's slice differs from the voxel's by the hash of x XOR (x-1), which
     depends only on the trailing zeros of x, so x is drawn by trailing zeros to
