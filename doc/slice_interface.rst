@@ -12,7 +12,7 @@ no parameter override where the top instantiates it.
 ============== ======= =========================================================
 constant       value   use
 ============== ======= =========================================================
-``ROB_DEPTH``  32      reorder buffer entries, set after trial synthesis (16-48)
+``ROB_DEPTH``  48      reorder buffer entries, set after trial synthesis (16-48)
 ``PQ_DEPTH``   16      probe queue entries, the credits of one crossbar output
 ``VOQ_DEPTH``  8       entries of each virtual output queue, a generator's
                        credits for one owner

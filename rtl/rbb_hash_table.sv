@@ -1,4 +1,4 @@
-// Hash table of one slice: 256 windows of four slots, one slot per bank.
+// Hash table of one slice: 256 windows of four slots, one slot per bank, and an overflow bit per window.
 module rbb_hash_table (
   input  logic             clk,
   input  logic             reset_n,
@@ -15,13 +15,16 @@ module rbb_hash_table (
   input  logic             insert_we,
   input  logic [7:0]       insert_addr,
   input  logic [33:0]      insert_wdata,
+  input  logic             overflow_set,   // an insert passes the full window overflow_row
+  input  logic [7:0]       overflow_row,
 
   // PROBE PORT
   input  logic             probe_ce,
   input  logic [7:0]       probe_addr,
 
   // WINDOW REGISTERS
-  output logic [135:0]     window      // slot j in bits 34j+33 to 34j
+  output logic [135:0]     window,     // slot j in bits 34j+33 to 34j
+  output logic             overflow_bit
 );
 
   // CLEAR SEQUENCE
@@ -74,8 +77,25 @@ module rbb_hash_table (
     );
   end
 
+  // OVERFLOW BITS
+  // The bits stay at zero for the whole clear, which also runs after reset, so they need no reset of their own.
+  logic [255:0] overflow;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 256; w++) begin
+      if (clear_busy) begin
+        overflow[w] <= 1'b0;
+      end else if (overflow_set & (overflow_row == 8'(w))) begin
+        overflow[w] <= 1'b1;
+      end
+    end
+  end
+
   // WINDOW CAPTURE
-  logic read_pending;
+  // The overflow bit is selected from the registered address while the banks are read, which keeps the 256:1
+  // mux out of the probe loop. Inserts and probes never overlap, so no bit changes under a probe's read.
+  logic       read_pending;
+  logic [7:0] read_row;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -86,8 +106,13 @@ module rbb_hash_table (
   end
 
   always_ff @(posedge clk) begin
+    read_row <= bank_addr;
+  end
+
+  always_ff @(posedge clk) begin
     if (read_pending) begin
       window <= bank_rdata;
+      overflow_bit <= overflow[read_row];
     end
   end
 

@@ -27,6 +27,8 @@ module rbb_insert
   output logic [7:0]       table_addr,
   output logic [33:0]      table_wdata,
   input  logic [135:0]     table_window,
+  output logic             overflow_set,
+  output logic [7:0]       overflow_row,
   output logic             pending,
   output logic             inflight,
 
@@ -242,6 +244,8 @@ module rbb_insert
   assign table_we = w_valid;
   assign table_addr = w_valid ? w_addr : issue_window;
   assign table_wdata = {1'b1, w_data};
+  assign overflow_set = decide_next;
+  assign overflow_row = d_window;
 
   assign list_we = w_valid;
   assign list_entry = w_entry;

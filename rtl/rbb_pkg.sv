@@ -2,10 +2,10 @@
 package rbb_pkg;
 
   // SIZES
-  localparam int ROB_DEPTH = 32;
-  localparam int PQ_DEPTH = 8;
-  localparam int VOQ_DEPTH = 4;
-  localparam int INS_DEPTH = 8;
+  localparam int ROB_DEPTH = 48;
+  localparam int PQ_DEPTH = 16;
+  localparam int VOQ_DEPTH = 8;
+  localparam int INS_DEPTH = 4;
 
   localparam int SLICES = 8;
   localparam int OFFSETS = 26;

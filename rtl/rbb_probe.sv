@@ -21,6 +21,7 @@ module rbb_probe
   output logic             table_ce,
   output logic [7:0]       table_addr,
   input  logic [135:0]     table_window,
+  input  logic             overflow_bit,
   output logic             busy,
 
   // RULEBOOK STORE
@@ -172,10 +173,10 @@ module rbb_probe
   end
 
   // COMPARE AND NEXT ADDRESS
-  // A window with an empty slot ends the query, and so does the 256th window. The next window and the
-  // last-window flag come from registers, so the loop holds no adder.
+  // A miss ends at a window with an empty slot or a clear overflow bit, or at the 256th window. The next
+  // window and the last-window flag come from registers, so the loop holds no adder.
   assign hit = |slot_match;
-  assign finish = hit | ~(&slot_valid) | d_last;
+  assign finish = hit | ~(&slot_valid) | ~overflow_bit | d_last;
   assign proceed = d_valid & ~finish;
   assign issue_new = ~proceed & (iq_count != 2'd0) & ~table_hold;
 

@@ -92,7 +92,10 @@ module rbb_slice
   logic             probe_table_ce;
   logic [7:0]       probe_table_addr;
   logic             probe_busy;
+  logic             overflow_set;
+  logic [7:0]       overflow_row;
   logic [135:0]     window;
+  logic             overflow_bit;
 
   rbb_hash_table u_hash_table (
     .clk           (clk),
@@ -106,9 +109,12 @@ module rbb_slice
     .insert_we     (insert_table_we),
     .insert_addr   (insert_table_addr),
     .insert_wdata  (insert_table_wdata),
+    .overflow_set  (overflow_set),
+    .overflow_row  (overflow_row),
     .probe_ce      (probe_table_ce),
     .probe_addr    (probe_table_addr),
-    .window        (window)
+    .window        (window),
+    .overflow_bit  (overflow_bit)
   );
 
   // INSERT ENGINE
@@ -138,6 +144,8 @@ module rbb_slice
     .table_addr   (insert_table_addr),
     .table_wdata  (insert_table_wdata),
     .table_window (window),
+    .overflow_set (overflow_set),
+    .overflow_row (overflow_row),
     .pending      (insert_pending),
     .inflight     (insert_inflight),
     .list_we      (list_we),
@@ -197,6 +205,7 @@ module rbb_slice
     .table_ce     (probe_table_ce),
     .table_addr   (probe_table_addr),
     .table_window (window),
+    .overflow_bit (overflow_bit),
     .busy         (probe_busy),
     .push_valid   (push_valid),
     .push_close   (push_close),
