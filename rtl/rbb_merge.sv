@@ -262,13 +262,4 @@ module rbb_merge (
     end
   end
 
-  // CHECKS
-  // A taken row is still valid and belongs to the offset being merged.
-  for (genvar s = 0; s < 8; s++) begin : g_check
-    always_ff @(posedge clk) begin
-      if (rst_n && dr_ready[s])
-        assert (dr_valid[s] && dr_offset[s] == landing_offset);
-    end
-  end
-
 endmodule

@@ -1,0 +1,62 @@
+include flow/common.mk
+
+.PHONY: slice-synth slice-floorplan slice-place slice-picture ci-slice-place test-slice-checks slice-clean
+
+# SLICE
+# ROB_DEPTH=N synthesises a trial depth from a copy of the package, in its own flow variant.
+ROB_DEPTH ?=
+SLICE_VARIANT = $(if $(ROB_DEPTH),rob$(ROB_DEPTH),base)
+SLICE_SDC ?= $(PROJECT_ROOT)/constraints/rbb_slice/func.sdc
+SLICE_RESULTS = $(call orfs_results,rbb_slice,$(SLICE_VARIANT))
+SLICE_REPORTS = $(call orfs_reports,rbb_slice,$(SLICE_VARIANT))
+SLICE_PACKAGE_COPY = $(BUILD_DIR)/rbb_slice/rtl/rob$(ROB_DEPTH)/rbb_pkg.sv
+slice_orfs = $(call orfs,rbb_slice,$(SLICE_VARIANT),SDC_FILE=$(SLICE_SDC) \
+	$(if $(ROB_DEPTH),ROB_PACKAGE=$(SLICE_PACKAGE_COPY)) $(1))
+slice_script = $(call slice_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3))
+
+$(SLICE_PACKAGE_COPY): rtl/rbb_pkg.sv flow/scripts/package_override.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/package_override.py $< $@ ROB_DEPTH=$(ROB_DEPTH)
+
+slice-synth: $(if $(ROB_DEPTH),$(SLICE_PACKAGE_COPY))
+	$(call slice_orfs,synth)
+	$(call slice_script,report_cells.tcl,synth_cells,REPORT_ODB=1_synth.odb \
+		REPORT_FILE=$(SLICE_REPORTS)/synth_cells.txt)
+
+slice-floorplan: slice-synth
+	$(call slice_orfs,floorplan)
+	$(call slice_script,check_block.tcl,2_checks,CHECK_ODB=2_floorplan.odb \
+		CHECK_LIST="macros supply")
+
+slice-place: slice-floorplan
+	$(call slice_orfs,place)
+	$(call slice_script,check_block.tcl,3_checks,CHECK_ODB=3_place.odb \
+		CHECK_LIST="constraints macros supply" CHECK_POWER_GRID=1)
+	$(call slice_script,report_cells.tcl,3_cells,REPORT_ODB=3_place.odb \
+		REPORT_FILE=$(SLICE_REPORTS)/place_cells.txt)
+	$(call slice_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rbb_slice/report_channels.tcl \
+		RUN_LOG_NAME_STEM=3_channels REPORT_ODB=3_place.odb REPORT_FILE=$(SLICE_REPORTS)/place_channels.txt)
+	$(call slice_script,report_timing.tcl,3_timing,REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc \
+		REPORT_FILE=$(SLICE_REPORTS)/place_timing.txt)
+	$(MAKE) --no-print-directory slice-picture
+
+# The picture needs the GUI's renderer, which runs without a display on Qt's offscreen platform.
+slice-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb \
+		PICTURE_FILE=$(SLICE_REPORTS)/rbb_slice_place.png \
+		$(OPENROAD_EXE) -gui -no_init flow/scripts/save_picture.tcl
+
+# CI
+# Through global placement, then the constraints, macro and supply checks.
+ci-slice-place: $(if $(ROB_DEPTH),$(SLICE_PACKAGE_COPY))
+	$(call slice_orfs,3_3_place_gp)
+	$(call slice_script,check_block.tcl,3_3_checks,CHECK_ODB=3_3_place_gp.odb \
+		CHECK_LIST="constraints macros supply")
+
+# Each check must fail on its own bad input.
+test-slice-checks:
+	tests/cases/slice_checks/run.sh
+
+slice-clean:
+	rm -rf $(BUILD_DIR)/rbb_slice/results $(BUILD_DIR)/rbb_slice/logs \
+		$(BUILD_DIR)/rbb_slice/reports $(BUILD_DIR)/rbb_slice/objects

@@ -1,0 +1,5 @@
+# FEATURE BUS
+set_input_delay {*}$clk_edge -max $feature_input [get_ports {ft_in[*]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {ft_in[*]}]
+set_output_delay {*}$clk_edge -max $feature_output [get_ports {ft_out[*]}]
+set_output_delay {*}$clk_edge -min $feature_output_hold [get_ports {ft_out[*]}]

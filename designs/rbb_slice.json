@@ -1,0 +1,84 @@
+{
+  "top": "rbb_slice",
+  "files": [
+    "rtl/rbb_pkg.sv",
+    "rtl/rbb_slice.sv",
+    "rtl/rbb_coord_list.sv",
+    "rtl/rbb_feed_reg.sv",
+    "rtl/rbb_hash_table.sv",
+    "rtl/rbb_insert.sv",
+    "rtl/rbb_probe.sv",
+    "rtl/rbb_query_gen.sv",
+    "rtl/rbb_rb_store.sv",
+    "rtl/rbb_sram_256x34.sv",
+    "rtl/rbb_sram_256x32.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rbb_tb",
+    "files": [
+      "rtl/rbb_top.sv",
+      "rtl/rbb_ingest.sv",
+      "rtl/rbb_xbar.sv",
+      "rtl/rbb_offset_seq.sv",
+      "rtl/rbb_merge.sv",
+      "rtl/rbb_apb_regs.sv",
+      "rtl/rbb_sync.sv",
+      "rtl/rbb_reset_sync.sv",
+      "rtl/rbb_clock_mux.sv",
+      "rtl/rbb_clock_gate.sv",
+      "tb/rbb_bench_if.sv",
+      "tb/rbb_bench_pkg.sv",
+      "tb/rbb_bench_tests.sv",
+      "tb/rbb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=lowhit",
+      "+test=planar",
+      "+test=small",
+      "+test=skewed",
+      "+test=overflow",
+      "+test=shared",
+      "+test=apb",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/slice_interface.rst",
+  "model": "model/rbb_model.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rbb_slice/config.mk",
+    "sdc": [
+      "constraints/rbb_slice/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,35 @@
+source $::env(SLICE_DIR)/sram_row.tcl
+
+# SRAM ROW
+# Flush with the north edge of the core, so the logic below the row is one block, and fixed
+# before global placement. The row drops by less than a track pitch where needed to put the
+# signal pins on M4 tracks.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [slice_sram_row [expr { [$core xMax] - [slice_dbu $::env(SLICE_EAST_STRIP)] }]] placements channels
+foreach placement $placements {
+  lassign $placement inst x orient
+  set master [$inst getMaster]
+  set y [expr { [$core yMax] - [$master getHeight] }]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] == "SIGNAL" } {
+      set pin [$mterm getBBox]
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+      set offset [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+      set y [expr { $y - (($y + $offset - $origin) % $step) }]
+      break
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  utl::info FLW 950 [format "%s %s at %.3f %.3f" [$inst getName] $orient \
+    [slice_microns [$box xMin]] [slice_microns [$box yMin]]]
+}
+foreach channel $channels {
+  lassign $channel west east
+  utl::info FLW 951 [format "Pin channel %.3f to %.3f, %.3f um wide" [slice_microns $west] \
+    [slice_microns $east] [slice_microns [expr { $east - $west }]]]
+}

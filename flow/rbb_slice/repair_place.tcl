@@ -1,0 +1,8 @@
+# SETUP REPAIR
+# The stock placement stage repairs only slew and capacitance. Setup is repaired here,
+# after global placement, so that detailed placement legalises the new cells.
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# SUPPLY
+global_connect

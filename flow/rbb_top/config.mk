@@ -1,0 +1,62 @@
+export TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_DIR := $(abspath $(TOP_DIR)/..)
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = rbb_top
+export DESIGN_NICKNAME = rbb_top
+
+# SOURCES
+# The spine's own units only: rbb_slice comes from its Liberty view as a macro.
+TOP_UNITS = rbb_top rbb_ingest rbb_xbar rbb_offset_seq rbb_merge rbb_apb_regs \
+	rbb_clock_gate rbb_clock_mux rbb_reset_sync rbb_sync
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/rbb_pkg.sv $(foreach unit,$(TOP_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/rbb_top/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# PARTITION VIEWS
+# TOP_SLICE_VIEWS holds rbb_slice.lef and one Liberty view per corner.
+export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/rbb_slice.lef
+export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/rbb_slice_slow.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/rbb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/rbb_slice_fast.lib
+
+# SYNTHESIS
+# The stock adder map gives ripple chains of half adders (a 32-bit counter took 1.6 ns), so
+# the flow's own abc pass maps the adders too.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# Spine, channel and edge-strip widths in um; the outline follows from the partition size.
+export TOP_SPINE_WIDTH = 30
+export TOP_CHANNEL_WIDTH = 10
+export TOP_STRIP_WIDTH = 5
+export TOP_PARTITION_HALO = 1.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_keepouts.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# POWER
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
