@@ -26,12 +26,12 @@ slice-synth: $(if $(ROB_DEPTH),$(SLICE_PACKAGE_COPY))
 slice-floorplan: slice-synth
 	$(call slice_orfs,floorplan)
 	$(call slice_script,check_block.tcl,2_checks,CHECK_ODB=2_floorplan.odb \
-		CHECK_LIST="macros supply")
+		CHECK_LIST="macros pins supply")
 
 slice-place: slice-floorplan
 	$(call slice_orfs,place)
 	$(call slice_script,check_block.tcl,3_checks,CHECK_ODB=3_place.odb \
-		CHECK_LIST="constraints macros supply" CHECK_POWER_GRID=1)
+		CHECK_LIST="constraints macros pins supply" CHECK_POWER_GRID=1)
 	$(call slice_script,report_cells.tcl,3_cells,REPORT_ODB=3_place.odb \
 		REPORT_FILE=$(SLICE_REPORTS)/place_cells.txt)
 	$(call slice_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rbb_slice/report_channels.tcl \
@@ -51,7 +51,7 @@ slice-picture:
 ci-slice-place: $(if $(ROB_DEPTH),$(SLICE_PACKAGE_COPY))
 	$(call slice_orfs,3_3_place_gp)
 	$(call slice_script,check_block.tcl,3_3_checks,CHECK_ODB=3_3_place_gp.odb \
-		CHECK_LIST="constraints macros supply")
+		CHECK_LIST="constraints macros pins supply")
 
 # Each check must fail on its own bad input.
 test-slice-checks:

@@ -13,6 +13,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import queue_model  # noqa: E402
 from model import rbb_model as rbb  # noqa: E402
 from model import workloads  # noqa: E402
 
@@ -109,6 +110,28 @@ def skewed_tile(hot_slice=0, count=900):
     return rng.permutation(hot + [c - 1 for c in hot]).tolist()
 
 
+def burst_tile(slice_number=2, homes=(0x40, 0x41), count=32):
+    """Voxels of one slice with two adjacent home windows back to back, then their +x and +z neighbours.
+
+    Each insert reads one window more for every four before it, so the slice falls
+    behind a voxel a cycle and its insert queue fills.
+    """
+    everything = np.arange(1 << 21, dtype=np.int64)
+    hashes = rbb.hash11_array(everything)
+    groups = []
+    for home in homes:
+        group = everything[hashes == (slice_number << 8 | home)]
+        groups.append([int(c) for c in group if (c & 0xFF) < 255 and (c >> 16) < 31])
+    burst = [groups[i % len(groups)][i // len(groups)] for i in range(count)]
+    return burst + [c + 1 for c in burst] + [c + (1 << 16) for c in burst]
+
+
+def half_walls():
+    """64 x 1 x 32 and 1 x 64 x 32 walls, each of which puts exactly 256 voxels in each slice."""
+    return (workloads.raster([rbb.pack(x, 128, z) for x in range(96, 160) for z in range(32)]),
+            workloads.raster([rbb.pack(128, y, z) for y in range(96, 160) for z in range(32)]))
+
+
 def middle_tile():
     """About a quarter of a lidar tile, for resets and short runs."""
     return workloads.raster(workloads.coords("lidar_b"))[1500:2700]
@@ -147,12 +170,13 @@ def random_tiles(count=6):
 
 def catalogue():
     first, second = back_to_back_tiles()
+    wall_xz, wall_yz = half_walls()
     return random_tiles() | {
         "workload": workloads.coords("lidar_a"),
-        "lowhit": workloads.coords("low_hit"),
+        "lowhit": workloads.coords("scattered_580_54"),
         "flat_xy": workloads.coords("flat_xy"),
-        "wall_xz": workloads.coords("wall_xz"),
-        "wall_yz": workloads.coords("wall_yz"),
+        "wall_xz": wall_xz,
+        "wall_yz": wall_yz,
         "heavy": workloads.coords("heavy_700"),
         "skewed": skewed_tile(),
         "two_voxel_r2": workloads.coords("two_voxel_r2"),
@@ -161,6 +185,7 @@ def catalogue():
         "edges": edge_tile(),
         "duplicates": duplicate_tile(),
         "remote_last": remote_last_tile(),
+        "burst": burst_tile(),
         "overflow": overflow_tile(),
         "middle": middle_tile(),
         "shared_first": first,
@@ -187,14 +212,27 @@ def half_peak(tile):
     return int(totals.max(axis=1).min())
 
 
+def overflow_bits_decide(tile):
+    """In the queueing model the tile runs at 6 queries a cycle with the overflow bits and below it without.
+
+    Slice 0 must also read the most windows, so that its own bits decide.
+    """
+    reads = tile.windows["reads"]
+    with_bits = queue_model.simulate("lowhit", tile, queue_model.Config())
+    without_bits = queue_model.simulate("lowhit", tile, queue_model.Config(overflow_bits=False))
+    return (reads.index(max(reads)) == 0 and with_bits.queries_per_cycle >= 1.03 * queue_model.REQUIRED_QPC
+            and without_bits.queries_per_cycle < 0.97 * queue_model.REQUIRED_QPC)
+
+
 def check_plan(tiles):
     """Each tile must show what the test plan uses it for."""
     rules = {
-        "workload": lambda t: 0.40 <= t.hit_rate <= 0.50 and t.load[0] <= 600 and len(t.voxels) == 4096,
-        "lowhit": lambda t: t.hit_rate < 0.1 and t.load[0] <= 600 and len(t.voxels) == 4096,
+        "workload": lambda t: 0.40 <= t.hit_rate <= 0.50 and t.load[0] <= 592 and len(t.voxels) == 4096,
+        "lowhit": lambda t: (t.hit_rate < 0.1 and t.load[1] == 0 and 570 <= t.load[0] <= 592
+                             and len(t.voxels) == 4096 and overflow_bits_decide(t)),
         "flat_xy": lambda t: t.load[0] == 512,
-        "wall_xz": lambda t: t.load[0] == 512,
-        "wall_yz": lambda t: t.load[0] == 512,
+        "wall_xz": lambda t: t.load[0] == 256 and min(len(entries) for entries in t.lists) == 256,
+        "wall_yz": lambda t: t.load[0] == 256 and min(len(entries) for entries in t.lists) == 256,
         "heavy": lambda t: 600 < t.load[0] <= 768 and not t.split,
         "skewed": lambda t: t.load == (900, 0) and t.split and not t.overflow and owner_offset_peak(t) > 800,
         "two_voxel_r2": lambda t: t.pair_count == 2,
@@ -202,6 +240,7 @@ def check_plan(tiles):
         "edges": lambda t: t.pair_count > 0,
         "duplicates": lambda t: t.duplicates > 10 and t.duplicate_indices[-1] == len(t.voxels) - 1,
         "remote_last": lambda t: len(t.pairs[0]) > 0,
+        "burst": lambda t: all(t.slice_of(i) == 2 for i in range(32)) and sum(t.insert_windows[:32]) > 2 * 32,
         "overflow": lambda t: t.overflow and t.split and t.duplicates > 0,
         "shared_first": lambda t: half_peak(t) > 512,
         "shared_second": lambda t: half_peak(t) > 512,
@@ -220,9 +259,9 @@ def check_plan(tiles):
             failures.append(f"remote_last offset {k}")
 
     # a LONG tile is cut by the model's own stream rules
-    stream = [rbb.vox_word(c) for c in tiles["wall_yz"].voxels] + [rbb.vox_word(tiles["one"].voxels[0], last=True)]
+    stream = [rbb.vox_word(c) for c in tiles["flat_xy"].voxels] + [rbb.vox_word(tiles["one"].voxels[0], last=True)]
     cut = rbb.run_stream(stream)
-    if len(cut) != 2 or not cut[0].long or cut[0].pairs != tiles["wall_yz"].pairs or cut[1].pair_count != 0:
+    if len(cut) != 2 or not cut[0].long or cut[0].pairs != tiles["flat_xy"].pairs or cut[1].pair_count != 0:
         failures.append("LONG stream")
     return failures
 
@@ -234,7 +273,7 @@ def write_tile(path, tile):
     lines = [HEADER]
     lines.append(" ".join(str(v) for v in (
         len(tile.voxels), int(tile.split), int(tile.overflow), tile.duplicates, tile.drops,
-        entries, load_slice, tile.pair_count, tile.query_count)))
+        entries, load_slice, tile.pair_count, tile.query_count, max(tile.windows["reads"]))))
     lines.append(" ".join(str(len(p)) for p in tile.pairs))
     lines += [f"{coord:06x} {tile.slice_of(i)}" for i, coord in enumerate(tile.voxels)]
     for offset_pairs in tile.pairs:

@@ -31,9 +31,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 
 # SYNTHESIS
 # LVT first, so flops, ties and hold buffers are LVT. The stock adder map (FAx1, HAxp5)
-# gives slow ripple carries, and the flow's own abc pass maps the whole netlist.
+# gives slow ripple carries, so it is left out and the flow's single abc pass maps the
+# whole netlist with its speed script. The area script maps for delay as well, but has
+# been seen to put more than 35% of the cells in SLVT.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+# Every module keeps its name, so paths and cell counts read by unit and the SRAMs are
+# found by their wrappers.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
@@ -41,6 +45,8 @@ export ADDER_MAP_FILE =
 
 # FLOORPLAN
 # The outline is computed from the synthesised area, the pins follow the SRAM row.
+# The fakeram inputs need 50 ps of hold at every corner, about five buffers each, and half
+# of a channel's vertical tracks are left for the SRAM nets.
 export SLICE_UTILIZATION = 0.54
 export SLICE_ASPECT = 2.0
 export SLICE_EAST_STRIP = 2.16
@@ -54,10 +60,13 @@ export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+# A narrow halo beside the pins keeps rows for the hold buffers in the channels.
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 1.08
 
 # POWER
+# At a pitch of 4.32 um every SRAM lies under one or two pairs of straps, and the straps
+# leave over 80% of the M5 tracks to the feature bus and the channels.
 export SLICE_STRAP_WIDTH = 0.12
 export SLICE_STRAP_SPACING = 0.144
 export SLICE_STRAP_PITCH = 4.32
@@ -68,6 +77,9 @@ export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
+# The logic fills about 45% of the area below the SRAM row. A target density of 0.55
+# keeps it compact next to the SRAM pins and the east edge and leaves room for the repair
+# and hold buffers.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(SLICE_DIR)/repair_place.tcl

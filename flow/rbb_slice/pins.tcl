@@ -1,8 +1,8 @@
 source $::env(SLICE_DIR)/sram_row.tcl
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set pin_length 0.24
 
 proc slice_tracks { layer axis low high } {
@@ -45,12 +45,13 @@ proc slice_bus_bits { pattern } {
 # ft_in and ft_out run straight through the partition on M5, which is also the only layer
 # over the SRAMs. Their tracks lie over the SRAM bodies, clear of the power straps, so that
 # the channels keep their M5 tracks for the SRAM pins. Bit i has the same x on both edges.
-lassign [slice_sram_row [expr { [$die xMax] - [slice_dbu $::env(SLICE_EAST_STRIP)] }]] placements channels
-set margin [slice_dbu 0.072]
+# pdngen centres the first strap of a pair on the offset.
+lassign [slice_sram_row [expr { [$core xMax] - [slice_dbu $::env(SLICE_EAST_STRIP)] }]] placements channels
+set margin [slice_dbu 0.084]
 set strap_width [slice_dbu $::env(SLICE_STRAP_WIDTH)]
 set strap_spacing [slice_dbu $::env(SLICE_STRAP_SPACING)]
 set strap_pitch [slice_dbu $::env(SLICE_STRAP_PITCH)]
-set strap_offset [slice_dbu $::env(SLICE_STRAP_OFFSET)]
+set strap_start [expr { [slice_dbu $::env(SLICE_STRAP_OFFSET)] - $strap_width / 2 }]
 set strap_pair [expr { 2 * $strap_width + $strap_spacing }]
 
 set feature_tracks {}
@@ -58,7 +59,7 @@ foreach placement $placements {
   lassign $placement inst x orient
   set width [[$inst getMaster] getWidth]
   foreach track [slice_tracks M5 X [expr { $x + $margin }] [expr { $x + $width - $margin }]] {
-    set phase [expr { ($track - [$die xMin] - $strap_offset) % $strap_pitch }]
+    set phase [expr { ($track - [$core xMin] - $strap_start) % $strap_pitch }]
     if { $phase <= $strap_pair + $margin || $phase >= $strap_pitch - $margin } {
       continue
     }
@@ -95,7 +96,6 @@ foreach track [slice_tracks M4 Y [expr { $middle - [slice_dbu 0.5] }] [expr { $m
 place_pin -pin_name clk -layer M4 -location [list $east [slice_microns $clock_y]] \
   -pin_size [list $pin_length 0.024] -force_to_die_boundary
 
-set core [$block getCoreArea]
 set row_bottom [expr { [$core yMax] - [slice_sram_height] }]
 set band_top [expr { $row_bottom - [slice_dbu $::env(MACRO_ROWS_HALO_Y)] }]
 set band_tracks {}

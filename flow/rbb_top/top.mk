@@ -2,7 +2,7 @@ ifndef orfs
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk)
 endif
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-route-trial top-clean
 
 # PARTITION VIEWS
 # "estimate" plans the top from the slice's planned size and port table. "abstract" is
@@ -26,12 +26,13 @@ slice_views = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VIEWS_STAGE=$(TOP_SLICE_STAGE) VIEWS_DIR=$(BUILD_DIR)/rbb_top/slice_abstract \
 	RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$(1) run
 
-$(BUILD_DIR)/rbb_top/slice_estimate/rbb_slice.lef: doc/slice_interface.rst flow/scripts/slice_estimate_views.py
-	python3 flow/scripts/slice_estimate_views.py --ports doc/slice_interface.rst \
-		--out $(dir $@)
+$(BUILD_DIR)/rbb_top/slice_estimate/rbb_slice.lef: $(PROJECT_ROOT)/doc/slice_interface.rst \
+		$(PROJECT_ROOT)/flow/scripts/slice_estimate_views.py
+	python3 $(PROJECT_ROOT)/flow/scripts/slice_estimate_views.py \
+		--ports $(PROJECT_ROOT)/doc/slice_interface.rst --out $(dir $@)
 
 $(BUILD_DIR)/rbb_top/slice_abstract/rbb_slice.lef: $(call orfs_results,rbb_slice,base)/$(TOP_SLICE_STAGE).odb \
-		flow/scripts/slice_views.tcl
+		$(PROJECT_ROOT)/flow/scripts/slice_views.tcl
 	mkdir -p $(dir $@)
 	$(call slice_views,slow)
 	$(call slice_views,fast)
@@ -52,7 +53,6 @@ top-place: top-floorplan
 	$(top_picture)
 
 # REPORTS
-# The flow's run target pipes through tee, so each script's output file is checked.
 top_report = $(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_report.tcl \
 		RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place REPORT_FILE=$(TOP_REPORTS)/place_summary.txt) \
 	&& test -s $(TOP_REPORTS)/place_summary.txt
@@ -66,6 +66,12 @@ top-report:
 
 top-picture:
 	$(top_picture)
+
+# Global route of the placed top before any tree, for the spine and channel widths.
+top-route-trial:
+	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_route_trial.tcl \
+		RUN_LOG_NAME_STEM=3_route_trial REPORT_DIR=$(TOP_REPORTS))
+	test -s $(TOP_REPORTS)/route_trial.txt
 
 top-clean:
 	rm -rf $(BUILD_DIR)/rbb_top/results $(BUILD_DIR)/rbb_top/logs \

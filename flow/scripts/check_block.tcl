@@ -151,6 +151,77 @@ proc check_macros { } {
   }
 }
 
+# PINS
+# Every signal port has a placed pin whose track keeps the layer's spacing to the supply
+# shapes along the whole block, and the bits of a feedthrough pair (ft_in and ft_out)
+# share their x.
+proc check_pins { } {
+  set block [ord::get_db_block]
+  set problems {}
+  set supply_shapes {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if { ![$shape isVia] } {
+          dict lappend supply_shapes [[$shape getTechLayer] getName] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+
+  set centres {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if { [llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] ni {PLACED FIRM LOCKED} } {
+      lappend problems "$name is not placed"
+      continue
+    }
+    foreach box [[lindex $bpins 0] getBoxes] {
+      set layer [$box getTechLayer]
+      dict set centres $name [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      if { ![dict exists $supply_shapes [$layer getName]] } {
+        continue
+      }
+      foreach shape [dict get $supply_shapes [$layer getName]] {
+        lassign $shape x0 y0 x1 y1
+        set width [expr { max(min($x1 - $x0, $y1 - $y0), min([$box getDX], [$box getDY])) }]
+        set spacing [$layer getSpacing $width 0]
+        if { [$layer getDirection] == "VERTICAL" } {
+          set gap [expr { max($x0 - [$box xMax], [$box xMin] - $x1) }]
+        } else {
+          set gap [expr { max($y0 - [$box yMax], [$box yMin] - $y1) }]
+        }
+        if { $gap < $spacing } {
+          lappend problems "the track of $name is closer than [$layer getName] spacing to a supply shape"
+          break
+        }
+      }
+    }
+  }
+
+  foreach name [dict keys $centres ft_in*] {
+    set partner [string map {ft_in ft_out} $name]
+    if { ![dict exists $centres $partner] || [dict get $centres $partner] != [dict get $centres $name] } {
+      lappend problems "$name and $partner are not at the same x"
+    }
+  }
+
+  if { [llength $problems] > 0 } {
+    check_fail pins "[llength $problems] problems: [lrange $problems 0 4]"
+  } else {
+    check_pass pins "[dict size $centres] pins placed clear of the supply, feedthrough bits aligned"
+  }
+}
+
 # SUPPLY
 # Every instance joins VDD and VSS, both nets have pins and every macro has vias from the
 # grid. Once the cells are legal, CHECK_POWER_GRID=1 also traces the grid to every instance.

@@ -13,21 +13,22 @@ foreach {scene side label} {slow max setup fast min hold} {
 }
 
 # LOGIC DEPTH
-# Cells between the launching register and the endpoint on the worst setup paths.
+# Cells between the startpoint and the endpoint on the worst setup paths.
 set paths [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -group_path_count 20 \
   -endpoint_path_count 1 -sort_by_slack]
 foreach path_end $paths {
   set pins [[$path_end path] pins]
+  set start [lindex $pins end]
+  set ends [list [get_full_name [$start instance]] [get_full_name [[$path_end pin] instance]]]
   set cells {}
   foreach pin $pins {
-    set instance [$pin instance]
-    if { $instance != "NULL" } {
-      lappend cells [get_full_name $instance]
+    set name [get_full_name [$pin instance]]
+    if { $name != "" && $name ni $ends } {
+      lappend cells $name
     }
   }
-  set depth [expr { max([llength [lsort -unique $cells]] - 1, 0) }]
-  lappend lines [format "path %.1f ps depth %d from %s to %s" [expr { [$path_end slack] * 1e12 }] $depth \
-    [get_full_name [lindex $pins end]] [get_full_name [$path_end pin]]]
+  lappend lines [format "path %.1f ps depth %d from %s to %s" [expr { [$path_end slack] * 1e12 }] \
+    [llength [lsort -unique $cells]] [get_full_name $start] [get_full_name [$path_end pin]]]
 }
 
 set report [open $::env(REPORT_FILE) w]

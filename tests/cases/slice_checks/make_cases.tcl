@@ -30,6 +30,21 @@ $first setPlacementStatus PLACED
 $first setLocation {*}$location
 $first setPlacementStatus FIRM
 
+# FEATURE BIT ON A STRAP
+foreach shape [[lindex [[$block findNet VDD] getSWires] 0] getWires] {
+  if { ![$shape isVia] && [[$shape getTechLayer] getName] == "M5" } {
+    set strap $shape
+    break
+  }
+}
+set x [ord::dbu_to_microns [expr { ([$strap xMin] + [$strap xMax]) / 2 }]]
+set die [$block getDieArea]
+place_pin -pin_name {ft_in[0]} -layer M5 -location [list $x [ord::dbu_to_microns [$die yMax]]] \
+  -pin_size {0.024 0.24} -force_to_die_boundary
+place_pin -pin_name {ft_out[0]} -layer M5 -location [list $x [ord::dbu_to_microns [$die yMin]]] \
+  -pin_size {0.024 0.24} -force_to_die_boundary
+write_db $output/pin_on_strap.odb
+
 # SUPPLY OPEN
 [$second findITerm VDD] disconnect
 write_db $output/supply_open.odb

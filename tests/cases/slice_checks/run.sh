@@ -47,13 +47,14 @@ expect() {
 }
 
 expect good_constraints pass endpoints CHECK_ODB=2_floorplan.odb CHECK_LIST=constraints
-expect good_layout pass supply CHECK_ODB=2_floorplan.odb CHECK_LIST="macros supply"
+expect good_layout pass supply CHECK_ODB=2_floorplan.odb CHECK_LIST="macros pins supply"
 expect unconstrained fail endpoints CHECK_ODB=2_floorplan.odb CHECK_LIST=constraints \
   CHECK_SDC=$case_dir/unconstrained.sdc
 expect unmatched fail constraints CHECK_ODB=2_floorplan.odb CHECK_LIST=constraints \
   CHECK_SDC=$case_dir/unmatched.sdc
 expect macro_overlap fail macros CHECK_ODB=$case_dir/macro_overlap.odb CHECK_LIST=macros
 expect macro_off_track fail macros CHECK_ODB=$case_dir/macro_off_track.odb CHECK_LIST=macros
+expect pin_on_strap fail pins CHECK_ODB=$case_dir/pin_on_strap.odb CHECK_LIST=pins
 expect supply_open fail supply CHECK_ODB=$case_dir/supply_open.odb CHECK_LIST=supply
 
 exit $((failures > 0))
