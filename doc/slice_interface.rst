@@ -14,16 +14,18 @@ constant       value   use
 ============== ======= =========================================================
 ``ROB_DEPTH``  48      reorder buffer entries, set after trial synthesis (16-48)
 ``PQ_DEPTH``   16      probe queue entries, the credits of one crossbar output
-``VOQ_DEPTH``  8       entries of each virtual output queue, a generator's
+``VOQ_DEPTH``  6       entries of each virtual output queue, a generator's
                        credits for one owner
 ``INS_DEPTH``  4       insert queue entries, the ingest's credits for one slice
 ============== ======= =========================================================
 
-The queueing model sets the last three, each as the smallest depth that keeps
-every tile within 1% of its best cycle count (run record Queueing model runs).
-In that model ``ROB_DEPTH`` from 16 to 48 gives the same cycle counts, because a
-probe engine has at most two queries in flight and the reorder buffer never
-holds more than 12 entries on a tile within the specified load.
+The queueing model sets ``PQ_DEPTH`` and ``INS_DEPTH``, each as the smallest
+depth that keeps every tile within 1% of its best cycle count (run record
+Queueing model runs). ``VOQ_DEPTH`` is 6, the smallest depth within about 1% of
+8 on the low-hit tile in the queueing model. In that model ``ROB_DEPTH`` from
+16 to 48 gives the same cycle counts, because a probe engine has at most two
+queries in flight and the reorder buffer never holds more than 12 entries on a
+tile within the specified load.
 
 Each slice keeps 256 window overflow bits in flip-flops beside the hash table
 (interface specification, section Queries and pairs). The insert sets the bit of

@@ -4,7 +4,7 @@ package rbb_pkg;
   // SIZES
   localparam int ROB_DEPTH = 48;
   localparam int PQ_DEPTH = 16;
-  localparam int VOQ_DEPTH = 8;
+  localparam int VOQ_DEPTH = 6;
   localparam int INS_DEPTH = 4;
 
   localparam int SLICES = 8;

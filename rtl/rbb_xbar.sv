@@ -23,6 +23,12 @@ module rbb_xbar
   localparam int CREDIT_W    = $clog2(PQ_DEPTH + 1);
   localparam int LAST_OFFSET = 25;
 
+  // A pointer is {lap, slot}. The slot wraps at VOQ_DEPTH and flips the lap bit,
+  // which tells a full queue from an empty one at any depth.
+  function automatic logic [PTR_W:0] ptr_next(input logic [PTR_W:0] ptr);
+    return (ptr[PTR_W-1:0] == PTR_W'(VOQ_DEPTH - 1)) ? {~ptr[PTR_W], PTR_W'(0)} : ptr + 1'b1;
+  endfunction
+
   // Queue entries drop the offset field: the head of every eligible queue
   // belongs to the offset that its output is serving.
   logic [WORD_W-1:0] arriving [8];
@@ -65,8 +71,8 @@ module rbb_xbar
       logic [WORD_W-1:0]    head_word;
 
       assign queue_write    = qo_valid[i] & (qo_marker[i] | (qo_dest[i] == 3'(o)));
-      assign write_ptr_next = write_ptr + (PTR_W + 1)'(queue_write);
-      assign read_ptr_next  = read_ptr + (PTR_W + 1)'(grant[i]);
+      assign write_ptr_next = queue_write ? ptr_next(write_ptr) : write_ptr;
+      assign read_ptr_next  = grant[i] ? ptr_next(read_ptr) : read_ptr;
 
       // The empty flag is registered to keep the pointer compare out of the arbitration.
       always_ff @(posedge clk) begin
