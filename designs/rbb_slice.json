@@ -54,7 +54,6 @@
       "+test=lowhit",
       "+test=planar",
       "+test=small",
-      "+test=skewed",
       "+test=overflow",
       "+test=shared",
       "+test=apb",
@@ -73,7 +72,7 @@
   "flow": {
     "config": "flow/rbb_slice/config.mk",
     "sdc": [
-      "constraints/rbb_slice/func.sdc"
+      "constraints/rbb_slice/flow.sdc"
     ]
   },
   "goal": null,

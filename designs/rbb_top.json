@@ -65,7 +65,6 @@
       "+test=lowhit",
       "+test=planar",
       "+test=small",
-      "+test=skewed",
       "+test=overflow",
       "+test=shared",
       "+test=apb",

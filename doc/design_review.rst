@@ -32,9 +32,10 @@ model's tile set.
      - high
      - Offset barrier at each owner's crossbar output, VOQs kept in offset
        order, merge strictly in offset order.
-     - ``+test=split`` with that tile, which is flagged for a split and must
-       complete and match the model. Tile ``skewed_r1`` in
-       runs/queue_model.rst.
+     - ``+test=overflow``: the skewed tile with 1,024 entries in slice 0,
+       which is flagged for a split and an overflow and must complete and
+       match the model. Tile ``skewed_r1`` in the queueing model runs, which
+       completes in about 685,000 cycles, too long for the bench.
    * - R2
      - Two-voxel tile with A (index 0) in slice 3 and B = A + (0,0,+1)
        (index 1) in slice 6. The query for B is still in the crossbar when
@@ -44,8 +45,9 @@ model's tile set.
      - End-of-offset marker from each generator, copied into all eight VOQs
        of its input and retired through each owner's ROB. An owner is done
        with an offset after eight markers.
-     - ``+test=corners`` with that tile and a tile whose last listed voxel
-       has all its neighbours in other slices. Tile ``two_voxel_r2``.
+     - ``+test=small`` with that tile and a tile whose last listed voxel
+       has all its neighbours in other slices. Tile ``two_voxel_r2`` in the
+       queueing model runs.
    * - R3
      - The kit's SRAM models OR each write into the old word and read X
        without ``ce_in``. The clear writes X, the next tile sees old slots as
@@ -54,8 +56,8 @@ model's tile set.
      - Our own behavioural models behind the ``rbb_sram_*`` wrappers, used by
        every simulation and named as the macro models in the sign-off
        configuration.
-     - ``+test=backtoback`` with tiles that share coordinates and wrap the
-       store halves. Four-state reset simulation.
+     - ``+test=shared`` with tiles that share coordinates and wrap the
+       store halves. The four-state reset simulation is not built yet.
    * - R4
      - With the first plan, a query of k+1 that reached slice 6 at cycle 100
        left before a query of k that arrived at cycle 103.
@@ -71,28 +73,31 @@ model's tile set.
      - medium
      - A tile's first query waits for the previous tile-last beat. Split and
        overflow are latched per tile at the end of ingest.
-     - ``+test=backtoback`` with ``rb_ready`` held low across the boundary
-       and a second tile queued, checking tags and flags of both tiles.
+     - ``+test=shared`` and ``+test=overflow`` with ``rb_ready`` held low
+       across the boundary and the next tile taken in, checking tags and
+       flags of both tiles.
    * - R6
      - An unflagged tile with 768 entries in one slice. Its generator alone
        needs 26 x 768 = 19,968 cycles, its probes about 30,000 window cycles
        at load 0.75, and the tile about 34,000 cycles.
      - high
      - The interface specification states the heaviest load that meets
-       24,000 cycles (600 entries). Queues and credits are sized for the
-       hottest slice. Per-window overflow bits if the margin is under 10%.
+       24,000 cycles (640 entries) and 6 queries a cycle (592). Queues and
+       credits are sized for the hottest slice. The model showed a margin of
+       -5.7% without per-window overflow bits, so the slices have them.
        Heavier tiles are a known limit.
-     - runs/queue_model.rst (hottest slice load and margin).
+     - Queueing model runs (hottest slice load and margin).
        ``+test=workload`` prints ``heaviest_slice`` beside ``tile_cycles``.
-       ``+test=heavy`` records the cycles of tile ``heavy_700``.
+       ``+test=lowhit`` records the cycles of a tile with 700 entries in
+       one slice as ``heavy_tile_cycles``.
    * - R7
      - A VOQ write pointer behind a clock gate enabled by push. In reset push
        and ``scan_en`` are 0, the gated clock never pulses, and the pointer,
        the empty flag and the grant stay X after reset.
      - medium
      - ``rbb_clock_gate`` opens while the reset is asserted.
-     - Four-state reset simulation with no unknown control output.
-       ``+test=resets`` with each reset in mid-traffic.
+     - ``+test=resets`` with each reset in mid-traffic. The four-state
+       reset simulation with no unknown control output is not built yet.
    * - R8
      - About 3,100 flops and 12,000 cells give 1,800 um2 and a core of
        152 x 76 um, but the SRAM row with six 8 um pin channels needs 153 um.
@@ -100,15 +105,16 @@ model's tile set.
      - Width from the SRAM row, height from 54% utilisation, pin channels
        sized from the pin count. ``ROB_DEPTH`` set within 16 to 48 after
        synthesis and the planned size corrected if still off.
-     - runs/first_synthesis.rst (cell count and chosen depth). The floorplan
-       check holds utilisation and aspect.
+     - First synthesis run (cell counts and the chosen depth). The
+       floorplan target check holds utilisation and aspect.
    * - R9
      - The first outline was 364 um tall, but 5 + 4 x 82 + 3 x 10 + 5 =
        368 um.
      - medium
      - Outline stated as about 368 x 368 um and recomputed from the
        synthesised partition.
-     - The floorplan check. A die-area goal in the limits from RTL freeze.
+     - The top placement run, which recomputes the outline. A die-area goal
+       joins the limits at RTL freeze.
    * - R10
      - A flat ground tile with the offsets in raster order. The eight
        offsets with dz = 0 came one after another, each giving nearly one
@@ -117,9 +123,8 @@ model's tile set.
      - high
      - Offset numbering of the interface specification, in which no two
        consecutive offsets lie in one axis plane.
-     - Tiles ``flat_xy``, ``wall_xz`` and ``wall_yz`` in
-       runs/queue_model.rst. ``+test=planar`` with planar tiles in the three
-       orientations.
+     - Tiles ``flat_xy``, ``wall_xz`` and ``wall_yz`` in the queueing model
+       runs. ``+test=planar`` with planar tiles in the three orientations.
    * - R11
      - A merge that drains slices one after another waits for slice a while
        slice b holds more than 512 pairs of the same offset. Slice b's store
@@ -128,15 +133,16 @@ model's tile set.
      - high
      - The merge serves the current offset from any slice with a ready row,
        round-robin, and never waits for one slice while another has a row.
-     - ``+test=split`` with a slice over 800 hits in one offset (tile
-       ``skewed_r1``, offset 0). runs/queue_model.rst.
+     - ``+test=overflow``, whose tile sends over 800 pairs to slice 0 in one
+       offset. The queueing model runs, with the hot slice moved to slice 7.
    * - R12
      - A short next tile finished its ingest and latched its split and
        overflow flags before the previous tile-last beat had left, so that
        beat carried the wrong flags.
      - medium
      - A drain copy of the flags, loaded when the tile's queries start.
-     - ``+test=backtoback`` with a short next tile behind the R5 case.
+     - ``+test=overflow``: a one-voxel tile taken in behind the overflow
+       tile's stalled drain must carry split = 0, and the overflow tile 1.
    * - R13
      - The tile-last beat must carry the overflow flag, but ``rb_data`` had
        no bit for it.

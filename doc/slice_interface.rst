@@ -31,7 +31,9 @@ Each slice keeps 256 window overflow bits in flip-flops beside the hash table
 (interface specification, section Queries and pairs). The insert sets the bit of
 every full window that it passes, the clear resets them all, and the probe reads
 the bit of each window together with its data, so a miss ends at the first
-window that no insert has passed. On a low-hit tile with 577 voxels in its
+window that no insert has passed. The probe reads at most one window a cycle, so
+a tile's query phase lasts at least as many cycles as its busiest owner reads
+windows. On a low-hit tile with 577 voxels in its
 heaviest slice, the bits cut that slice's window reads from 18,755 to 15,841,
 against the 17,749 cycles that 6 queries a cycle allow.
 

@@ -249,14 +249,15 @@ CATALOGUE = {
 
 
 def coords(name):
-    """Coordinates of a named tile: a catalogue name, heavy_LOAD, scattered_LOAD or skewed_SLICE_ENTRIES."""
+    """Coordinates of a named tile: a catalogue name, heavy_LOAD, scattered_LOAD[_SEED] or skewed_SLICE_ENTRIES."""
     if name in CATALOGUE:
         return CATALOGUE[name]()
     kind, *numbers = name.split("_")
     if kind == "heavy":
         return heavy_tile(int(numbers[0]), 31)
     if kind == "scattered":
-        return scattered_tile(41, load=int(numbers[0]))
+        seed = int(numbers[1]) if len(numbers) > 1 else 41
+        return scattered_tile(seed, load=int(numbers[0]))
     if kind == "skewed":
         entries = int(numbers[1])
         return skewed_tile(hot_slice=int(numbers[0]), pairs=min(900, entries), hot_entries=entries)

@@ -34,7 +34,8 @@ package rbb_bench_pkg;
   localparam int TILE_VOXELS = 4096;
   localparam longint FULL_TILE_CYCLES = 24000;  // full tile, at most half the queries hit
   localparam real MIN_QUERIES_PER_CYCLE = 6.0;
-  localparam int STATED_LOAD = 600;             // heaviest list for which the cycle target holds
+  localparam int CYCLE_TARGET_LOAD = 640;       // heaviest list for which the cycle target holds
+  localparam int RATE_TARGET_LOAD = 592;        // and for which the query rate holds
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_AFTER_RESET = 300;
   localparam int SNAPSHOT_PCLK = 16;
@@ -67,6 +68,7 @@ package rbb_bench_pkg;
     int load_slice;
     int pairs;
     int queries;
+    int window_reads;                           // at the owner that reads the most windows
     int offset_pairs[OFFSET_COUNT];
     logic [20:0] coord[$];
     logic [2:0] slice[$];
@@ -88,7 +90,7 @@ package rbb_bench_pkg;
     function bit read_file(string path);
       int fd;
       int count;
-      int value[9];
+      int value[10];
       int first;
       int second;
       int total;
@@ -97,7 +99,7 @@ package rbb_bench_pkg;
       fd = $fopen(path, "r");
       if (fd == 0) return 0;
       count = $fgets(header, fd);
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < 10; i++) begin
         count = $fscanf(fd, "%d", value[i]);
         if (count != 1) return 0;
       end
@@ -110,6 +112,7 @@ package rbb_bench_pkg;
       load_slice = value[6];
       pairs = value[7];
       queries = value[8];
+      window_reads = value[9];
 
       total = 0;
       for (int k = 0; k < OFFSET_COUNT; k++) begin
@@ -143,6 +146,7 @@ package rbb_bench_pkg;
     longint first_cycle;
     longint last_cycle;
     longint done_cycle;
+    int ingest_stalls;                          // cycles with vox_ready low inside the tile
 
     function new(tile_case tc, int epoch, bit long_tile);
       this.tc = tc;
@@ -151,6 +155,7 @@ package rbb_bench_pkg;
       first_cycle = -1;
       last_cycle = -1;
       done_cycle = -1;
+      ingest_stalls = 0;
     endfunction
 
     function longint cycles();
@@ -192,6 +197,7 @@ package rbb_bench_pkg;
     bit exp_long;
     longint exp_tile_cycles;
     longint exp_query_span;                     // last voxel to tile-last beat, which holds every query
+    longint exp_query_floor;                    // window reads of the busiest owner, one a cycle at most
     logic [31:0] exp_load;
     logic [31:0] exp_pairs;
 
@@ -319,6 +325,7 @@ package rbb_bench_pkg;
       exp_long = 1'b0;
       exp_tile_cycles = 0;
       exp_query_span = 0;
+      exp_query_floor = 0;
       exp_load = '0;
       exp_pairs = '0;
     endfunction
@@ -367,6 +374,10 @@ package rbb_bench_pkg;
         void'(send_queue.pop_front());
         send_index = 0;
       end
+    endfunction
+
+    function void note_ingest_stall();
+      if (send_queue.size() != 0 && send_index != 0) send_queue[0].ingest_stalls++;
     endfunction
 
     function void accept_voxel();
@@ -454,6 +465,7 @@ package rbb_bench_pkg;
       exp_tiles++;
       exp_tile_cycles = run.cycles();
       exp_query_span = run.done_cycle - run.last_cycle;
+      exp_query_floor = run.tc.window_reads;
       exp_load = run.tc.load_word();
       exp_pairs = run.tc.pairs;
     endfunction
@@ -775,9 +787,13 @@ package rbb_bench_pkg;
         if (longint'(tile_cycles) != exp_tile_cycles) begin
           report_error($sformatf("TILE_CYCLES reads %0d, the bench counts %0d %s", tile_cycles, exp_tile_cycles, when));
         end
-        if (query_cycles == 0 || longint'(query_cycles) > exp_query_span + QUERY_SPAN_SLACK) begin
+        if (longint'(query_cycles) > exp_query_span + QUERY_SPAN_SLACK) begin
           report_error($sformatf("QUERY_CYCLES reads %0d, more than the %0d cycles from the last voxel to tile-last %s",
                                  query_cycles, exp_query_span, when));
+        end
+        if (query_cycles == 0 || longint'(query_cycles) < exp_query_floor) begin
+          report_error($sformatf("QUERY_CYCLES reads %0d, fewer than the %0d windows that the busiest owner reads %s",
+                                 query_cycles, exp_query_floor, when));
         end
       end
     endtask
@@ -837,10 +853,11 @@ package rbb_bench_pkg;
         report_error($sformatf("tile %s: LOAD reads 0x%08h, the model's heaviest list is %0d entries in slice %0d",
                                run.tc.name, load, run.tc.load_entries, run.tc.load_slice));
       end
-      in_target = run.tc.voxels == TILE_VOXELS && heaviest <= STATED_LOAD && run.tc.hit_rate() <= 0.5;
+      in_target = run.tc.voxels == TILE_VOXELS && heaviest <= RATE_TARGET_LOAD && run.tc.hit_rate() <= 0.5;
       $display("INFO tile %s: %0d cycles (TILE_CYCLES %0d), QUERY_CYCLES %0d, %0.2f queries per cycle, heaviest list %0d, hit rate %0.3f",
                run.tc.name, tile_cycles, register_cycles, query_cycles, queries_per_cycle, heaviest, run.tc.hit_rate());
-      if (in_target && tile_cycles > FULL_TILE_CYCLES) begin
+      if (run.tc.voxels == TILE_VOXELS && heaviest <= CYCLE_TARGET_LOAD && run.tc.hit_rate() <= 0.5
+          && tile_cycles > FULL_TILE_CYCLES) begin
         report_error($sformatf("tile %s takes %0d cycles, over the target of %0d", run.tc.name, tile_cycles, FULL_TILE_CYCLES));
       end
       if (in_target && queries_per_cycle < MIN_QUERIES_PER_CYCLE) begin

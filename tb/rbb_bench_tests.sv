@@ -53,51 +53,32 @@ package rbb_bench_tests;
     task test_planar();
       tile_run run;
       tile_run long_run;
-      tile_run slowest;
       longint tile_cycles;
-      longint worst_cycles;
       real queries_per_cycle;
-      real worst_queries;
       bit in_target;
-      bit all_in_target;
 
       start_bench();
       ready_mode = READY_ALWAYS;
       gap_percent = 0;
-      worst_cycles = 0;
-      worst_queries = 1.0e9;
-      all_in_target = 1'b1;
-      slowest = null;
       for (int i = 0; i < 2; i++) begin
-        run = queue_tile(i == 0 ? "flat_xy" : "wall_xz");
+        run = queue_tile(i == 0 ? "wall_xz" : "wall_yz");
         wait_done(run);
         settle();
         check_registers({"after tile ", run.tc.name});
         measure_tile(run, tile_cycles, queries_per_cycle, in_target);
-        all_in_target &= in_target;
-        if (tile_cycles > worst_cycles) begin
-          worst_cycles = tile_cycles;
-          slowest = run;
-        end
-        if (queries_per_cycle < worst_queries) worst_queries = queries_per_cycle;
       end
 
-      // the third wall is closed by its 4,096th voxel, and the next voxel starts a tile
-      long_run = queue_tile("wall_yz", 1'b1);
+      // the plane is closed by its 4,096th voxel, and the next voxel starts a tile
+      long_run = queue_tile("flat_xy", 1'b1);
       run = queue_tile("one");
       wait_done(run);
       settle();
       check_registers("after the long tile and a one-voxel tile");
-      $display("INFO tile wall_yz (long): %0d cycles", long_run.cycles());
+      $display("INFO tile flat_xy (long): %0d cycles", long_run.cycles());
       if (long_run.cycles() > FULL_TILE_CYCLES) begin
-        report_error($sformatf("tile wall_yz takes %0d cycles, over the target of %0d", long_run.cycles(), FULL_TILE_CYCLES));
-      end
-      if (long_run.cycles() > worst_cycles) begin
-        worst_cycles = long_run.cycles();
-        slowest = long_run;
+        report_error($sformatf("tile flat_xy takes %0d cycles, over the target of %0d", long_run.cycles(), FULL_TILE_CYCLES));
       end
       clear_and_check(CLEAR_LONG, "after clearing LONG");
-      print_figures(slowest, worst_cycles, worst_queries, all_in_target);
     endtask
 
     // SMALL TILES
@@ -113,6 +94,8 @@ package rbb_bench_tests;
     endfunction
 
     task test_small();
+      tile_run run;
+
       // tile-last on the first voxel after reset
       start_bench("one");
       settle();
@@ -141,6 +124,21 @@ package rbb_bench_tests;
       void'(queue_tile("remote_last"));
       settle();
       check_registers("after short tiles at full rate");
+
+      // one slice's insert queue fills, so vox_ready must fall
+      run = queue_tile("burst");
+      wait_done(run);
+      settle();
+      check_registers("after a burst to one slice");
+      if (run.ingest_stalls == 0) begin
+        report_error("vox_ready never fell while 32 voxels of one slice arrived back to back");
+      end
+      $display("INFO tile burst: vox_ready low for %0d cycles of its ingest", run.ingest_stalls);
+
+      // window pairs one address bit apart, written back to back in every slice
+      run_tile("address_bits");
+      settle();
+      check_registers("after window pairs one address bit apart");
     endtask
 
     // BACK-PRESSURE ACROSS A TILE BOUNDARY
@@ -160,55 +158,56 @@ package rbb_bench_tests;
       wait_done(b);
     endtask
 
-    task test_skewed();
-      start_bench();
-      ready_mode = READY_ALWAYS;
-      gap_percent = 0;
-
-      // the skewed tile is split, the one-voxel tile behind it is not
-      stall_across_boundary("skewed", "one", 6000);
-      settle();
-      check_registers("after the skewed tile and a one-voxel tile");
-    endtask
-
     task test_overflow();
+      tile_run chain[3];
+
       start_bench();
       ready_mode = READY_BURSTS;
       gap_percent = 10;
-      run_tile("overflow");
+
+      // the overflow tile is split, the one-voxel tile taken in behind its stalled drain is not
+      stall_across_boundary("overflow", "one", 2500);
       settle();
-      check_registers("after the overflow tile");
+      check_registers("after the overflow tile and a one-voxel tile");
       clear_twice(CLEAR_OVERFLOW, CLEAR_COUNTERS, "after clearing OVERFLOW and the counters");
       clear_and_check(CLEAR_SPLIT, "after clearing SPLIT");
-      run_tile("one");
-      settle();
-      check_registers("after a one-voxel tile");
+
+      // tile chains behind stalls
+      // Each tile is taken in while the one before it waits for rb_ready, and TILE_CYCLES of the
+      // last tile spans the end of the one before. The two chains end on an odd and an even tile.
+      for (int round = 0; round < 2; round++) begin
+        ready_mode = READY_ALWAYS;
+        chain[0] = queue_tile("remote_last");
+        for (int i = 1; i < 3; i++) begin
+          wait_offset(chain[i - 1], OFFSET_COUNT - 2);
+          ready_mode = READY_LOW;
+          chain[i] = queue_tile(i == 1 ? "duplicates" : "two_voxel_r2");
+          wait_clk(500);
+          if (chain[i].last_cycle < 0) report_error($sformatf("tile %0d of a chain was not taken in during the stall", i));
+          ready_mode = READY_ALWAYS;
+        end
+        wait_done(chain[2]);
+        settle();
+        check_registers("after a chain of tiles, each behind a stall");
+      end
     endtask
 
     task test_shared();
       start_bench();
 
-      // back to back on shared coordinates, both store halves wrapping
+      // back to back on shared coordinates, both store halves wrapping, rb_ready low across the boundary
       ready_mode = READY_RANDOM;
       ready_percent = 60;
       gap_percent = 5;
-      void'(queue_tile("shared_first"));
-      void'(queue_tile("shared_second"));
+      stall_across_boundary("shared_first", "shared_second", 3000);
       settle();
       check_registers("after two tiles on shared coordinates");
-
-      // rb_ready low across a tile boundary with the next tile queued
-      ready_mode = READY_ALWAYS;
-      gap_percent = 0;
-      stall_across_boundary("shared_first", "shared_second", 6000);
-      settle();
-      check_registers("after a stall across a tile boundary");
 
       // long back-pressure
       ready_mode = READY_RANDOM;
       ready_percent = 15;
       gap_percent = 20;
-      run_tile("middle");
+      run_tile("random_3");
       settle();
       check_registers("after a tile under heavy back-pressure");
     endtask
@@ -554,7 +553,6 @@ package rbb_bench_tests;
         "lowhit":      test_lowhit();
         "planar":      test_planar();
         "small":       test_small();
-        "skewed":      test_skewed();
         "overflow":    test_overflow();
         "shared":      test_shared();
         "apb":         test_apb();

@@ -86,7 +86,10 @@ module rbb_tb;
       return;
     end
     if (vox_valid && vox_ready) env.accept_voxel();
-    if (vox_valid && !vox_ready) return;
+    if (vox_valid && !vox_ready) begin
+      env.note_ingest_stall();
+      return;
+    end
     if (env.send_queue.size() != 0 && $urandom_range(99) >= env.gap_percent) begin
       vox_valid <= 1'b1;
       vox_data <= env.voxel_word();
@@ -221,10 +224,9 @@ module rbb_tb;
     case (env.test)
       "workload": cycle_limit = 40000;
       "lowhit":   cycle_limit = 80000;
-      "planar":   cycle_limit = 100000;
-      "skewed":   cycle_limit = 60000;
-      "overflow": cycle_limit = 60000;
-      "shared":   cycle_limit = 150000;
+      "planar":   cycle_limit = 60000;
+      "overflow": cycle_limit = 80000;
+      "shared":   cycle_limit = 80000;
       default:    cycle_limit = 200000;
     endcase
     void'($value$plusargs("cycle_limit=%d", cycle_limit));

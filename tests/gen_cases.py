@@ -6,6 +6,7 @@ Run from the repository root: python3 tests/gen_cases.py
 
 import argparse
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -77,37 +78,24 @@ def remote_last_tile():
     return filler + neighbours + [centre]
 
 
-def overflow_tile(hot_slice=5, extra=6):
-    """Every coordinate of one slice in a 16 x 16 x 32 block at the range corner, a few more, and repeats.
+def overflow_tile(hot_slice=0, extra=6):
+    """The skewed tile of the design review, filled up: 1,024 voxels in one slice whose x-1 neighbours
+    lie elsewhere, six more of the slice, and three repeats.
 
-    Inside the block every query that reaches the hot slice hits, because the
-    full table ends a miss only after all 256 windows.
+    The hot voxels are every coordinate of the slice in two aligned 64 x 64 planes, which
+    puts exactly four in each window. The list and the table fill without an insert
+    passing a window, so a miss in the full table stops at its home window, and the six
+    voxels at the end are dropped.
     """
-    block = [rbb.pack(x, y, z) for z in range(32) for y in range(16) for x in range(16)]
-    hot = [c for c in block if rbb.slice_of_coord(c) == hot_slice]
-    face = [rbb.pack(16, y, z) for z in range(32) for y in range(16)]
-    coords = workloads.raster(hot + [c for c in face if rbb.slice_of_coord(c) == hot_slice][:extra])
-    for position in (10, 500, 900):
+    planes = [rbb.pack(x, y, z) for z in (8, 9) for y in range(64, 128) for x in range(128, 192)]
+    hot = [c for c in planes if rbb.slice_of_coord(c) == hot_slice]
+    above = [rbb.pack(x, y, 10) for y in range(64, 128) for x in range(128, 192)]
+    rng = np.random.default_rng(29)
+    coords = rng.permutation(hot + [c - 1 for c in hot]).tolist()
+    coords += [c for c in above if rbb.slice_of_coord(c) == hot_slice][:extra]
+    for position in (10, 900, 1500):
         coords.insert(position, coords[position - 3])
     return coords
-
-
-def skewed_tile(hot_slice=0, count=900):
-    """The skewed tile of the design review: 900 voxels in one slice whose x-1 neighbours lie elsewhere.
-
-    The hot voxels are all of their slice's coordinates in a block, so the
-    queries that reach the 88% full table hit, and the tile has no filler.
-    """
-    size = 10
-    while True:
-        block = [rbb.pack(x, y, z) for z in range(32) for y in range(size) for x in range(1, size + 1)]
-        hot = [c for c in block if rbb.slice_of_coord(c) == hot_slice]
-        if len(hot) >= count:
-            break
-        size += 1
-    hot = hot[:count]
-    rng = np.random.default_rng(29)
-    return rng.permutation(hot + [c - 1 for c in hot]).tolist()
 
 
 def burst_tile(slice_number=2, homes=(0x40, 0x41), count=32):
@@ -124,6 +112,32 @@ def burst_tile(slice_number=2, homes=(0x40, 0x41), count=32):
         groups.append([int(c) for c in group if (c & 0xFF) < 255 and (c >> 16) < 31])
     burst = [groups[i % len(groups)][i // len(groups)] for i in range(count)]
     return burst + [c + 1 for c in burst] + [c + (1 << 16) for c in burst]
+
+
+def address_bit_tile(seed=41):
+    """In every slice, back-to-back voxel pairs whose home windows differ in one address bit each, then
+    their +x neighbours.
+
+    Each pair takes slot 0 of two empty windows in consecutive cycles, so a table
+    address bit that is lost or stuck merges the two writes and loses a pair.
+    """
+    rng = np.random.default_rng(seed)
+    everything = np.arange(1 << 21, dtype=np.int64)
+    everything = everything[(everything & 0xFF) < 255]
+    hashes = rbb.hash11_array(everything)
+    pairs = {}
+    for slice_number in range(rbb.SLICES):
+        used = set()
+        for bit in range(8):
+            while True:
+                window = int(rng.integers(256))
+                if window not in used and window ^ (1 << bit) not in used:
+                    break
+            used.update((window, window ^ (1 << bit)))
+            pairs[slice_number, bit] = [int(rng.choice(everything[hashes == (slice_number << 8 | w)]))
+                                        for w in (window, window ^ (1 << bit))]
+    coords = [c for bit in range(8) for slice_number in range(rbb.SLICES) for c in pairs[slice_number, bit]]
+    return coords + [c + 1 for c in coords]
 
 
 def half_walls():
@@ -178,7 +192,6 @@ def catalogue():
         "wall_xz": wall_xz,
         "wall_yz": wall_yz,
         "heavy": workloads.coords("heavy_700"),
-        "skewed": skewed_tile(),
         "two_voxel_r2": workloads.coords("two_voxel_r2"),
         "one": one_voxel(),
         "empty": empty_tile(),
@@ -186,6 +199,7 @@ def catalogue():
         "duplicates": duplicate_tile(),
         "remote_last": remote_last_tile(),
         "burst": burst_tile(),
+        "address_bits": address_bit_tile(),
         "overflow": overflow_tile(),
         "middle": middle_tile(),
         "shared_first": first,
@@ -212,14 +226,23 @@ def half_peak(tile):
     return int(totals.max(axis=1).min())
 
 
+def queue_depths():
+    """ROB, probe queue, VOQ and insert queue depths as the RTL package sets them."""
+    text = (ROOT / "rtl" / "rbb_pkg.sv").read_text()
+    depth = {name: int(re.search(rf"localparam int {name} = (\d+);", text).group(1))
+             for name in ("ROB_DEPTH", "PQ_DEPTH", "VOQ_DEPTH", "INS_DEPTH")}
+    return dict(rob_depth=depth["ROB_DEPTH"], pq_depth=depth["PQ_DEPTH"], voq_depth=depth["VOQ_DEPTH"],
+                ins_depth=depth["INS_DEPTH"])
+
+
 def overflow_bits_decide(tile):
     """In the queueing model the tile runs at 6 queries a cycle with the overflow bits and below it without.
 
     Slice 0 must also read the most windows, so that its own bits decide.
     """
     reads = tile.windows["reads"]
-    with_bits = queue_model.simulate("lowhit", tile, queue_model.Config())
-    without_bits = queue_model.simulate("lowhit", tile, queue_model.Config(overflow_bits=False))
+    with_bits = queue_model.simulate("lowhit", tile, queue_model.Config(**queue_depths()))
+    without_bits = queue_model.simulate("lowhit", tile, queue_model.Config(**queue_depths(), overflow_bits=False))
     return (reads.index(max(reads)) == 0 and with_bits.queries_per_cycle >= 1.03 * queue_model.REQUIRED_QPC
             and without_bits.queries_per_cycle < 0.97 * queue_model.REQUIRED_QPC)
 
@@ -234,14 +257,15 @@ def check_plan(tiles):
         "wall_xz": lambda t: t.load[0] == 256 and min(len(entries) for entries in t.lists) == 256,
         "wall_yz": lambda t: t.load[0] == 256 and min(len(entries) for entries in t.lists) == 256,
         "heavy": lambda t: 600 < t.load[0] <= 768 and not t.split,
-        "skewed": lambda t: t.load == (900, 0) and t.split and not t.overflow and owner_offset_peak(t) > 800,
         "two_voxel_r2": lambda t: t.pair_count == 2,
         "empty": lambda t: t.pair_count == 0,
         "edges": lambda t: t.pair_count > 0,
         "duplicates": lambda t: t.duplicates > 10 and t.duplicate_indices[-1] == len(t.voxels) - 1,
         "remote_last": lambda t: len(t.pairs[0]) > 0,
         "burst": lambda t: all(t.slice_of(i) == 2 for i in range(32)) and sum(t.insert_windows[:32]) > 2 * 32,
-        "overflow": lambda t: t.overflow and t.split and t.duplicates > 0,
+        "address_bits": lambda t: t.duplicates == 0 and all(len(t.pairs[k]) >= 128 for k in (0, 17)),
+        "overflow": lambda t: (t.load == (1024, 0) and t.split and t.overflow and t.duplicates == 3 and t.drops == 6
+                               and owner_offset_peak(t) > 800 and not any(t.overflow_bits[0])),
         "shared_first": lambda t: half_peak(t) > 512,
         "shared_second": lambda t: half_peak(t) > 512,
     }
