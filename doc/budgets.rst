@@ -95,7 +95,7 @@ The last slice's ``ft_out`` reaches the port by 410 ps, inside the 470 ps that
 a 500 ps output budget leaves.
 
 Inside the slice, ``ft_in`` enters on the north edge and crosses the SRAM row
-on M5, 42 um with no buffer, and the flop drives ``ft_out`` across the 38 um
+on M5, 42 um with no buffer, and the flop drives ``ft_out`` across the 42 um
 logic region to the south edge. Both are near 100 ps, well inside 370.
 
 Hold
@@ -151,7 +151,9 @@ Exceptions
 The constraints hold these exceptions, each with its reason beside it.
 
 - ``scan_mode`` and ``scan_en`` are held by case analysis at 0 in the
-  functional mode and at 1 in shift mode.
+  functional mode and at 1 in shift mode. The slice flow reads a third SDC
+  that leaves both free at the functional clock, so that the shift paths get
+  hold repair too.
 - Paths between ``clk`` and ``pclk`` are bounded to 1,000 ps with
   ``-ignore_clock_latency``, and their hold checks are cut. Every such path
   goes through an ``rbb_sync`` handshake or carries a word that the handshake

@@ -82,7 +82,7 @@ model's tile set.
        at load 0.75, and the tile about 34,000 cycles.
      - high
      - The interface specification states the heaviest load that meets
-       24,000 cycles (640 entries) and 6 queries a cycle (592). Queues and
+       24,000 cycles (632 entries) and 6 queries a cycle (584). Queues and
        credits are sized for the hottest slice. The model showed a margin of
        -5.7% without per-window overflow bits, so the slices have them.
        Heavier tiles are a known limit.

@@ -12,9 +12,10 @@ Placement
 ---------
 
 The block sits in the feature path, with the feature buffer on its north side
-and the sparse MAC array on its south side. The first outline is about
-368 x 368 um ([pending runs/first_synthesis.rst] after the outline is
-recomputed from the synthesised partition).
+and the sparse MAC array on its south side. With the partition of the first
+synthesis the outline is about 375 x 380 um (First synthesis run record,
+section Outline). It grows if the top's floorplan needs a spine wider than
+30 um, and that floorplan has not been made yet.
 
 ====== ======================================================================
 edge   ports
@@ -60,8 +61,8 @@ Clocks and resets
 signal        requirement
 ============= ==================================================================
 ``clk``       1.0 GHz in ``func``, 100 MHz in ``shift``. The H-tree root is at
-              the spine centre and the insertion delay is at most 600 ps
-              ([pending runs/clock_tree.rst])
+              the spine centre and the insertion delay is at most 600 ps.
+              The tree is not built yet
 ``pclk``      100 MHz, asynchronous to ``clk``. Replaced by ``clk`` inside the
               block while ``scan_mode`` = 1
 ``rst_n``     asynchronous assertion and release, at least 32 ``clk`` cycles
@@ -125,11 +126,17 @@ There are 68 chains, eight in each partition and four in the top, each balanced
 within 10% of the others of its level. They shift at 100 MHz on ``clk``. In the
 RTL ``scan_out`` is driven 0, and the chains exist only in the netlist.
 
+The scan flops (SDFH) have only an inverted output, so the shift data is
+inverted at every stage. A pattern comes out of a chain of odd length
+inverted. In a partition the chains are cut by location into horizontal bands,
+and each starts and ends near the east edge. The flow writes the order of each
+chain to scan_chains.txt in the partition's reports.
+
 ================================ ======================================
 figure                           value
 ================================ ======================================
-longest chain, partition         [pending runs/scan_chains.rst]
-longest chain, top               [pending runs/scan_chains.rst]
+longest chain, partition         535 flops (four of 535, four of 534)
+longest chain, top               not built yet
 ================================ ======================================
 
 Power
@@ -144,11 +151,11 @@ chip bump grid needs the top IR analysis repeated.
 ==================================== ===================================
 figure                               value
 ==================================== ===================================
-power, workload                      about 290 mW estimated
-                                     ([pending runs/power_grid.rst])
-current per rail at 0.70 V           about 0.41 A, about 52 mA per bump
-static drop, top share               1.5% ([pending runs/power_grid.rst])
-static drop, partition share         1.5% ([pending runs/power_grid.rst])
+power, workload                      about 300 mW estimated, not measured
+                                     yet
+current per rail at 0.70 V           about 0.43 A, about 54 mA per bump
+static drop, top share               1.5% budget, not measured yet
+static drop, partition share         1.5% budget, not measured yet
 ==================================== ===================================
 
 The 3% static drop of the block is split between the two levels, with 2 mW per
@@ -158,10 +165,10 @@ Known limits
 ------------
 
 - A full tile meets 24,000 cycles only while its heaviest slice lists at most
-  600 entries. Tiles whose heaviest slice lies between that and the split
-  threshold of 768 are slower, roughly in proportion to the load, and take about
-  34,000 cycles at 768. The LOAD register reports the heaviest list of the last
-  tile.
+  632 entries, and its queries run at 6 a cycle up to 584. Tiles whose heaviest
+  slice lies between 632 and the split threshold of 768 are slower, roughly in
+  proportion to the load, and take about 28,000 cycles at 768 in the queueing
+  model. The LOAD register reports the heaviest list of the last tile.
 - A tile flagged for a split is still processed in full, with the same slowdown.
 - A slice with 1,024 entries has a completely full table. A miss there ends
   only after all 256 windows, which is slow but bounded.

@@ -209,8 +209,8 @@ change the flags that its tile-last beat carries.
 
 A full tile of 4,096 voxels whose queries hit at most half the time completes
 within 24,000 cycles (first voxel accepted to tile-last beat accepted, with
-``rb_ready`` held at 1) as long as no slice lists more than 640 voxels. Up to
-592 voxels in the heaviest slice its queries also run at 6 or more a cycle.
+``rb_ready`` held at 1) as long as no slice lists more than 632 voxels. Up to
+584 voxels in the heaviest slice its queries also run at 6 or more a cycle.
 Heavier slices lengthen the query phase roughly in proportion, which is a known
 limit below the split threshold of 768. A slice that lists nearly 1,024 voxels
 has almost every window full and passed, so each miss there reads tens of

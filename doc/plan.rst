@@ -254,30 +254,46 @@ the first window that no insert has passed. It brings the hot engine back to
 84% to 92%. Without the bits, a tile at 600 entries and few hits still meets
 24,000 cycles (about 23,500 with a fully busy engine), but its query phase
 stretches to about 19,000 cycles, which is only 5.6 queries a cycle. The
-queueing model decides whether we add the bits, and it sizes the
-probe queue, the VOQs and the insert credits for the hottest slice with the
-offset barriers in place (runs/queue_model.rst).
+queueing model showed that the bits are needed, so every slice has them, and it
+sized the probe queue, the VOQs and the insert credits for the hottest slice
+with the offset barriers in place.
 
-=================================== ========== ===========================
-figure                              planned    queueing model
-=================================== ========== ===========================
-queries per cycle, 545 entries      6.0        [pending runs/queue_model.rst]
-hot probe engine busy, 50% hits     91%        [pending runs/queue_model.rst]
-hot probe engine busy, 0% hits      97%        [pending runs/queue_model.rst]
-overflow bits                       open       [pending runs/queue_model.rst]
-queue depths (PQ, VOQ, INS)         8, 4, 8    [pending runs/queue_model.rst]
-tile cycles, full tile, 50% hits    22,300     [pending runs/queue_model.rst]
-tile cycles, heaviest slice 600     < 24,000   [pending runs/queue_model.rst]
-queries per cycle, xy, xz, yz       6.0        [pending runs/queue_model.rst]
-=================================== ========== ===========================
+The measured figures below come from the testbench on the RTL at the depths of
+the package, or from the Queueing model runs record. The busy fraction of a
+probe engine is its window reads over the 17,749 cycles that 6 queries a cycle
+allow, as in the tables above.
 
-The interface specification states 600 entries as the heaviest slice load at
-which a full tile still meets 24,000 cycles. Tiles whose heaviest slice lies
-between that and the split threshold of 768 are slower, roughly in proportion
-to the load, and are a known limit. At 768 entries the generator alone needs
-26 x 768 = 19,968 cycles and the tile takes about 34,000 (design review, R6). A
-completely full table ends a miss only after 256 windows, which is slow but
-bounded.
+=================================== ========== ================== ============================================
+figure                              planned    measured           source
+=================================== ========== ================== ============================================
+queries per cycle, lidar tile       6.0        7.24 (525 entries) testbench, workload tile at 48% hits
+queries per cycle, low-hit tile     6.0        6.38 (580 entries) testbench, low-hit tile
+hot probe engine busy, 50% hits     91%        78% (525 entries)  Queueing model runs, lidar tiles
+hot probe engine busy, 0% hits      97%        89% (577 entries)  Queueing model runs, section Overflow bits
+overflow bits                       open       added              Queueing model runs, section Overflow bits
+queue depths (PQ, VOQ, INS)         8, 4, 8    16, 6, 4           Queueing model runs, sections Depths and
+                                                                  Crossbar depth after synthesis
+tile cycles, full tile, 48% hits    22,300     18,873             testbench, workload tile
+tile cycles, heaviest slice 632     < 24,000   23,755             Queueing model runs, section Crossbar
+                                                                  depth after synthesis
+tile cycles, heaviest slice 700     --         25,925             testbench, heavy tile
+queries per cycle, xy, xz, yz       6.0        7.87, 7.93, 7.94   Queueing model runs, section Results
+=================================== ========== ================== ============================================
+
+The model's cycle counts are at ``VOQ_DEPTH`` 8, the depth it chose before the
+top was synthesised. At 6 the lidar tiles take up to 2.8% more cycles and the
+low-hit tile runs 6.23 queries a cycle in the model. The sweep of the heaviest
+slice load was repeated at 6 (Queueing model runs, section Crossbar depth after
+synthesis).
+
+The interface specification states 632 entries as the heaviest slice load at
+which a full tile still meets 24,000 cycles, and 584 as the load up to which
+its queries run at 6 a cycle. Tiles whose heaviest slice lies between 632 and
+the split threshold of 768 are slower, roughly in proportion to the load, and
+are a known limit. At 768 entries the generator alone needs 26 x 768 = 19,968
+cycles. The design review estimated about 34,000 cycles for such a tile (R6),
+and the queueing model gives 27,205 to 27,973. A completely full table ends a
+miss only after 256 windows, which is slow but bounded.
 
 Crossbar. An input-queued 8x8 crossbar with one queue per input saturates near
 62% of its ports under uniform traffic because of head-of-line blocking, which
@@ -345,11 +361,11 @@ root, delayed to match the internal latency of the partitions.
 ================================== ===================== ==============================
 figure                             budget                measured
 ================================== ===================== ==============================
-insertion delay, port to flop      600 ps at most        [pending runs/clock_tree.rst]
-above the taps                     about 200 ps          [pending runs/clock_tree.rst]
-inside a partition                 about 250 ps          [pending runs/clock_tree.rst]
-tap arrival spread, both corners   25 ps                 [pending runs/clock_tree.rst]
-flop skew across both levels       100 ps                [pending runs/clock_tree.rst]
+insertion delay, port to flop      600 ps at most        not built yet
+above the taps                     about 200 ps          not built yet
+inside a partition                 about 250 ps          not built yet
+tap arrival spread, both corners   25 ps                 not built yet
+flop skew across both levels       100 ps                not built yet
 ================================== ===================== ==============================
 
 The 200 ps above the taps and 250 ps inside a partition leave about 150 ps of
@@ -404,16 +420,20 @@ Top ``rbb_top``. The partitions stand in two columns of four.
   farthest rows are about 140 um from them.
 
 The first outline is 5 + 2 x 164 + 30 + 5 = 368 um wide and
-5 + 4 x 82 + 3 x 10 + 5 = 368 um tall (design review, R9). We recompute it from
-the partition size after synthesis.
+5 + 4 x 82 + 3 x 10 + 5 = 368 um tall (design review, R9). The floorplan
+recomputes it from the partition size. With the partition of the first
+synthesis (167.616 x 84.780 um with its two-row margins) and a 30 um spine it
+becomes about 375 x 380 um on the site grid. The VOQs dominate the top, and the
+spine may need to be wider than 30 um for them. The top's floorplan run decides
+it and has not been made yet.
 
-=================================== ====================== ==============================
-figure                              plan                   after synthesis
-=================================== ====================== ==============================
-partition core                      164 x 82 um            [pending runs/first_synthesis.rst]
-partition utilisation               54%                    [pending runs/first_synthesis.rst]
-die outline                         368 x 368 um           [pending runs/first_synthesis.rst]
-=================================== ====================== ==============================
+=================================== ============ ======================= ====================================
+figure                              plan         measured                source
+=================================== ============ ======================= ====================================
+partition core                      164 x 82 um  167.616 x 83.700 um     First synthesis, section Outline
+partition utilisation               54%          53.7%                   Slice placement, section Results
+die outline                         368 x 368 um about 375 x 380 um      computed, top floorplan not run yet
+=================================== ============ ======================= ====================================
 
 Top pins by edge:
 
@@ -452,17 +472,17 @@ IR analysis of the top feeds each rail at its eight bump centres on M9.
 Per-rail current:
 
 - SRAMs: 96 x 2 mW = 192 mW with all active, as in the query phase.
-- Logic and clock: about 100 mW for 200,000 cells at about 0.5 uW each. This is
-  an estimate until the workload run gives the power (runs/power_grid.rst).
-- Total about 290 mW, or 0.41 A per rail at 0.70 V. A partition draws
-  24 + 11 = 35 mW (50 mA per rail), and each bump carries about 52 mA.
+- Logic and clock: about 110 mW for 220,000 cells at about 0.5 uW each. This is
+  an estimate, because the power of the workload has not been measured yet.
+- Total about 300 mW, or 0.43 A per rail at 0.70 V. A partition draws
+  24 + 11 = 35 mW (50 mA per rail), and each bump carries about 54 mA.
 
 ==================================== ============= ================================
 figure                               budget        measured
 ==================================== ============= ================================
-block power, workload                about 290 mW  [pending runs/power_grid.rst]
-static drop, partition               1.5%          [pending runs/power_grid.rst]
-static drop, top                     1.5%          [pending runs/power_grid.rst]
+block power, workload                about 300 mW  not measured yet
+static drop, partition               1.5%          not measured yet
+static drop, top                     1.5%          not measured yet
 ==================================== ============= ================================
 
 Timing budget
@@ -510,28 +530,38 @@ Size
 =============== ======== ============================================================
 level           cells    main contents
 =============== ======== ============================================================
-``rbb_slice``   23,000   ROB (32 entries of about 60 bits), probe queue, window
+``rbb_slice``   22,000   ROB (48 entries of about 32 bits), probe queue, window
                          registers, generator, store control, 256 feed flops
-``rbb_top``     16,000   VOQs and crossbar multiplexers, merge, ingest, APB and
-                         synchronisers, about 1,300 port buffers after floorplan
+``rbb_top``     45,000   VOQs (64 of 6 entries) and crossbar multiplexers, merge,
+                         ingest, APB and synchronisers, about 1,300 port buffers
+                         after floorplan
 =============== ======== ============================================================
 
-Eight slices and the top make about 200,000 cells.
+Eight slices and the top make about 220,000 cells.
 
-The listed contents of a slice may need only 12,000 to 15,000 cells (about
-3,100 flops), so we check the estimate at the first synthesis (design review,
-R8). ``ROB_DEPTH`` is then set, within 16 to 48, to come nearest to 23,000
-cells. If no depth comes near, we correct the planned size in this plan and
-neither pad nor cut the logic. The throughput at 32 entries is measured
-whatever depth is chosen.
+The slice was first planned at 23,000 cells, with ``ROB_DEPTH`` chosen within
+16 to 48 to come nearest to it and the logic neither padded nor cut (design
+review, R8). No depth reaches it. At 48 the slice has 22,046 cells, 4%
+short, so ``ROB_DEPTH`` is 48 and the slice plan is about 22,000 cells. The
+queueing model measured the throughput at the planned 32 entries and gives
+identical cycle counts at 16, 32 and 48.
 
-=================================== ========== ================================
-figure                              planned    first synthesis
-=================================== ========== ================================
-``rbb_slice`` cells                 23,000     [pending runs/first_synthesis.rst]
-``rbb_top`` cells                   16,000     [pending runs/first_synthesis.rst]
-``ROB_DEPTH``                       32         [pending runs/first_synthesis.rst]
-=================================== ========== ================================
+The top was planned at 16,000 cells, which is wrong by about three times. Its
+first synthesis at ``VOQ_DEPTH`` 8 had 52,844 cells, about 49,500 without
+buffers and ties, over the 48,000 that 1.5 times the specification's planned
+size of 32,000 allows. The VOQs make up almost all of it, so ``VOQ_DEPTH`` went
+to 6, which saves about 7,600 cells. The top plan is now about 45,000 cells, to
+be confirmed by its next synthesis.
+
+=================================== ========== ====================== ==============================
+figure                              planned    measured               source
+=================================== ========== ====================== ==============================
+``rbb_slice`` cells                 23,000     22,046                 First synthesis, section Slice
+``rbb_top`` cells                   16,000     52,844 (VOQ_DEPTH 8),  Queueing model runs, section
+                                               not synthesised yet    Crossbar depth after synthesis
+                                               at 6
+``ROB_DEPTH``                       32         48                     First synthesis, section Slice
+=================================== ========== ====================== ==============================
 
 Fixed names
 -----------
@@ -563,5 +593,5 @@ Fixed names
        ``FIGURE queries_per_cycle`` (26 x voxels over the cycles from the first
        query to the last retirement) and ``FIGURE heaviest_slice``. Only full
        tiles of 4,096 voxels whose heaviest slice is within the specification's
-       600 entries print them. A heavier tile prints its cycles under another
-       name
+       584 entries, and whose queries hit at most half the time, print them.
+       Any other tile prints its cycles under another name

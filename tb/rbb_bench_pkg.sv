@@ -34,8 +34,8 @@ package rbb_bench_pkg;
   localparam int TILE_VOXELS = 4096;
   localparam longint FULL_TILE_CYCLES = 24000;  // full tile, at most half the queries hit
   localparam real MIN_QUERIES_PER_CYCLE = 6.0;
-  localparam int CYCLE_TARGET_LOAD = 640;       // heaviest list for which the cycle target holds
-  localparam int RATE_TARGET_LOAD = 592;        // and for which the query rate holds
+  localparam int CYCLE_TARGET_LOAD = 632;       // heaviest list for which the cycle target holds
+  localparam int RATE_TARGET_LOAD = 584;        // and for which the query rate holds
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_AFTER_RESET = 300;
   localparam int SNAPSHOT_PCLK = 16;

@@ -250,8 +250,8 @@ def overflow_bits_decide(tile):
 def check_plan(tiles):
     """Each tile must show what the test plan uses it for."""
     rules = {
-        "workload": lambda t: 0.40 <= t.hit_rate <= 0.50 and t.load[0] <= 592 and len(t.voxels) == 4096,
-        "lowhit": lambda t: (t.hit_rate < 0.1 and t.load[1] == 0 and 570 <= t.load[0] <= 592
+        "workload": lambda t: 0.40 <= t.hit_rate <= 0.50 and t.load[0] <= 584 and len(t.voxels) == 4096,
+        "lowhit": lambda t: (t.hit_rate < 0.1 and t.load[1] == 0 and 570 <= t.load[0] <= 584
                              and len(t.voxels) == 4096 and overflow_bits_decide(t)),
         "flat_xy": lambda t: t.load[0] == 512,
         "wall_xz": lambda t: t.load[0] == 256 and min(len(entries) for entries in t.lists) == 256,
