@@ -57,7 +57,7 @@ model's tile set.
        every simulation and named as the macro models in the sign-off
        configuration.
      - ``+test=shared`` with tiles that share coordinates and wrap the
-       store halves. The four-state reset simulation is not built yet.
+       store halves. The four-state reset simulation runs on the same models.
    * - R4
      - With the first plan, a query of k+1 that reached slice 6 at cycle 100
        left before a query of k that arrived at cycle 103.
@@ -97,7 +97,8 @@ model's tile set.
      - medium
      - ``rbb_clock_gate`` opens while the reset is asserted.
      - ``+test=resets`` with each reset in mid-traffic. The four-state
-       reset simulation with no unknown control output is not built yet.
+       reset simulation (Icarus) finds no unknown control output after
+       reset, and fails on a clock gate without the reset term.
    * - R8
      - About 3,100 flops and 12,000 cells give 1,800 um2 and a core of
        152 x 76 um, but the SRAM row with six 8 um pin channels needs 153 um.

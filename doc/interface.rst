@@ -46,7 +46,8 @@ port               dir   clock   use
 Both streams use the usual valid/ready rule: a transfer happens on a rising
 edge where valid and ready are both 1. Once ``rb_valid`` is 1, ``rb_valid`` and
 ``rb_data`` hold until the transfer. ``vox_ready`` may fall without a transfer.
-The reserved bits of ``vox_data`` are ignored.
+The reserved bits of ``vox_data`` are ignored. After reset, no output is ever
+unknown, and ``rb_data`` is known while ``rb_valid`` is 0 too.
 
 The scan ports are present in the RTL for the layout's chains. In the RTL,
 ``scan_out`` is driven 0, and ``scan_en`` and ``scan_mode`` must be held 0 in
