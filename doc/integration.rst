@@ -135,7 +135,7 @@ chain to scan_chains.txt in the partition's reports.
 ================================ ======================================
 figure                           value
 ================================ ======================================
-longest chain, partition         535 flops (four of 535, four of 534)
+longest chain, partition         534 flops (four of 534, four of 533)
 longest chain, top               not built yet
 ================================ ======================================
 

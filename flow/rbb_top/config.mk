@@ -1,4 +1,4 @@
-export TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export FLOW_DIR := $(abspath $(TOP_DIR)/..)
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
@@ -37,7 +37,9 @@ export ADDER_MAP_FILE =
 
 # FLOORPLAN
 # Spine, channel and edge-strip widths in um; the outline follows from the partition size.
-export TOP_SPINE_WIDTH = 30
+# The spine holds the crossbar, so its width comes from the spine's cell area rather
+# than from the wires that cross it.
+export TOP_SPINE_WIDTH = 48
 export TOP_CHANNEL_WIDTH = 10
 export TOP_STRIP_WIDTH = 5
 export TOP_PARTITION_HALO = 1.0
@@ -60,3 +62,4 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/top_repair_place.tcl

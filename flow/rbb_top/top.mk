@@ -6,10 +6,15 @@ endif
 
 # PARTITION VIEWS
 # "estimate" plans the top from the slice's planned size and port table. "abstract" is
-# written from the slice's own database at TOP_SLICE_STAGE (3_place or later).
+# written from the slice's own database at TOP_SLICE_STAGE (3_place or later), so the top
+# can start before the slice is routed. "final" takes the routed slice's hand-off views.
 TOP_SLICE_SOURCE ?= abstract
 TOP_SLICE_STAGE ?= 3_place
-TOP_SLICE_VIEWS = $(BUILD_DIR)/rbb_top/slice_$(TOP_SLICE_SOURCE)
+ifeq ($(TOP_SLICE_SOURCE),final)
+TOP_SLICE_VIEWS ?= $(BUILD_DIR)/rbb_slice/views
+else
+TOP_SLICE_VIEWS ?= $(BUILD_DIR)/rbb_top/slice_$(TOP_SLICE_SOURCE)
+endif
 TOP_RESULTS = $(call orfs_results,rbb_top,base)
 TOP_REPORTS = $(call orfs_reports,rbb_top,base)
 
@@ -38,7 +43,11 @@ $(BUILD_DIR)/rbb_top/slice_abstract/rbb_slice.lef: $(call orfs_results,rbb_slice
 	$(call slice_views,fast)
 	test -s $(dir $@)rbb_slice_slow.lib && test -s $(dir $@)rbb_slice_fast.lib && test -s $@
 
+ifeq ($(TOP_SLICE_SOURCE),final)
+top-views: slice-views
+else
 top-views: $(TOP_SLICE_VIEWS)/rbb_slice.lef
+endif
 
 # STAGES
 top-synth: top-views

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import re
 from pathlib import Path
 
@@ -11,7 +10,7 @@ M5_OFFSET = 0.012
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.192
 
-# partition M5 straps: VDD, then VSS one strap pitch later
+# partition M5 straps in VDD and VSS pairs
 STRAP_WIDTH = 0.12
 STRAP_SPACING = 0.072
 STRAP_PITCH = 2.16

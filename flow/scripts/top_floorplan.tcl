@@ -48,7 +48,6 @@ dict for {slice inst} $partitions {
 }
 
 # PORTS
-
 proc pin_center { inst pin_name } {
   set box [[$inst findITerm $pin_name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -56,34 +55,16 @@ proc pin_center { inst pin_name } {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-proc place_on_edge { names edge center pitch } {
-  if { [llength $names] == 0 } {
-    return
-  }
+# Spread ports over one side edge on M4 tracks, centred on a height.
+proc place_on_side { names side center pitch } {
   set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set die_width [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
-  set die_height [expr {[$die dy] / double([$block getDbUnitsPerMicron])}]
-  if { $edge eq "west" || $edge eq "east" } {
-    set layer M4
-    set size {0.192 0.024}
-    set track_pitch 0.048
-  } else {
-    set layer M5
-    set size {0.024 0.192}
-    set track_pitch 0.048
-  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$side eq "west" ? 0 : [[$block getDieArea] xMax] / double($dbu)}]
   set first [expr {$center - ([llength $names] - 1) * $pitch / 2.0}]
   set index 0
   foreach name $names {
-    set along [expr {0.012 + round(($first + $index * $pitch - 0.012) / $track_pitch) * $track_pitch}]
-    switch $edge {
-      west { set location [list 0 $along] }
-      east { set location [list $die_width $along] }
-      north { set location [list $along $die_height] }
-      south { set location [list $along 0] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+    set y [expr {0.012 + round(($first + $index * $pitch - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.192 0.024} \
       -force_to_die_boundary
     incr index
   }
@@ -114,7 +95,7 @@ foreach {slice base} {0 0 4 256} {
 }
 
 # The clock enters at the middle channel, on the line of the H-tree root.
-place_on_edge {clk} west $center_y 0.048
+place_on_side {clk} west $center_y 0.048
 
 # Stream and APB ports sit around the middle, where ingest, merge and the
 # registers are placed in the spine. Scan ports of slices s and s + 4 face
@@ -131,8 +112,8 @@ set west_lower [concat [port_names pclk] [port_names presetn] [port_names paddr*
   [port_names prdata*] [port_names pready] [port_names pslverr]]
 set upper_center [expr {$center_y + $channel / 2 + 1 + [llength $west_upper] * $middle_pitch / 2}]
 set lower_center [expr {$center_y - $channel / 2 - 1 - [llength $west_lower] * $middle_pitch / 2}]
-place_on_edge $west_upper west $upper_center $middle_pitch
-place_on_edge $west_lower west $lower_center $middle_pitch
+place_on_side $west_upper west $upper_center $middle_pitch
+place_on_side $west_lower west $lower_center $middle_pitch
 
 for {set row 0} {$row < 4} {incr row} {
   set names {}
@@ -143,10 +124,10 @@ for {set row 0} {$row < 4} {incr row} {
   }
   set row_center [expr {$stack_bottom + (3 - $row) * ($partition_height + $channel) \
     + $partition_height / 2}]
-  place_on_edge $names west $row_center 0.768
+  place_on_side $names west $row_center 0.768
 }
 
-place_on_edge [concat [port_names rb_valid] [port_names rb_ready] [port_names rb_data*]] \
+place_on_side [concat [port_names rb_valid] [port_names rb_ready] [port_names rb_data*]] \
   east $center_y $middle_pitch
 
 set unplaced {}
