@@ -13,9 +13,8 @@ Placement
 
 The block sits in the feature path, with the feature buffer on its north side
 and the sparse MAC array on its south side. With the partition of the first
-synthesis the outline is about 375 x 380 um (First synthesis run record,
-section Outline). It grows if the top's floorplan needs a spine wider than
-30 um, and that floorplan has not been made yet.
+synthesis and a 48 um spine the outline is 393.552 x 380.160 um (Top placement
+run record, section Outline).
 
 ====== ======================================================================
 edge   ports

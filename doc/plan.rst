@@ -411,9 +411,11 @@ Top ``rbb_top``. The partitions stand in two columns of four.
 - Slice s is in column s / 4 (0 = west) and row s % 4 (0 = north). The west
   column is R0 and the east column MY, so both face the spine with their pin
   edge.
-- The spine is about 30 um wide, because about 800 wires of queries, drains and
-  the insert bus cross its middle. Its vertical M5 and M7 tracks (48 and 64 nm
-  pitch) give about 1,090 tracks across 30 um.
+- The spine is 48 um wide. About 917 wires leave the four northern partitions
+  for its middle, which needs about 30 um of vertical M5 and M7 tracks at 85%
+  use, but the crossbar's queues hold about 9,500 um2 of cells, and at a
+  placement density of 0.55 over 360 um of height they need 48 um. Area, not
+  wires, sets the spine.
 - The channels between rows are 10 um (at most 12). Strips of about 5 um along
   the four die edges hold the port buffers.
 - The crossbar arbitration and the merge sit at mid-height in the spine, so the
@@ -423,16 +425,15 @@ The first outline is 5 + 2 x 164 + 30 + 5 = 368 um wide and
 5 + 4 x 82 + 3 x 10 + 5 = 368 um tall (design review, R9). The floorplan
 recomputes it from the partition size. With the partition of the first
 synthesis (167.616 x 84.780 um with its two-row margins) and a 30 um spine it
-becomes about 375 x 380 um on the site grid. The VOQs dominate the top, and the
-spine may need to be wider than 30 um for them. The top's floorplan run decides
-it and has not been made yet.
+becomes 393.552 x 380.160 um with the 48 um spine, on the site grid and the M4
+and M5 tracks (Top placement run record, section Outline).
 
 =================================== ============ ======================= ====================================
 figure                              plan         measured                source
 =================================== ============ ======================= ====================================
 partition core                      164 x 82 um  167.616 x 83.700 um     First synthesis, section Outline
 partition utilisation               54%          53.7%                   Slice placement, section Results
-die outline                         368 x 368 um about 375 x 380 um      computed, top floorplan not run yet
+die outline                         368 x 368 um 393.552 x 380.160 um    Top placement, section Outline    
 =================================== ============ ======================= ====================================
 
 Top pins by edge:
@@ -532,7 +533,7 @@ level           cells    main contents
 =============== ======== ============================================================
 ``rbb_slice``   22,000   ROB (48 entries of about 32 bits), probe queue, window
                          registers, generator, store control, 256 feed flops
-``rbb_top``     45,000   VOQs (64 of 6 entries) and crossbar multiplexers, merge,
+``rbb_top``     44,000   VOQs (64 of 6 entries) and crossbar multiplexers, merge,
                          ingest, APB and synchronisers, about 1,300 port buffers
                          after floorplan
 =============== ======== ============================================================
@@ -550,16 +551,17 @@ The top was planned at 16,000 cells, which is wrong by about three times. Its
 first synthesis at ``VOQ_DEPTH`` 8 had 52,844 cells, about 49,500 without
 buffers and ties, over the 48,000 that 1.5 times the specification's planned
 size of 32,000 allows. The VOQs make up almost all of it, so ``VOQ_DEPTH`` went
-to 6, which saves about 7,600 cells. The top plan is now about 45,000 cells, to
-be confirmed by its next synthesis.
+to 6, which saves about 7,600 cells. At depth 6 the top synthesises to 43,441
+cells (about 40,700 without buffers and ties), 35,401 of them in the crossbar,
+so the top plan is now about 44,000 cells.
 
 =================================== ========== ====================== ==============================
 figure                              planned    measured               source
 =================================== ========== ====================== ==============================
 ``rbb_slice`` cells                 23,000     22,046                 First synthesis, section Slice
 ``rbb_top`` cells                   16,000     52,844 (VOQ_DEPTH 8),  Queueing model runs, section
-                                               not synthesised yet    Crossbar depth after synthesis
-                                               at 6
+                                               43,441 (VOQ_DEPTH 6)   Crossbar depth after synthesis;
+                                                                      Top placement
 ``ROB_DEPTH``                       32         48                     First synthesis, section Slice
 =================================== ========== ====================== ==============================
 

@@ -7,12 +7,16 @@ figures are marked as such. Every figure rests on the abstract fakeram SRAM
 views (typical-only Liberty, derated 10%), so all of them are estimates.
 
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
-level               stage                   WNS (ps)  TNS (ps)  hold WNS (ps)    overflow  DRC       area (um2)        record
+level               stage                   WNS (ps)  TNS (ps)  hold WNS (ps)    overflow  DRC       cells / um2       record
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
-rbb_slice           synthesis, ROB 32       --        --        --               --        --        2,483 cells       First synthesis
-rbb_slice           synthesis, ROB 48       --        --        --               --        --        2,846 cells       First synthesis
-rbb_slice           placement, ROB 48       0 (+82)   0         -20.7 (no tree)  --        --        3,123 cells       Slice placement
-rbb_top             synthesis, VOQ 8        --        --        --               --        --        52,844 cells      Queueing model runs
+rbb_slice           synthesis, ROB 32       --        --        --               --        --        19,164 / 2,483    First synthesis
+rbb_slice           synthesis, ROB 48       --        --        --               --        --        22,046 / 2,846    First synthesis
+rbb_slice           placement, ROB 48       0 (+82)   0         -20.7 (no tree)  --        --        21,547 / 3,123    Slice placement
+rbb_top             synthesis, VOQ 8        --        --        --               --        --        52,844 / --       Queueing model runs
+rbb_top             placement, 30 um spine  -64.6     -224      --               --        --        -- / 11,731       Top placement
+rbb_top             synthesis, VOQ 6        --        --        --               --        --        43,441 / --       Top placement
+rbb_top             placement, 48 um spine  0 (+37.6) 0         +9.1 (no tree)   --        --        56,421 / 9,482    Top placement
+rbb_top             trial global route      0 (+24.1) 0         --               0         --        56,421 / 9,482    Top placement
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:
