@@ -111,32 +111,48 @@ if { [llength $problems] > 0 } {
 }
 
 # KEEP-OUTS
-# No standard cell may sit on an SRAM's halo, where its pins' hold buffers and wires go.
+# The rows stop at each SRAM's halo, where its pins' hold buffers and wires go. Global
+# placement may still spread cells over a halo, so cells are judged only on a legal
+# placement (TARGET_LEGAL=1).
 set halo_x [expr { round($::env(MACRO_ROWS_HALO_X) * $units) }]
 set halo_y [expr { round($::env(MACRO_ROWS_HALO_Y) * $units) }]
-set intruders 0
-set example ""
+set halos {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $halo_x }]
-  set x1 [expr { [$box xMax] + $halo_x }]
-  set y0 [expr { [$box yMin] - $halo_y }]
-  set y1 [expr { [$box yMax] + $halo_y }]
+  lappend halos [list [$inst getName] [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
+    [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
+}
+set problems {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach halo $halos {
+    lassign $halo name x0 y0 x1 y1
+    if { [$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0 } {
+      lappend problems "row [$row getName] runs into the halo of $name"
+    }
+  }
+}
+set legal [expr { [info exists ::env(TARGET_LEGAL)] && $::env(TARGET_LEGAL) }]
+if { $legal } {
   foreach cell $cells {
     if { ![$cell isPlaced] } {
       continue
     }
     set cell_box [$cell getBBox]
-    if { [$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 && [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0 } {
-      incr intruders
-      set example "[$cell getName] at [$inst getName]"
+    foreach halo $halos {
+      lassign $halo name x0 y0 x1 y1
+      if { [$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 && [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0 } {
+        lappend problems "[$cell getName] on the halo of $name"
+      }
     }
   }
 }
-if { $intruders > 0 } {
-  target_fail keepouts "$intruders cells on SRAM halos, such as $example"
+if { [llength $problems] > 0 } {
+  target_fail keepouts "[llength $problems] problems, such as [lindex $problems 0]"
+} elseif { $legal } {
+  target_pass keepouts "no row and no cell within the SRAM halos"
 } else {
-  target_pass keepouts "no cell within the SRAM halos"
+  target_pass keepouts "no row within the SRAM halos; cells are judged once legal"
 }
 
 # PIN SIDES

@@ -15,9 +15,14 @@ set inst [first_macro]
 set saved_orient [$inst getOrient]
 set saved_status [$inst getPlacementStatus]
 $inst setPlacementStatus PLACED
+set saved_box [$inst getBBox]
+set saved_x [$saved_box xMin]
+set saved_y [$saved_box yMin]
 $inst setOrient [expr { $saved_orient == "MY" ? "R0" : "MY" }]
+$inst setLocation $saved_x $saved_y
 write_db $::env(CASE_DIR)/macro_turned.odb
 $inst setOrient $saved_orient
+$inst setLocation $saved_x $saved_y
 $inst setPlacementStatus $saved_status
 
 # CELL ON A HALO
@@ -34,6 +39,15 @@ $cell setPlacementStatus PLACED
 write_db $::env(CASE_DIR)/cell_on_halo.odb
 $cell setLocation {*}$saved_location
 $cell setPlacementStatus $saved_status
+
+# ROW ON A HALO
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set macro_box [[first_macro] getBBox]
+set extra [odb::dbRow_create $block row_on_halo_case $site [$macro_box xMin] \
+  [expr { [$macro_box yMin] - [$site getHeight] }] R0 HORIZONTAL 4 [$site getWidth]]
+write_db $::env(CASE_DIR)/row_on_halo.odb
+odb::dbRow_destroy $extra
 
 # PLAIN FLIP-FLOP
 set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]

@@ -47,7 +47,8 @@ expect good pass all TARGET_ODB=$stage
 expect utilisation fail utilisation TARGET_ODB=$stage SLICE_UTILIZATION=0.60
 expect layers fail layers TARGET_ODB=$stage MAX_ROUTING_LAYER=M6
 expect macro_turned fail macros TARGET_ODB=$case_dir/macro_turned.odb
-expect cell_on_halo fail keepouts TARGET_ODB=$case_dir/cell_on_halo.odb
+expect cell_on_halo fail keepouts TARGET_ODB=$case_dir/cell_on_halo.odb TARGET_LEGAL=1
+expect row_on_halo fail keepouts TARGET_ODB=$case_dir/row_on_halo.odb
 expect pin_moved fail pins TARGET_ODB=$case_dir/pin_moved.odb
 expect plain_flop fail scan TARGET_ODB=$case_dir/plain_flop.odb
 
