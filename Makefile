@@ -1,4 +1,5 @@
 include flow/common.mk
+include flow/rbb_top/top.mk
 
 .PHONY: slice-synth slice-floorplan slice-place slice-picture ci-slice-place test-slice-checks slice-clean
 
