@@ -78,7 +78,7 @@ Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks: models, bench and mutants, slice through global placement with its checks, early constraint runs |
+| `.ci/run` | the landing checks: models, four-state reset simulation, bench and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 24 minutes on 15 cores) |
 | `python3 -m model.rbb_model --selftest` | reference model self-test |
 | `python3 -m model.queue_model --report` | queueing model tables (about 4 minutes) |
 | `python3 tests/gen_cases.py` | regenerates the bench cases |
