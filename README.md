@@ -15,7 +15,9 @@ columns, the east column mirrored, and the top logic in the 48 um spine.
 
 ## Status
 
-The figures below come from commit `1446fd1` and the bench of commit `4e5047f`.
+The bench figures come from commit `4e5047f`, the top placement from `1446fd1`
+and the slice placement from `b59ec08` (the slice RTL before the crossbar depth
+went from 8 to 6, which changes only the generator's credit count).
 The design is **not signed off**: the routed layouts and the full `signoff`
 runs of both levels are still open, and every open item is listed in
 `signoff/pending` with its figure.
