@@ -128,10 +128,17 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
 export SKIP_REPORT_METRICS = 1
 
 # TIMING REPAIR
-# Hold is repaired 8 ps past zero, because flat timing across both levels reads hold
-# 4 to 6 ps worse than the top alone.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 8
+# The margins cover what routing and extraction take from the global-route estimate. In the
+# make signoff run at 74c489b, global-route repair left every endpoint 10 ps past zero in
+# setup and 8 ps in hold, and sign-off on the routed, extracted top read -13.3 ps of setup
+# at SS (a reset into a crossbar slot's clock-gate enable, 23 ps lost) and -6.6 to -7.9 ps
+# of functional hold at FF (registers of one unit, 14 to 16 ps lost). Flat timing across
+# both levels reads hold a further 4 to 6 ps worse than the top alone.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 16
+# Hold margin of the paths from input ports in shift mode (flow/scripts/top_hold_repair.tcl,
+# class 4).
+export TOP_SHIFT_PORT_HOLD_MARGIN = 40
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after
 # extraction, up to 407 ps on the long channel nets that global-route repair had buffered to
 # the limit on its own parasitics. The margin is the slice's: 30%.

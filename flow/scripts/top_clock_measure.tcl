@@ -368,3 +368,96 @@ proc balance_regions { targets prefix } {
   }
   return $cells
 }
+
+# OPEN CLOCK PINS
+# The clock pins of registers, latches, clock gates and partitions that have no net. The top
+# run at commit 74c489b came out of the tree step with one crossbar slot's clock gate
+# unclocked (connected before the tree builder, open after the step), and sign-off then failed
+# on its 34 registers. Each is found by its master: a standard cell's CLK pin or a partition's
+# clk pin.
+proc open_clock_pins { } {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set pin_name [expr { [$master getName] eq "rbb_slice" ? "clk" : "CLK" }]
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm != "NULL" && [$iterm getNet] == "NULL" } {
+      lappend open $iterm
+    }
+  }
+  return $open
+}
+
+# Whether a clock net hangs below a spine tap or channel tap with no clock gate between: its
+# driver chain is followed up through buffers to the tap's net.
+proc tap_tree_net { net } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    if { [regexp {^clock_spine_(tap|channel)_\d+$} [$net getName]] } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Each open clock pin of a clock gate or register joins the net of the nearest pin of the
+# same kind (clock gate or not) that hangs on a tap's tree without a gate between, so that
+# its arrival is its neighbours'. The latency match and timing repair that follow see it
+# then. Returns the pins joined; an open pin of a partition, or one with no such neighbour,
+# stops the step.
+proc join_open_clock_pins { step } {
+  set open [open_clock_pins]
+  if { [llength $open] == 0 } {
+    return {}
+  }
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { ![dict exists $candidates tree [$net getName]] } {
+      dict set candidates tree [$net getName] [tap_tree_net $net]
+    }
+    if { [dict get $candidates tree [$net getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      set kind [string match ICG* [[$inst getMaster] getName]]
+      dict lappend candidates $kind [list $x $y $net]
+    }
+  }
+  set joined {}
+  foreach iterm $open {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] eq "rbb_slice" } {
+      utl::error FLW 851 "$step: the clock pin of partition [$inst getName] is open."
+    }
+    set kind [string match ICG* [[$inst getMaster] getName]]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach candidate [expr { [dict exists $candidates $kind] ? [dict get $candidates $kind] : {} }] {
+      lassign $candidate cx cy net
+      set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 852 "$step: no clock net on a tap's tree for the open pin [$inst getName]/CLK."
+    }
+    $iterm connect $best
+    lappend joined "[$inst getName]/CLK"
+    utl::warn FLW 849 [format "%s: %s/CLK was open; joined %s, the net of its nearest neighbour (%.1f um away)." \
+      $step [$inst getName] [$best getName] [expr { $best_distance / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
+  }
+  return $joined
+}

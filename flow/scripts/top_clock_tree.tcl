@@ -310,6 +310,43 @@ foreach iterm $spine_sinks {
   dict lappend region_sinks $best $part $iterm
 }
 
+# One channel tap a side. The channel sinks of a side stand in the middle channel between the
+# north and south branches, and the nearest tap split them between two regions at the
+# channel's middle line, so that registers of one unit (the ingest buffer) sat on two
+# channel trees matched to each other only at SS. At FF their delay cells came 60 ps apart,
+# and the routed top missed functional hold by 7.9 ps between them (make signoff run at
+# 74c489b). Every channel sink of a side now joins the region that holds most of them.
+foreach side {west east} {
+  set side_slices [expr { $side == "west" ? {0 1 2 3} : {4 5 6 7} }]
+  set counts {}
+  foreach slice $side_slices {
+    set count 0
+    if { [dict exists $region_sinks $slice] } {
+      foreach {part iterm} [dict get $region_sinks $slice] {
+        if { $part == "channel" } {
+          incr count
+        }
+      }
+    }
+    lappend counts [list $slice $count]
+  }
+  set home [lindex [lsort -integer -index 1 -decreasing $counts] 0 0]
+  foreach slice $side_slices {
+    if { $slice == $home || ![dict exists $region_sinks $slice] } {
+      continue
+    }
+    set kept {}
+    foreach {part iterm} [dict get $region_sinks $slice] {
+      if { $part == "channel" } {
+        dict lappend region_sinks $home channel $iterm
+      } else {
+        lappend kept $part $iterm
+      }
+    }
+    dict set region_sinks $slice $kept
+  }
+}
+
 set channel_nets {}
 dict for {slice tap} $spine_taps {
   lassign $tap tap_net tap_x tap_y side_net toward_branch

@@ -17,6 +17,15 @@
 #    synchronisers in the functional mode, so the delay added here costs that mode nothing.
 #    scan_en is released rather than held at 1, because OpenSTA passes no clock edge through
 #    an ICG whose SE is held at 1 and would leave the gated registers out.
+# 4. With scan_mode still at 1, the paths from input ports alone (every path launched by a
+#    register, latch or partition made false), to TOP_SHIFT_PORT_HOLD_MARGIN ps. The APB
+#    registers' shift clock goes through the clock mux's test input and its delay cells,
+#    whose routed arrival came about 30 ps later than at global route: the make signoff run
+#    at 74c489b missed shift hold by 30.1 ps from presetn into the APB reset synchroniser,
+#    19.0 ps from rst_n into the core's and 7.0 ps from pwdata into the APB registers, after
+#    this stage had repaired them to 2 ps. Those ports are constant during shift, and in the
+#    functional mode they are asynchronous resets or pclk-domain inputs with a 10 ns period,
+#    so the delay costs nothing there.
 #
 # parasitics: the estimate_parasitics argument of the stage (-placement or -global_routing), or
 # empty where extracted parasitics are loaded (the routed ECO), which are kept.
@@ -42,6 +51,13 @@ proc top_repair_hold { parasitics } {
   set_case_analysis 1 [get_ports scan_mode]
   top_hold_estimate $parasitics
   repair_timing_helper -hold -hold_margin 2
+
+  set launches [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells u_slice*] -filter "name == clk"]]
+  set_false_path -hold -from $launches
+  top_hold_estimate $parasitics
+  repair_timing_helper -hold -hold_margin $::env(TOP_SHIFT_PORT_HOLD_MARGIN)
+  unset_path_exceptions -hold -from $launches
+
   unset_case_analysis [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_mode]
 

@@ -8,6 +8,9 @@ unset_dont_touch $trunk_nets
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 source $::env(FLOW_DIR)/scripts/top_clock_measure.tcl
+# A clock pin that the tree builder left open joins its nearest neighbour's tap tree, with a
+# warning that names it (flow/scripts/top_clock_measure.tcl, open clock pins).
+join_open_clock_pins "After the tree builder"
 estimate_parasitics -placement
 
 # LATENCY MATCH
@@ -37,6 +40,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
 if { $cells != 0 } {
   utl::error FLW 847 "Latency match: the last round still added $cells delay cells."
 }
+join_open_clock_pins "After the latency match"
 
 # APB TREE
 # The APB clock's gated and ungated branches were built apart and came 92 ps apart at SS,
@@ -198,6 +202,10 @@ top_repair_hold -placement
 
 detailed_placement
 check_placement -verbose
+set open [open_clock_pins]
+if { [llength $open] > 0 } {
+  utl::error FLW 850 "[llength $open] clock pins open after the tree step: [lmap iterm $open { [$iterm getInst] getName }]"
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

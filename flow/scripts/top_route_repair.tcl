@@ -14,3 +14,10 @@ proc ::repair_timing_helper { args } {
   orfs_repair_timing_helper -setup
   top_repair_hold -global_routing
 }
+
+# No clock pin may reach routing open (flow/scripts/top_clock_measure.tcl, open clock pins).
+source $::env(FLOW_DIR)/scripts/top_clock_measure.tcl
+set open_pins [open_clock_pins]
+if { [llength $open_pins] > 0 } {
+  utl::error FLW 853 "[llength $open_pins] clock pins open at global route: [lmap iterm $open_pins { [$iterm getInst] getName }]"
+}
