@@ -385,6 +385,19 @@ side net, a spine tap of the same BUFx12f drives the spine sinks of its region.
   merge and APB core side in the middle channel, up to 170 um out. On the
   spine tap's own net they stretched the region's tree, and the sinks beside
   the tap came 50 ps after those at the far end.
+- Each side has one channel tap. The nearest tap split the middle channel's
+  sinks between the north and south regions at the channel's middle line, so
+  one unit's registers (the ingest buffer) sat on two trees matched only at
+  SS; at FF they came 60 ps apart and the routed top of the make signoff run
+  at 74c489b missed functional hold by 7.9 ps between them. Every channel sink
+  of a side now joins the region that holds most of them.
+- A clock pin that the tree builder leaves open joins the net of its nearest
+  neighbour of the same kind (clock gate or register) on a tap's tree, with a
+  warning (FLW-849) that names it, and the tree step and global route stop if
+  one is still open. In the runs at 74c489b and 1248c5b the tree builder left
+  the same crossbar slot gate (``g_output[7].g_queue[4].g_slot[2]``) open,
+  0.4 um from another slot gate's clock pin; the cause inside the builder is
+  not known.
 
 The tree builder grows a local tree on each spine and channel tap and below each
 clock gate (``-clk_nets``, 412 nets), and nothing on the trunk. The regions
@@ -439,9 +452,12 @@ derates, so we do not use it for the match.
 This match rests on placement estimates. The routed ECO stage (``make
 top-eco``, flow/scripts/top_eco.tcl, on the routed top ahead of finish)
 measures it again on the extracted top at SS, with the taps' extracted
-arrivals as the reference. The stage is written but not yet part of ``make
-top-final``: its first trials on the release top repaired timing but stopped in
-detailed routing (runs/rbb_top_route.rst).
+arrivals as the reference. The stage repairs slew, setup and hold on the
+extracted top, legalises the changed cells with every other cell locked, and
+routes the whole top again: globally in a session of its own
+(flow/scripts/top_eco_route.tcl) and in detail by the flow's route step.
+Rerouting only the changed nets on guides of their own stopped the detailed
+router in four trials on the release top (runs/rbb_top_route.rst).
 
 - A region whose spine registers' mean lies more than 10 ps
   (``TOP_CLOCK_ECO_PS``) after the middle of its partition's flops loses delay
@@ -660,9 +676,14 @@ Timing budget
        OCV on the two partition trees and the uncertainty, about 60 ps in all.
        It is closed at FF with OCV. At the top, hold is repaired by path class
        after the tree, at global route and in the routed ECO: functional paths
-       to 8 ps, the scan inputs to 2 ps with ``scan_en`` released, and the
-       same again with ``scan_mode`` at 1, where the APB registers run on
-       ``clk`` and reach the core's synchronisers
+       to 16 ps, the scan inputs to 2 ps with ``scan_en`` released, the same
+       again with ``scan_mode`` at 1, where the APB registers run on ``clk``
+       and reach the core's synchronisers, and the paths from input ports with
+       ``scan_mode`` at 1 to 40 ps. Setup is repaired to 25 ps. The margins
+       are what routing and extraction took from the global-route figures in
+       the make signoff run at 74c489b: 23 ps of setup on a reset into a slot
+       gate's enable, 14 to 16 ps of functional hold, and about 30 ps of shift
+       hold from the reset and APB ports into the APB clock domain
    * - cells
      - SLVT on at most 35% of cells, hold buffers under 10% of the
        standard-cell area

@@ -99,13 +99,18 @@ top-grt: top-views
 top-route: top-views
 	$(call top_orfs,route)
 
-# The routed timing ECO (flow/scripts/top_eco.tcl) runs on the routed top and replaces
-# 5_2_route.odb when it changes anything; make top-final runs again after it. It is not yet part
-# of make top-final: on the release top its detailed route stopped in the router
-# (runs/rbb_top_route.rst, routed ECO stage).
+# The routed timing ECO (flow/scripts/top_eco.tcl) runs on the routed top. When it changes
+# anything, it writes 5_eco_placed.odb, flow/scripts/top_eco_route.tcl routes that globally
+# into 5_1_grt.odb, and the flow's detailed route and fill steps run again; make top-final
+# follows. When it changes nothing, the routed top stays as it is.
 top-eco: top-views
+	rm -f $(TOP_RESULTS)/5_eco_placed.odb
 	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract)
 	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_eco)
+	if [ -f $(TOP_RESULTS)/5_eco_placed.odb ]; then \
+	  $(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route) && \
+	  $(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc); \
+	fi
 
 top-final: top-views
 	$(call top_orfs,finish)

@@ -1,16 +1,21 @@
 # ROUTED TIMING ECO OF THE TOP
-# Run on 5_2_route.odb after detailed routing, as its own stage (make top-eco, inside make
-# top-final). It reads the routed top's parasitics once for each corner, and
-# repairs what the estimates of the earlier stages left: setup with the flow's margin, then
-# hold by path class as after the tree and at global route (flow/scripts/top_hold_repair.tcl).
-# New cells are legalised with every other cell locked, the nets on new or resized cells get
-# guides of their own and are detailed-routed again around the wires that stay (with the
-# retries and rounds of the slice's ECO), and the result replaces 5_2_route.odb. Fill, the
-# final report and the GDS then run again. A round that changes nothing writes nothing.
+# Run on 5_2_route.odb after detailed routing, as its own stage (make top-eco, between make
+# top-route and make top-final). It reads the routed top's parasitics once for each corner,
+# joins any clock pin left open, matches each region's clock to its partition on the
+# extracted top, and repairs what the estimates of the earlier stages left: slew and
+# capacitance, setup with the flow's margin, then hold by path class as after the tree and at
+# global route (flow/scripts/top_hold_repair.tcl). New and resized cells are legalised with
+# every other cell locked, and the result is written as 5_eco_placed.odb. The top is then
+# routed again from it: globally by flow/scripts/top_eco_route.tcl, in a session of its own,
+# and in detail by the flow's own route step (make top-eco). A round that changes nothing
+# writes nothing, and the routed top stays as it is.
 #
 # Why: the routed top of the make signoff run at commit 2f187ef ended with setup -12.2 ps and
-# hold -9.3 ps at SS in the functional mode, on paths that global-route estimates had put
-# above the margins.
+# hold -9.3 ps at SS in the functional mode, and the one at 74c489b with setup -13.3 ps,
+# hold -7.9 ps (FF) and -30.1 ps (shift, SS) and one slew pin at 329.7 ps, on paths that
+# global-route estimates had put above the margins. Rerouting only the changed nets, on
+# guides of their own, stopped the detailed router four times on the release top (runs/
+# rbb_top_route.rst): the whole top is routed again instead, as it was the first time.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/scripts/eco_route_common.tcl
@@ -116,10 +121,9 @@ proc eco_remove_delay_cell { cell } {
 
 # The global router must be in incremental mode before any cell changes, or its callback on
 # a swapped master stops the session (signal 11 in grt::GlobalRouter::addDirtyNet). Its
-# incremental route is never run: in a new session it knows no routes, and the one trial
-# gave every net new guides and the detailed router over a million markers. The changed nets
-# get guides of their own below instead.
+# incremental route is never run here: the next session routes the whole top.
 global_route -start_incremental
+set joined [join_open_clock_pins "ECO"]
 set clock_nets {}
 set removed 0
 set errors [eco_region_errors]
@@ -155,8 +159,10 @@ if { [dict size $targets] > 0 } {
 utl::info FLW 898 "ECO clock: $removed delay cells removed, $added added."
 
 # REPAIR
+repair_design_helper
 repair_timing_helper -setup
 top_repair_hold ""
+eco_slack after
 
 # CHANGED CELLS
 set changed {}
@@ -167,7 +173,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 891 "ECO: [llength $changed] new or resized cells, $removed clock delay cells removed."
-if { [llength $changed] == 0 && $removed == 0 } {
+if { [llength $changed] == 0 && $removed == 0 && [llength $joined] == 0 } {
   utl::info FLW 892 "ECO: nothing to change; 5_2_route.odb stays as it is."
   exit
 }
@@ -187,45 +193,5 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# REROUTE
-# Every signal net on a new or resized cell loses its wire and is routed again.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-      lappend nets $net
-    }
-  }
-}
-foreach net $clock_nets {
-  if { $net != "NULL" } {
-    lappend nets $net
-  }
-}
-set nets [lsort -unique $nets]
-set layers {M2 M3 M4 M5}
-set report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
-utl::info FLW 893 "ECO: rerouting [llength $nets] nets."
-eco_reroute $nets $layers $report
-
-# Nets that the router still marks are rerouted on new guides, up to three rounds.
-for { set round 1 } { $round <= 3 && [eco_violations $report] > 0 } { incr round } {
-  set marked [eco_marker_nets $report]
-  utl::info FLW 894 "ECO round $round: [llength $marked] nets with router markers."
-  if { [llength $marked] == 0 } {
-    break
-  }
-  eco_reroute $marked $layers $report
-}
-set markers [eco_violations $report]
-if { $markers > 0 } {
-  utl::error FLW 895 "ECO: $markers router markers left after three rounds."
-}
-if { ![design_is_routed] } {
-  utl::error FLW 896 "ECO: the top has unrouted nets."
-}
-
-# The final report extracts the result again; its slack, the clock report and sign-off judge
-# the ECO.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The placed result; flow/scripts/top_eco_route.tcl routes it.
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
