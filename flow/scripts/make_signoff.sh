@@ -84,7 +84,11 @@ slice_targets=$BUILD_DIR/rbb_slice/reports/asap7/rbb_slice/base/targets.txt
 if [ -f "$OUT/targets_slice.status" ] && grep -q "^FIGURE clock_latest_fast " "$slice_targets" 2>/dev/null &&
   passed top_place; then
   (
+    # The routed ECO (make top-eco) repairs what the estimates left on the extracted top and
+    # routes it again before the finish.
     step top_cts make top-cts "${top_final_views[@]}" &&
+      step top_route make top-route "${top_final_views[@]}" &&
+      step top_eco make top-eco "${top_final_views[@]}" &&
       step top_final make top-final "${top_final_views[@]}"
   ) &
   top_pid=$!
@@ -107,7 +111,7 @@ fi
 # SUMMARY
 failed=0
 for name in slice_place slice_cts slice_route slice_eco slice_final slice_views slice_picture top_place \
-  top_cts top_final signoff_slice scan_sim_slice targets_slice signoff_top scan_sim_top targets_top \
+  top_cts top_route top_eco top_final signoff_slice scan_sim_slice targets_slice signoff_top scan_sim_top targets_top \
   clock_targets_top flat_timing; do
   if ! passed $name; then
     [ -f "$OUT/$name.status" ] || echo "$name not run: a step it needs failed" >> "$SUMMARY"
