@@ -347,6 +347,64 @@ foreach side {west east} {
   }
 }
 
+# One region a unit across the middle channel. The nearest tap also split the spine's sinks
+# at the middle channel's line, where the north and south halves of the trunk share only
+# clock_root: u_offset_seq (219 registers north, 164 south on the release placement),
+# u_ingest, u_apb_regs and u_merge hung on both halves, with bits of one counter 1.4 um
+# apart on two trees (design review C5), and the routed top of the make signoff run at
+# 74c489b missed functional hold by 6.6 ps at FF between two such bits. Each unit's spine
+# sinks in the four regions beside the middle channel (1, 2, 5 and 6) hang on the one of them
+# that holds most; its few sinks further out keep their nearest tap. A unit with sinks in all
+# eight regions (the crossbar, whose slots stand beside their partitions) keeps the nearest
+# tap throughout.
+set middle_regions {1 2 5 6}
+set units {}
+dict for {slice sinks} $region_sinks {
+  foreach {part iterm} $sinks {
+    if { $part == "spine" } {
+      set unit [lindex [split [[$iterm getInst] getName] /] 0]
+      dict lappend units $unit $slice $iterm
+    }
+  }
+}
+set moved_units {}
+dict for {unit sinks} $units {
+  set counts {}
+  set middle_counts {}
+  foreach {slice iterm} $sinks {
+    dict incr counts $slice
+    if { $slice in $middle_regions } {
+      dict incr middle_counts $slice
+    }
+  }
+  if { [dict size $counts] == 8 || [dict size $middle_counts] < 2 } {
+    continue
+  }
+  set home [lindex [lsort -integer -index 1 -decreasing [lmap {slice count} $middle_counts { list $slice $count }]] 0 0]
+  set moving {}
+  foreach {slice iterm} $sinks {
+    if { $slice != $home && $slice in $middle_regions } {
+      dict set moving [$iterm getId] 1
+    }
+  }
+  foreach slice [dict keys $middle_counts] {
+    if { $slice == $home } {
+      continue
+    }
+    set kept {}
+    foreach {part iterm} [dict get $region_sinks $slice] {
+      if { $part == "spine" && [dict exists $moving [$iterm getId]] } {
+        dict lappend region_sinks $home spine $iterm
+      } else {
+        lappend kept $part $iterm
+      }
+    }
+    dict set region_sinks $slice $kept
+  }
+  lappend moved_units "$unit to $home ([join [lmap {slice count} $middle_counts { format %s:%s $slice $count }] ,])"
+}
+utl::info FLW 825 "Units hung on one middle region: [expr { [llength $moved_units] ? [join $moved_units {; }] : {none} }]."
+
 set channel_nets {}
 dict for {slice tap} $spine_taps {
   lassign $tap tap_net tap_x tap_y side_net toward_branch
