@@ -175,8 +175,9 @@ model's tile set.
      - The next routed top's clock report at both corners and in both modes
        (``make top-clock-check``), taken after the ECO stage. ``make
        flat-timing``. The stage is written (``make top-eco``) and the plan's
-       remark corrected, but its detailed route has not yet finished on a
-       routed top, so it is not part of ``make top-final``.
+       remark corrected. Rerouting only the changed nets stopped the router
+       in four trials, so the stage now routes the whole top again, and make
+       signoff runs it between the route and the finish.
    * - C2
      - Hold is repaired only under the functional constraints, where the APB
        registers run on ``pclk`` and their paths to the core are crossings
@@ -251,7 +252,12 @@ model's tile set.
        registers share the tree down to a side net.
      - The next top tree run's region lines (FLW-0822), with each unit on
        one tap. ``make flat-timing`` and the hold-buffer count of ``make
-       targets-top``.
+       targets-top``. Done in flow/scripts/top_clock_tree.tcl: one channel
+       tap a side, and each unit's spine sinks beside the middle channel on
+       the region that holds most of them (FLW-0825). The tree run at commit
+       ``8affc09`` moved u_offset_seq to region 2, u_merge to 6 and u_ingest
+       to 1; the crossbar keeps the nearest tap. Not yet closed by a routed
+       sign-off run.
    * - C6
      - The plan gives no hold-buffer figure for the new tree, although the
        release missed the target (11,773 buffers, 10.9% against under 10%).
