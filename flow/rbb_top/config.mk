@@ -101,6 +101,9 @@ export TOP_CLOCK_BALANCE_PS = 15
 # How far the APB registers' shift-mode clock may end from the spine's mean after the test
 # input's delay rounds, in ps (flow/scripts/top_repair_cts.tcl stops beyond it).
 export TOP_APB_MATCH_PS ?= 10
+# Rounds of the latency match after the tree; one still adding cells in the last round stops
+# the step (FLW-847). The tree run at 8affc09 converged in seven.
+export TOP_LATENCY_ROUNDS ?= 8
 # The routed ECO (flow/scripts/top_eco.tcl) moves a region whose spine registers' mean lies
 # more than this from its partition's middle at SS, in ps.
 export TOP_CLOCK_ECO_PS ?= 10

@@ -27,7 +27,7 @@ set targets {}
 for { set slice 0 } { $slice < 8 } { incr slice } {
   dict set targets $slice [expr { [lindex $taps $slice] + ($flop_early + $flop_late) / 2 + 5 }]
 }
-for { set round 1 } { $round <= 8 } { incr round } {
+for { set round 1 } { $round <= $::env(TOP_LATENCY_ROUNDS) } { incr round } {
   set cells [balance_regions $targets clock_delay_$round]
   estimate_parasitics -placement
   utl::info FLW 841 "Latency match round $round: $cells delay cells."
