@@ -284,7 +284,12 @@ model's tile set.
      - The next top tree run (``make top-cts``). Its log must show FLW-0842
        within 10 ps and a last latency round with no cells. Done in
        flow/scripts/top_repair_cts.tcl (FLW-847, FLW-848, up to eight latency
-       rounds). Not yet run, and not yet seen to fail on a bad input.
+       rounds, ``TOP_LATENCY_ROUNDS``). The tree run at commit ``8affc09``
+       converged in seven rounds (135, 91, 38, 11, 2, 2, 0 cells) and its
+       second test-input round left the APB registers 2.9 ps from the spine's
+       mean. On the same placement, ``TOP_APB_MATCH_PS=0.01`` stopped the
+       step with FLW-848 (4.3 ps after three rounds) and
+       ``TOP_LATENCY_ROUNDS=1`` with FLW-847 (135 cells in the last round).
    * - C8
      - The plan's skew bound (section Budget, 25 + 60 = 85 ps) needs every
        spine register within 30 ps of its partition's middle at both corners.
