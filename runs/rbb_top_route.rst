@@ -340,5 +340,36 @@ trial            what happened                         change
 ================ ===================================== ================================================
 
 Trial 2 also called the incremental global route after legalisation; in a new
-session it knows no routes, and the stage no longer calls it. The stage is not
-part of ``make top-final`` until a trial routes clean.
+session it knows no routes, and the stage no longer calls it.
+
+Trial 5: the whole top routed again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From commit ``b9e2fd6`` the stage no longer reroutes the changed nets on
+guides of their own. It writes its placed result, and a second session
+(flow/scripts/top_eco_route.tcl) takes every signal wire and guide off, routes
+the whole top globally with the flow's own arguments into ``5_1_grt.odb``,
+and the flow's detailed route and fill steps run on that. It was tried on a
+copy of the routed top of the make signoff run at commit ``74c489b`` (6
+threads, beside another top run)::
+
+    ECO before, slow: setup WNS -13.3 ps, TNS -26.8 ps; hold WNS 7.0 ps
+    ECO before, fast: setup WNS 234.7 ps; hold WNS -7.9 ps, TNS -92.5 ps
+    FLW-849: u_xbar/g_output[7].g_queue[4].g_slot[2].u_gate/u_icg/CLK was open;
+             joined clknet_leaf_3_clock_spine_tap_7 (0.4 um away)
+    clock: every region's spine within -1.1 to +6.3 ps of its partition's middle
+           at SS, no delay cell moved
+    slew: 108 violations, 75 buffers, 8 resized
+    setup: 16 endpoints, 18 resized, 1 cloned
+    hold: 289 functional (16 ps), 366 scan inputs, 1 with scan_mode at 1,
+          320 from input ports in shift (40 ps)
+    ECO after, slow: setup WNS 27.7 ps; hold WNS 9.3 ps
+    ECO after, fast: setup WNS 236.8 ps; hold WNS 2.0 ps (scan inputs)
+    ECO: 1,069 new or resized cells
+    global route: 61,501 nets, no overflow, 782,900 um (777,760 um before)
+    detailed route: 19,282 / 2,614 / 1,832 / 26 / 6 / 6 / 0 violations,
+                    1 h 33 min, 12.6 GB (the first route of that top:
+                    19,046 / 2,646 / 1,773 / 20 / 5 / 5 / 0, 55 min on 10 threads)
+
+The re-route converged like the first route. The stage is part of make
+signoff from commit ``86bc7cd`` (make top-route, top-eco, top-final).
