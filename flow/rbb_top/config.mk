@@ -142,6 +142,15 @@ export HOLD_SLACK_MARGIN = 16
 # Hold margin of the paths from input ports in shift mode (flow/scripts/top_hold_repair.tcl,
 # class 4).
 export TOP_SHIFT_PORT_HOLD_MARGIN = 40
+# Hold margin of the scan inputs (classes 2 and 3).
+export TOP_SCAN_HOLD_MARGIN = 2
+# The routed ECO (flow/scripts/top_eco.tcl) repairs on extracted parasitics, so its margins
+# cover only what routing the whole top again moves: in trial 5 on the 74c489b top, 4 ps of
+# hold on the scan inputs (+2.0 to -2.1 ps at FF) and under 1 ps of functional hold at SS.
+export TOP_ECO_SETUP_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 8
+export TOP_ECO_SCAN_HOLD_MARGIN = 6
+export TOP_ECO_PORT_HOLD_MARGIN = 8
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after
 # extraction, up to 407 ps on the long channel nets that global-route repair had buffered to
 # the limit on its own parasitics. The margin is the slice's: 30%.

@@ -45,6 +45,13 @@ proc eco_slack { label } {
   }
 }
 
+# NEW NETS
+# With extracted parasitics loaded, a net that the repair creates has none: the resizer falls
+# back on wire load models (EST-0027), which give it no wire, and a global route in this
+# session does not help, since it skips every routed net. In trial 5 a shift-mode hold
+# buffer (HB4, 40 ps margin) put at the driver of rb_ready's 14.5 fF net read 319 ps after
+# the re-route, and setup fell to -226.6 ps at SS. The ECO's margins are therefore small
+# (TOP_ECO_*), and the paths from ports in shift mode keep 8 ps rather than 40.
 eco_parasitics
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
@@ -159,6 +166,11 @@ if { [dict size $targets] > 0 } {
 utl::info FLW 898 "ECO clock: $removed delay cells removed, $added added."
 
 # REPAIR
+# On extracted parasitics the margins cover only what routing the whole top again moves.
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)
+set ::env(TOP_SCAN_HOLD_MARGIN) $::env(TOP_ECO_SCAN_HOLD_MARGIN)
+set ::env(TOP_SHIFT_PORT_HOLD_MARGIN) $::env(TOP_ECO_PORT_HOLD_MARGIN)
 repair_design_helper
 repair_timing_helper -setup
 top_repair_hold ""

@@ -24,11 +24,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 870 "ECO route: $wires signal wires taken off."
 
-set pin_access_args ""
-append_env_var pin_access_args dbProcessNode -db_process_node 1
-append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$pin_access_args
+# No pin_access ahead of the global route: it took 12 minutes on the top, and the detailed
+# route step runs its own.
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 set unrouted 0

@@ -4,8 +4,8 @@
 # margins.
 #
 # 1. Functional paths, with the flow's margin (HOLD_SLACK_MARGIN), the scan inputs left out.
-# 2. Shift paths between neighbouring flops (the SI pins), with scan_en released, to 2 ps past
-#    zero. They stay inside the spine, where flat timing reads as the top does. The flow's
+# 2. Shift paths between neighbouring flops (the SI pins), with scan_en released, to
+#    TOP_SCAN_HOLD_MARGIN ps past zero (2 ps; 6 ps in the routed ECO). They stay inside the spine, where flat timing reads as the top does. The flow's
 #    8 ps on them asked for a buffer on nearly every one of the spine's 15,500 scan inputs
 #    (RSZ-0060 after the tree; 7,174 endpoints and one buffer an iteration at global route).
 #    The paths from scan_en itself to the SE pins are left out, because scan_en is constant
@@ -45,12 +45,12 @@ proc top_repair_hold { parasitics } {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   top_hold_estimate $parasitics
-  repair_timing_helper -hold -hold_margin 2
+  repair_timing_helper -hold -hold_margin $::env(TOP_SCAN_HOLD_MARGIN)
 
   unset_case_analysis [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_mode]
   top_hold_estimate $parasitics
-  repair_timing_helper -hold -hold_margin 2
+  repair_timing_helper -hold -hold_margin $::env(TOP_SCAN_HOLD_MARGIN)
 
   set launches [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells u_slice*] -filter "name == clk"]]
   set_false_path -hold -from $launches
