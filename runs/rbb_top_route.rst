@@ -373,3 +373,41 @@ threads, beside another top run)::
 
 The re-route converged like the first route. The stage is part of make
 signoff from commit ``86bc7cd`` (make top-route, top-eco, top-final).
+
+Run at 8affc09: one channel tap a side, units whole, margins from the losses
+----------------------------------------------------------------------------
+
+The top's tree, route and routed ECO again, on the placement and the signed-off
+slice of the make signoff run at ``74c489b`` (the placement scripts did not
+change), in a clone of commit ``8affc09`` with 8 threads beside other runs.
+What changed against that run: one channel tap a side and each unit beside the
+middle channel on one region (design review C5), open clock pins joined
+(FLW-849), setup and hold margins of 25 and 16 ps, and a 40 ps hold class for
+input ports in shift mode.
+
+Tree (25 min)::
+
+    FLW-825 units hung on one middle region: u_offset_seq to 2, u_merge to 6,
+            u_ingest to 1
+    FLW-849 the same slot gate as at 74c489b left open by the tree builder,
+            joined 0.4 um away
+    latency match: 135, 91, 38, 11, 2, 2, 0 cells (seven rounds)
+    test input: APB registers 400.7 ps in shift mode against the spine's 403.6
+    hold: 705 functional endpoints (502 buffers), 4,897 scan inputs (4,899),
+          7 with scan_mode at 1, 328 from input ports in shift (328)
+    worst slack: setup +28.2 ps, hold +1.5 ps
+    clock (placement estimates, func): tap spread 2.5 / 2.1 ps, insertion
+          441.6 / 283.4 ps, skew across both levels 48.0 / 43.7 ps (SS / FF);
+          shift: skew 52.7 / 58.7 ps
+
+Global route (25 min): 96 slew violations (48 buffers), 31 setup endpoints,
+hold 82 functional (68 buffers), 412 scan inputs, 4 with scan_mode at 1; no
+overflow. Detailed route (64 min): 19,788 / 2,404 / 1,550 / 29 / 4 / 3 / 2 / 2
+/ 0 violations.
+
+On the extracted route the ECO read setup +22.3 ps at SS and hold -3.1 ps at
+FF (scan inputs), against -13.3 and -7.9 ps at 74c489b. Its first try (margins
+25 / 16 / 2 / 40 ps) added 507 cells; the last class put 12 buffers on port
+paths on wire load models (EST-0027), the first of them on rb_ready into
+u_merge, the path that trial 5 had broken. It was stopped in its re-route and
+the ECO run again with its own margins (commit ``7b8f6db``).
