@@ -147,9 +147,11 @@ export TOP_SCAN_HOLD_MARGIN = 2
 # The routed ECO (flow/scripts/top_eco.tcl) repairs on extracted parasitics, so its margins
 # cover only what routing the whole top again moves: in trial 5 on the 74c489b top, 4 ps of
 # hold on the scan inputs (+2.0 to -2.1 ps at FF) and under 1 ps of functional hold at SS.
+# The scan inputs take 4 ps: at 6 ps the run at 8affc09 asked for 5,559 hold buffers (380 at
+# 2 ps), which would take the top past its 10% hold-buffer area.
 export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 8
-export TOP_ECO_SCAN_HOLD_MARGIN = 6
+export TOP_ECO_SCAN_HOLD_MARGIN = 4
 export TOP_ECO_PORT_HOLD_MARGIN = 8
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after
 # extraction, up to 407 ps on the long channel nets that global-route repair had buffered to

@@ -5,7 +5,7 @@
 #
 # 1. Functional paths, with the flow's margin (HOLD_SLACK_MARGIN), the scan inputs left out.
 # 2. Shift paths between neighbouring flops (the SI pins), with scan_en released, to
-#    TOP_SCAN_HOLD_MARGIN ps past zero (2 ps; 6 ps in the routed ECO). They stay inside the spine, where flat timing reads as the top does. The flow's
+#    TOP_SCAN_HOLD_MARGIN ps past zero (2 ps; 4 ps in the routed ECO). They stay inside the spine, where flat timing reads as the top does. The flow's
 #    8 ps on them asked for a buffer on nearly every one of the spine's 15,500 scan inputs
 #    (RSZ-0060 after the tree; 7,174 endpoints and one buffer an iteration at global route).
 #    The paths from scan_en itself to the SE pins are left out, because scan_en is constant
