@@ -411,3 +411,24 @@ FF (scan inputs), against -13.3 and -7.9 ps at 74c489b. Its first try (margins
 paths on wire load models (EST-0027), the first of them on rb_ready into
 u_merge, the path that trial 5 had broken. It was stopped in its re-route and
 the ECO run again with its own margins (commit ``7b8f6db``).
+
+Static IR drop of the top at sign-off
+-------------------------------------
+
+``signoff run signoff/rbb_top.toml`` on the top of trial 5 (the routed top of
+the make signoff run at ``74c489b`` after the routed ECO), whose grid is the
+one in use since then. The workload gives 381.2 mW; the partitions draw their
+own sign-off run's power. The ``ir`` check reads::
+
+    VDD 12.05 mV (1.72%), worst at u_slice7; VSS 12.70 mV (1.81%), at u_slice2
+    against 1.5% (locked); the spine's cells read at most 6.8 mV (0.97%)
+
+Every one of the eight partitions is worse than any spine cell, and the
+largest currents of the solution flow in the M9 straps next to the bumps. An
+experiment with the bump plan alone (40 um instead of 46 um, 45 bumps a rail
+instead of 36, pads kept inside the die; the layout unchanged, sources
+regenerated in a scratch clone) read VDD 10.41 mV (1.49%) and VSS 11.07 mV
+(1.58%): 14% less, not enough, so the bump plan stays at 46 um. The grid
+itself must carry more: wider M9 straps (2.0 um at 6.0 um now), a denser M8
+over the partitions, or more stacks into each partition's M5 pins, each
+judged with the sign-off ``ir`` check before a run. Not yet done.
