@@ -28,3 +28,17 @@ if {[info exists ::env(TOP_SLICE_VIEWS)] && [file exists [file join $::env(TOP_S
 } else {
   puts "flow.sdc: no rbb_slice_hold.txt in TOP_SLICE_VIEWS, so partition outputs get no hold margin"
 }
+
+# SHIFT-MODE PORT HOLD (flow only)
+# In shift mode the tester drives the resets and the APB ports on clk with a minimum delay of 0
+# (io_shift.tcl), and scan_mode bypasses the reset synchronisers and puts the APB registers on
+# clk. The functional constraints cut the resets' hold and time the APB ports on pclk, so a
+# repair under them never sees those paths: the routed top of the make signoff run at 74c489b
+# missed shift hold by 30.1 ps from presetn. The flow therefore also holds these ports against
+# clk at its mean arrival. With scan_mode at 0 the APB side is on pclk, whose paths from clk
+# have no hold check, and the resets reach only their synchronisers' first stage, so the
+# functional repair adds at most some delay on an asynchronous reset input.
+set shift_hold_ports [get_ports {rst_n presetn paddr[*] psel penable pwrite pwdata[*]}]
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_input_delay {*}$clk_edge -min 0 -add_delay $shift_hold_ports
+

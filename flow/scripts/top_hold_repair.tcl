@@ -18,14 +18,15 @@
 #    scan_en is released rather than held at 1, because OpenSTA passes no clock edge through
 #    an ICG whose SE is held at 1 and would leave the gated registers out.
 # 4. With scan_mode still at 1, the paths from input ports alone (every path launched by a
-#    register, latch or partition made false), to TOP_SHIFT_PORT_HOLD_MARGIN ps. The APB
-#    registers' shift clock goes through the clock mux's test input and its delay cells,
-#    whose routed arrival came about 30 ps later than at global route: the make signoff run
-#    at 74c489b missed shift hold by 30.1 ps from presetn into the APB reset synchroniser,
-#    19.0 ps from rst_n into the core's and 7.0 ps from pwdata into the APB registers, after
-#    this stage had repaired them to 2 ps. Those ports are constant during shift, and in the
-#    functional mode they are asynchronous resets or pclk-domain inputs with a 10 ns period,
-#    so the delay costs nothing there.
+#    register, latch or partition made false), to TOP_SHIFT_PORT_HOLD_MARGIN ps. The flow
+#    SDC gives the resets and the APB ports the shift mode's minimum input delay on clk
+#    (constraints/rbb_top/flow.sdc), which the functional constraints leave out. The top of
+#    the make signoff run at 74c489b missed shift hold by 30.1 ps from presetn into the APB
+#    reset synchroniser, 19.0 ps from rst_n into the core's and 7.0 ps from pwdata into the
+#    APB registers; a first version of this class without those delays saw none of them
+#    (32.2 ps at sign-off after the routed ECO of trial 5). In the functional mode those
+#    ports are asynchronous resets or pclk-domain inputs with a 10 ns period, so the delay
+#    costs nothing there.
 #
 # parasitics: the estimate_parasitics argument of the stage (-placement or -global_routing), or
 # empty where extracted parasitics are loaded (the routed ECO), which are kept.
