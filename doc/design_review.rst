@@ -200,8 +200,15 @@ model's tile set.
        and FF. Repair added (flow/scripts/top_hold_repair.tcl, third pass with
        ``scan_mode`` at 1) after the tree and at global route. On the tree
        database of commit ``b9fe0f2``, global route's pass took the worst
-       path from -27.9 ps to +2.0 ps (runs/rbb_top_route.rst). Not yet
-       closed by a routed sign-off run.
+       path from -27.9 ps to +2.0 ps (runs/rbb_top_route.rst). The routed
+       tops still missed shift hold from the reset and APB ports (presetn
+       -30.1 ps at 74c489b, -32.2 ps after the routed ECO of trial 5),
+       because every repair ran under the functional constraints, which cut
+       the resets' hold and time the APB ports on pclk. From commit
+       ``0276d44`` the flow SDC also holds those ports against clk as shift
+       mode does, and a fourth class repairs the port paths with
+       ``scan_mode`` at 1 (40 ps after the tree and at global route, 8 ps in
+       the routed ECO). Not yet closed by a routed sign-off run.
    * - C3
      - The plan (section Clock tree) holds that the taps differ only by the
        loads on their side nets. The first routed top went from 20.4 ps of
