@@ -28,6 +28,7 @@ set block [ord::get_db_block]
 # session, the top showed over a million markers. The same SPEF serves both corners, read
 # once for each, as the final report does.
 proc eco_parasitics { } {
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
   }
@@ -46,12 +47,14 @@ proc eco_slack { label } {
 }
 
 # NEW NETS
-# With extracted parasitics loaded, a net that the repair creates has none: the resizer falls
-# back on wire load models (EST-0027), which give it no wire, and a global route in this
-# session does not help, since it skips every routed net. In trial 5 a shift-mode hold
-# buffer (HB4, 40 ps margin) put at the driver of rb_ready's 14.5 fF net read 319 ps after
-# the re-route, and setup fell to -226.6 ps at SS. The ECO's margins are therefore small
-# (TOP_ECO_*), and the paths from ports in shift mode keep 8 ps rather than 40.
+# A net that the repair creates is not in the SPEF. With extracted parasitics alone the
+# resizer fell back on wire load models for it (EST-0027), which give it no wire: in trial 5 a
+# shift-mode hold buffer (HB4, 40 ps margin) put at the driver of rb_ready's 14.5 fF net read
+# 319 ps after the re-route, setup fell to -226.6 ps at SS, and 62 output-buffer inputs
+# broke the slew limit. Every net is therefore first estimated from placement, and the SPEF
+# then overrides each net that it holds, so that changed and new nets keep a placement
+# estimate (11.8 fF for that net, against 13.9 fF extracted). The ECO's margins stay small
+# (TOP_ECO_*).
 eco_parasitics
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
