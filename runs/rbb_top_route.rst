@@ -432,3 +432,33 @@ regenerated in a scratch clone) read VDD 10.41 mV (1.49%) and VSS 11.07 mV
 itself must carry more: wider M9 straps (2.0 um at 6.0 um now), a denser M8
 over the partitions, or more stacks into each partition's M5 pins, each
 judged with the sign-off ``ir`` check before a run. Not yet done.
+
+The ECO again with its own margins (commit ``736c424``, the extraction of the
+route kept; a try at ``7b8f6db`` with 6 ps on the scan inputs asked for 5,559
+hold buffers and was stopped)::
+
+    slew: 113 violations, 86 buffers in 107 nets
+    setup: 2 endpoints, 2 resized
+    hold: no functional endpoint under 8 ps; 2,499 scan inputs under 4 ps;
+          1 with scan_mode at 1; ports in shift none under 8 ps
+    ECO after, slow: setup +22.3 ps, hold +12.4 ps; fast: hold +4.0 ps
+    ECO: 2,597 new or resized cells
+    global route: 62,911 nets, 787,158 um; detailed route (55 min, 9 threads):
+          20,160 / 2,661 / 1,657 / 36 / 1 / 1 / 0 violations
+
+Finish and the routed clock report (``make top-final``, extracted)::
+
+    func:  tap spread 6.6 / 6.3 ps, insertion 430.7 / 279.9 ps, skew across
+           both levels 57.0 / 51.9 ps (SS / FF), every CHECK passes
+    shift: insertion 432.0 / 279.9 ps, skew 58.2 / 63.3 ps, every CHECK passes
+    func:  setup -73.1 ps (TNS -557.2) at SS; hold +8.0 ps at SS, +0.2 ps at FF
+    shift: hold -23.7 ps at SS
+
+Functional hold now closes on the top alone. The setup miss is the ECO's own:
+its slew repair put an HB1xp67 (``u_xbar/wire18727``) on a 13.9 fF net into a
+crossbar slot gate's enable, read on wire load models, which took 186 ps after
+the re-route. The shift miss is presetn and rst_n, which no repair saw (design
+review C2). Both causes are fixed in the scripts after this run: the ECO
+estimates every net from placement before it reads the SPEF (commit
+``5a7eaae``), and the flow SDC holds the reset and APB ports in shift mode
+(commit ``0276d44``); neither has run to a routed top yet.
