@@ -336,7 +336,7 @@ trial            what happened                         change
                  tile pass (vector<bool> fill, 25 GB)
 4                30 markers after the main passes,     open: the guide boxes of long nets are the
                  then the guide tile pass grew to      likely cause; keep the global router's own
-                 30 GB and the kernel ended it          guides for nets that only gained a buffer
+                 30 GB and the kernel ended it         guides for nets that only gained a buffer
 ================ ===================================== ================================================
 
 Trial 2 also called the incremental global route after legalisation; in a new

@@ -34,6 +34,14 @@ rbb_top             routed ECO trials (old) -12.2     -20.8     -37.7 (before)  
 rbb_slice           fanout 32, sign-off     +48.9     0         +3.6             --        0         27,069 / 3,583    Slice clock tree and routing
 rbb_top             tree, make signoff      0 (+20.2) 0         +0.4             --        --        --                make signoff
 rbb_top             routed, make signoff    -13.3     -26.8     -7.9             0         0         57,633 / 10,427   make signoff
+rbb_top             routed ECO, trial 5     +27.7     0         +2.0 (SI)        0         0 router  +1,069 cells      Routed ECO stage, trial 5
+rbb_top             trial 5, sign-off       -227.8    --        -32.2 (shift SS) --        --        --                Static IR drop of the top
+rbb_top             tree, 8affc09           0 (+28.2) 0         +1.5             --        --        --                Run at 8affc09
+rbb_top             routed, 8affc09         +22.3     0         -3.1 (SI)        0         0         --                Run at 8affc09
+rbb_top             routed ECO, 736c424     +22.3     0         +4.0             0         0 router  +2,597 cells      Run at 8affc09
+rbb_top             finish, 736c424         -73.1     -557.2    -23.7 (shift SS) --        --        --                Run at 8affc09
+rbb_top             sign-off, 736c424       -73.1     --        -29.8 (shift SS) --        not run   --                Run at 8affc09
+rbb_top             ECO again, 5a7eaae      +13.4     0         +4.0             --        --        +582 cells        Run at 8affc09
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

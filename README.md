@@ -21,20 +21,32 @@ mirrored, the top logic and the H-tree in the 48 um spine.
 commit `74c489b`). `rbb_top` is **not signed off**.
 
 - The slice was built from a clean clone by `make signoff` at commit
-  `74c489b`. Its sign-off there failed only on the pending row of the slew miss
-  that the run itself had closed; with the row removed, the same databases
-  pass every check, also with `--release` (29 checks pass, mutants counted by
-  the slice's own testbench alone, figures equal to the record).
-- In that `make signoff` run the top was not built at first: the script held
-  the top's tree back until every slice target passed, and the slice's own IR
-  script failed (below). The gate now waits only for the slice's targets
-  report (commit `b8118fd`). The top's tree, route and checks were continued
-  in the same clone with the same commands. The routed top meets every clock
-  target in both modes, but the tree stage left one crossbar slot's clock gate
-  without a clock (34 registers unclocked), which its sign-off finds; the cause
-  is not yet found (runs/make_signoff.rst).
-- The routed timing ECO of the top (`make top-eco`) is written but stopped in
-  the detailed router on its trials, so it is not yet part of the flow.
+  `74c489b`; with a stale pending row removed, the same databases pass every
+  check, also with `--release` (29 checks pass, mutants counted by the slice's
+  own testbench alone, figures equal to the record).
+- The top's static IR drop misses its share at sign-off: 1.72% (VDD) and 1.81%
+  (VSS) against the locked 1.5%, worst at the eight partitions, on the grid in
+  use since `74c489b` (runs/rbb_top_route.rst, static IR drop). A denser bump
+  plan alone (40 um) reads 1.49% / 1.58%, so the grid itself must change
+  (wider M9, denser M8 over the partitions, or more stacks into the
+  partitions' M5 pins); that needs a new top run from the floorplan.
+- The top's latest run (tree, route and routed ECO at commits `8affc09` and
+  `736c424`, on the placement and signed-off slice of the `74c489b` run) meets
+  every clock target routed in both modes and closes functional hold at every
+  corner. Its sign-off fails on setup (-73.1 ps at SS) and on slew (53 pins)
+  caused by the routed ECO's own buffers, which the ECO had read on wire load
+  models, and on shift hold from `presetn` (-29.8 ps), which no repair saw.
+  Both causes are fixed in the scripts (commits `5a7eaae` and `0276d44`) but
+  not yet run to a routed sign-off; the fixed ECO, run once more on that top,
+  reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route
+  (runs/rbb_top_route.rst).
+- The tree builder leaves one crossbar slot's clock gate without a clock in
+  every run; the tree step now joins such a pin to its nearest neighbour's
+  tree with a warning (FLW-849) and stops if one is left, and the routed tops
+  read no register without a clock arrival.
+- The routed ECO of the top (`make top-eco`) repairs on the extracted top and
+  routes the whole top again; it routes clean (0 router violations in both
+  of its runs so far) and is part of `make signoff`.
 
 Figures below name their run and commit. Every layout figure rests on the
 abstract fakeram SRAM models and is an estimate.
