@@ -67,19 +67,21 @@ abstract fakeram SRAM models and is an estimate.
 | slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.8% | `make targets-slice`, make signoff run `74c489b` |
 | slice clock skew SS / FF | -- | 26.0 / 24.3 ps | same |
 | slice own IR share (2 mW a SRAM) | 1.5% | 1.70% / 2.14% (fail, see below) | same |
-| top H-tree tap spread, SS / FF | 25 ps | 3.5 / 3.3 ps routed (func and shift) | `make top-clock-check`, routed top of the make signoff run at `74c489b` |
-| top insertion delay, SS / FF | 600 ps | 440.3 / 286.7 ps routed, func (shift 440.6 / 282.9) | `make top-clock-check`, routed top of the make signoff run at `74c489b` |
-| flop skew across both levels, SS / FF | 100 ps | 64.5 / 54.9 ps routed, func (shift 62.2 / 61.1) | `make top-clock-check`, routed top of the make signoff run at `74c489b` |
-| top setup / hold, sign-off | 0 | func setup -13.3 ps at SS, hold -7.9 ps at FF; shift hold -30.1 ps at SS | top sign-off, make signoff run at `74c489b` |
-| top IR share | 1.5% | 1.93% / 2.08% own script (2.33% / 2.38% sign-off at `2f187ef`) | `make targets-top`, routed top of the make signoff run at `74c489b` |
-| top hold-buffer area | under 10% | 6.02% (6,154 buffers) | `make targets-top`, routed top of the make signoff run at `74c489b` |
+| top H-tree tap spread, SS / FF | 25 ps | 6.6 / 6.3 ps routed (func and shift) | clock report of `make top-final`, top run at `8affc09` with its routed ECO at `736c424` |
+| top insertion delay, SS / FF | 600 ps | 430.7 / 279.9 ps routed, func (shift 432.0 / 279.9) | same |
+| flop skew across both levels, SS / FF | 100 ps | 57.0 / 51.9 ps routed, func (shift 58.2 / 63.3) | same |
+| top setup / hold, sign-off | 0 | func setup -73.1 ps at SS (a routed-ECO buffer); func hold met at SS, TT and FF; shift hold -29.8 ps at SS (`presetn`) | top sign-off, top run at `8affc09` / `736c424` |
+| top IR drop, sign-off | 1.5% | 1.72% / 1.81% | top sign-off, routed top of the `74c489b` run after the routed ECO (trial 5); grid unchanged since |
+| top IR share, own script | 1.5% | 1.93% / 2.08% | `make targets-top`, top run at `8affc09` / `736c424` |
+| top hold-buffer area | under 10% | 8.33% (8,725 buffers) | `make targets-top`, top run at `8affc09` / `736c424` |
 | flat timing, both levels | 0 | func setup -11.0 ps, hold -7.9 ps at FF, shift hold -55.6 ps at SS, all inside the spine or at the reset ports; every placement boundary closes (worst +9.5 ps) | `make flat-timing`, make signoff run at `74c489b` |
 | scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports |
-| scan shift simulation, final netlists | pass | slice 8 chains pass; top 67 of 68 (chain 67 holds the unclocked slot) | make signoff run at `74c489b` |
+| scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | top run at `8affc09` / `736c424` |
 
 Records: runs/make_signoff.rst (the run at `74c489b`), runs/rbb_slice_route.rst
 (fourth run), runs/rbb_top_route.rst (hold by path class at global route, the
-ECO trials), runs/table.rst (every run).
+routed ECO trials, the run at `8affc09` / `736c424`, the top's IR drop at
+sign-off), runs/table.rst (every run).
 
 Closed: the specification and the review table (doc/design_review.rst names
 each finding's test or run), the reference and queueing models, the RTL of
@@ -93,28 +95,25 @@ clock-report modes) and `make handoff`.
 
 Open (each in `signoff/pending` where `signoff` judges it):
 
-- top: one crossbar slot clock gate left without a clock by the tree stage
-  (cause open); setup on a crossbar slot's clock-gate enable (-13.3 ps) and
-  hold from `rst_n` in shift mode (-20.7 ps) in the flow's report; own IR share
-  1.93% / 2.08% against 1.5%. The top's sign-off of this run fails on the
-  unclocked slot and what follows from it (structure, crossings, constrained,
-  equiv, rtl, gatesim), on that setup, on func hold -7.9 ps at FF and shift
-  hold -30.1 ps at SS, and on one slew pin (329.7 ps); its IR and DRC results
-  were not read when this was written (runs/make_signoff.rst). Flat timing
-  closes every placement's boundary and misses inside the spine
-  (runs/flat_timing.rst).
-- the top's routed ECO stage (design review C1): written, not yet routing
-  clean (runs/rbb_top_route.rst).
+- top IR drop at sign-off, 1.72% / 1.81% against 1.5%: the grid must carry
+  more into the partitions; a new top run from the floorplan.
+- top setup (-73.1 ps), slew (53 pins) and one capacitance pin, all on buffers
+  of the routed ECO at `736c424` read on wire load models; fixed in the ECO
+  (`5a7eaae`), which on that top reads +13.4 ps before its re-route, not yet
+  routed and signed off.
+- top shift hold from `presetn` (-29.8 ps at SS): fixed in the flow SDC
+  (`0276d44`), not yet routed.
+- the top's DRC was read on the trial-5 top (312 of 1,560 windows, nothing
+  beyond the stock blocks' rule classes); the run at `736c424` left DRC out for
+  time.
 - own IR script: on the slice it reads 1.70% / 2.14% at a followpin stub where
   two rows end against a hash-table SRAM's corner, about three times the
-  sign-off figure at the same place (0.50%), and it gives the same slice drop
-  at 20 mW a SRAM as at 2 mW. A placement blockage on the stub is the fix for
-  the next slice run.
-- findings C3, C5, C6 and C8 to C11 of the clock review are open; C2, C4 and
-  C7 are done in the scripts and wait for a routed run of the current commit.
-- `make signoff` is not yet inside a session: the run at `74c489b` took 2 h 56
-  min to the top's placement with other runs beside it, and the top's tree,
-  route and sign-off come on top.
+  sign-off figure at the same place (0.50%), and on the top 1.93% / 2.08%.
+- findings C3, C6 and C8 to C11 of the clock review are open; C1, C2, C4, C5
+  and C7 are done in the scripts and wait for a signed-off routed run.
+- `make signoff` does not fit a session: the run at `74c489b` took 2 h 56 min
+  to the top's placement, and the top's tree (25 min), route (90 min), routed
+  ECO (about 80 min), finish (20 min) and sign-off come on top.
 
 Known limits: a full tile meets 24,000 cycles only while its heaviest slice
 lists at most 632 voxels, and 6 queries a cycle up to 584 (interface
@@ -178,7 +177,7 @@ NumPy. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 | `make handoff` | the hand-off views of both levels from one stamped build into build/handoff, with a manifest; fails on a missing or empty view or two commits |
 | `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's stages; `slice-eco` reroutes nets with router markers or open macro pins |
-| `make top-place`, `top-cts`, `top-final` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` is the routed timing and clock ECO, not yet routing clean |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` repairs the extracted top and routes it again |
 | `make port-slack-table` | the measured slack of each partition port group in all eight placements, from the last flat timing |
 | `make scan-sim-slice`, `scan-sim-top` | scan shift simulation through every chain of the final netlists |
 | `make flat-timing` | both levels' final netlists and every instance's SPEF in `sta`, both modes, SS and FF |
