@@ -10,9 +10,9 @@ top logic in a vertical spine between them.
 
 <img src="runs/rbb_top_route.png" alt="routed top" width="420">
 
-The routed `rbb_top` (393.6 x 380.2 um) of the make signoff run at commit
-`74c489b`: eight `rbb_slice` partitions in two columns, the east column
-mirrored, the top logic and the H-tree in the 48 um spine.
+The routed `rbb_top` (393.6 x 380.2 um) of the top run at commit `8affc09`
+with its routed ECO at `736c424`: eight `rbb_slice` partitions in two columns,
+the east column mirrored, the top logic and the H-tree in the 48 um spine.
 
 ## Status
 
