@@ -462,3 +462,31 @@ review C2). Both causes are fixed in the scripts after this run: the ECO
 estimates every net from placement before it reads the SPEF (commit
 ``5a7eaae``), and the flow SDC holds the reset and APB ports in shift mode
 (commit ``0276d44``); neither has run to a routed top yet.
+
+H-tree report of the run at 8affc09 / 736c424
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Excerpt of the routed, extracted clock report (flow/scripts/top_clock_report.tcl,
+written by ``make top-final``), functional mode; times in ps from the clk port::
+
+    registers with a clock arrival: 15787 of 15787
+    slow: taps 220.6 222.9 225.1 218.6 221.4 222.2 223.0 221.9 ps
+    slow: tap spread 6.6 ps, tap arrival 218.6 to 225.1 ps
+    slow: slice flops 155.2 to 181.2 ps behind the tap (slice's targets report); its Liberty clock tree path 141.2 to 198.7 ps
+    slow: spine registers 374.1 to 430.7 ps, mean 389.8 ps, 15510 registers
+    slow: partition registers 373.8 to 406.3 ps
+    slow: insertion delay 430.7 ps, register skew across both levels 57.0 ps
+    fast: taps 142.5 144.9 147.1 140.8 143.2 144.0 144.3 143.3 ps
+    fast: tap spread 6.3 ps, tap arrival 140.8 to 147.1 ps
+    fast: slice flops 87.2 to 111.5 ps behind the tap (slice's targets report); its Liberty clock tree path 92.6 to 145.6 ps
+    fast: spine registers 230.1 to 279.9 ps, mean 241.9 ps, 15510 registers
+    fast: partition registers 228.0 to 258.6 ps
+    fast: insertion delay 279.9 ps, register skew across both levels 51.9 ps
+
+Shift mode (same report, scan_mode at 1, scan_en released)::
+
+    registers with a clock arrival: 15787 of 15787
+    slow: tap spread 6.6 ps, tap arrival 218.6 to 225.1 ps
+    slow: insertion delay 432.0 ps, register skew across both levels 58.2 ps
+    fast: tap spread 6.3 ps, tap arrival 140.8 to 147.1 ps
+    fast: insertion delay 279.9 ps, register skew across both levels 63.3 ps
