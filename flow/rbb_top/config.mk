@@ -98,6 +98,9 @@ export TOP_CLOCK_DELAY_CELLS = BUFx4f_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_L 23.4 \
 	HB2xp67_ASAP7_75t_L 44.8 HB3xp67_ASAP7_75t_L 57.2 HB4xp67_ASAP7_75t_L 70.6
 # A leaf of the spine gets delay when it is this much earlier than its region's target (ps).
 export TOP_CLOCK_BALANCE_PS = 15
+# How far a unit's sink may lie from the spine tap of the region it is hung on
+# (flow/scripts/top_clock_tree.tcl, one region a unit).
+export TOP_UNIT_REACH_UM = 60
 # How far the APB registers' shift-mode clock may end from the spine's mean after the test
 # input's delay rounds, in ps (flow/scripts/top_repair_cts.tcl stops beyond it).
 export TOP_APB_MATCH_PS ?= 10

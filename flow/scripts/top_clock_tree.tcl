@@ -381,9 +381,15 @@ dict for {unit sinks} $units {
     continue
   }
   set home [lindex [lsort -integer -index 1 -decreasing [lmap {slice count} $middle_counts { list $slice $count }]] 0 0]
+  # A sink further than TOP_UNIT_REACH_UM from the home region's spine tap keeps its own: in
+  # the run at 8affc09 u_offset_seq's sinks up to 135 um north of region 2's tap stretched one
+  # of its leaf nets over 88 um, and five clock pins read 94 ps of slew at TT (limit 60).
+  lassign [lrange [dict get $spine_taps $home] 1 2] home_x home_y
+  set reach [expr { $::env(TOP_UNIT_REACH_UM) * $dbu }]
   set moving {}
   foreach {slice iterm} $sinks {
-    if { $slice != $home && $slice in $middle_regions } {
+    lassign [$iterm getAvgXY] found x y
+    if { $slice != $home && $slice in $middle_regions && abs($x - $home_x) + abs($y - $home_y) <= $reach } {
       dict set moving [$iterm getId] 1
     }
   }
@@ -401,7 +407,7 @@ dict for {unit sinks} $units {
     }
     dict set region_sinks $slice $kept
   }
-  lappend moved_units "$unit to $home ([join [lmap {slice count} $middle_counts { format %s:%s $slice $count }] ,])"
+  lappend moved_units "$unit to $home ([join [lmap {slice count} $middle_counts { format %s:%s $slice $count }] ,], [dict size $moving] moved)"
 }
 utl::info FLW 825 "Units hung on one middle region: [expr { [llength $moved_units] ? [join $moved_units {; }] : {none} }]."
 
