@@ -33,11 +33,14 @@ commit `74c489b`). `rbb_top` is **not signed off**.
 - The top's latest run (tree, route and routed ECO at commits `8affc09` and
   `736c424`, on the placement and signed-off slice of the `74c489b` run) meets
   every clock target routed in both modes and closes functional hold at every
-  corner. Its sign-off fails on setup (-73.1 ps at SS) and on slew (53 pins)
+  corner. Its sign-off fails on setup (-73.1 ps at SS), on slew (53 pins)
   caused by the routed ECO's own buffers, which the ECO had read on wire load
-  models, and on shift hold from `presetn` (-29.8 ps), which no repair saw.
-  Both causes are fixed in the scripts (commits `5a7eaae` and `0276d44`) but
-  not yet run to a routed sign-off; the fixed ECO, run once more on that top,
+  models, on shift hold from `presetn` (-29.8 ps), which no repair saw, and
+  on five clock pins' slew (94.3 ps at TT against 60) after a change of the
+  tree step. Its sign-off read the partitions without their power, so its IR
+  figure does not count (runs/rbb_top_route.rst).
+  Each cause is fixed in the scripts (commits `5a7eaae`, `0276d44` and the
+  tree step's 60 um reach) but not yet run to a routed sign-off; the fixed ECO, run once more on that top,
   reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route
   (runs/rbb_top_route.rst).
 - The tree builder leaves one crossbar slot's clock gate without a clock in
@@ -103,6 +106,9 @@ Open (each in `signoff/pending` where `signoff` judges it):
   routed and signed off.
 - top shift hold from `presetn` (-29.8 ps at SS): fixed in the flow SDC
   (`0276d44`), not yet routed.
+- top clock slew: five clock pins of `u_offset_seq` at 94.3 ps against 60 at
+  TT, on a leaf net that the unit-per-region rule of the tree step stretched
+  over 88 um; the rule now has a 60 um reach, not yet run.
 - the top's DRC was read on the trial-5 top (312 of 1,560 windows, nothing
   beyond the stock blocks' rule classes); the run at `736c424` left DRC out for
   time.
