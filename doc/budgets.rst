@@ -175,7 +175,9 @@ with every instance's SPEF; the slice of the make signoff run at ``74c489b``),
 written by ``make port-slack-table``. That top is not signed off: the one miss,
 ``qo_dest`` of ``u_slice0`` at -31.5 ps, runs through a slew buffer of the
 routed ECO that the ECO read on wire load models (runs/rbb_top_route.rst).
-Every other group meets its budget in every placement. The figures rest on the
+Every other group with a timed path has positive slack in every placement
+(``scan_en``, ``scan_mode`` and ``clk`` have none: constants in each mode, and
+the clock). The figures rest on the
 abstract SRAM models and are estimates.
 
 .. include:: port_slack.rst
