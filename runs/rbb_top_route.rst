@@ -490,3 +490,47 @@ Shift mode (same report, scan_mode at 1, scan_en released)::
     slow: insertion delay 432.0 ps, register skew across both levels 58.2 ps
     fast: tap spread 6.3 ps, tap arrival 140.8 to 147.1 ps
     fast: insertion delay 279.9 ps, register skew across both levels 63.3 ps
+
+Sign-off and checks of the run at 8affc09 / 736c424
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rbb_top.toml`` without ``drc`` (35 min; a drc-only run
+beside it was stopped, since it could not end inside the session)::
+
+    SIGNOFF FAIL rbb_top (not signed off): 23 passed; failed: ir, slack,
+    clocks, electrical, record; open: levels; not run: drc
+
+- slack: func setup -73.1 ps at SS (10 endpoints, ``u_slice0/qo_dest`` into
+  crossbar slot gates through the ECO's HB1xp67 slew buffer) and output setup
+  -37.2 ps to ``rb_data``; functional hold is met at SS, TT and FF; shift hold
+  -29.8 ps at SS from ``presetn``.
+- electrical: 53 slew pins at SS (worst 562 ps) and one capacitance pin, all
+  on the ECO's slew buffers.
+- clocks: five clock pins of ``u_offset_seq`` at 94.3 ps of slew at TT (limit
+  60), on a leaf net of region 2 stretched over 88 um (the tree step's
+  unit-per-region rule; now limited to 60 um).
+- ir: the run's build held no sign-off run of the slice, so each partition
+  counted with no power (``power_mw=13.7``); the check then found nothing
+  under the pending row. That figure does not count; the drop of this grid is
+  the trial-5 figure above (1.72% / 1.81%).
+- levels: open for the same reason (no run of the slice beside the build).
+- record: the figures differ from the record of the run at ``2f187ef``.
+- passed among others: structure, crossings, equiv, bench, coverage,
+  mutants, rtl, gatesim, lvs, routing, parasitics, corners, constrained, sdc,
+  exceptions, power.
+
+Own checks of the same run: ``make scan-sim-top`` passes (68 chains, 49,931
+scan flops, 75,008 shift cycles); ``make targets-top`` passes every target but
+the own IR share (hold-buffer area 8.33%, 8,725 buffers; SLVT 11.5%; scan
+chains 3,946 to 3,947 flops; the clock targets at both corners); ``make
+flat-timing``::
+
+    session     setup     hold      skew   ft_hold  result
+    func/slow   -66.3     +8.0      93.5   177.0    FAIL
+    func/fast   +187.6    +0.2      69.4   75.1     PASS
+    shift/slow  +2685.1   -54.6     93.5   177.0    FAIL
+    shift/fast  +2851.7   -13.8     69.4   75.1     FAIL
+
+Every placement's boundary holds (worst +14.0 ps at FF); the one boundary
+setup miss is ``u_slice0`` out (-31.5 ps), the ECO's buffer again. The
+functional mode at FF closes flat across both levels for the first time.
