@@ -77,7 +77,7 @@ abstract fakeram SRAM models and is an estimate.
 | top IR drop, sign-off | 1.5% | 1.72% / 1.81% | top sign-off, routed top of the `74c489b` run after the routed ECO (trial 5); grid unchanged since |
 | top IR share, own script | 1.5% | 1.93% / 2.08% | `make targets-top`, top run at `8affc09` / `736c424` |
 | top hold-buffer area | under 10% | 8.33% (8,725 buffers) | `make targets-top`, top run at `8affc09` / `736c424` |
-| flat timing, both levels | 0 | func setup -11.0 ps, hold -7.9 ps at FF, shift hold -55.6 ps at SS, all inside the spine or at the reset ports; every placement boundary closes (worst +9.5 ps) | `make flat-timing`, make signoff run at `74c489b` |
+| flat timing, both levels | 0 | func at FF met (setup +187.6, hold +0.2 ps); func setup -66.3 ps at SS (the routed ECO's buffer); shift hold -54.6 ps at SS (reset ports); every placement's boundary holds (worst +14.0 ps), one boundary setup miss (-31.5 ps, the same buffer); feature bus hold +75.1 ps at FF | `make flat-timing`, top run at `8affc09` / `736c424` |
 | scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports |
 | scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | top run at `8affc09` / `736c424` |
 
