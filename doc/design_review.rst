@@ -263,8 +263,13 @@ model's tile set.
        tap a side, and each unit's spine sinks beside the middle channel on
        the region that holds most of them (FLW-0825). The tree run at commit
        ``8affc09`` moved u_offset_seq to region 2, u_merge to 6 and u_ingest
-       to 1; the crossbar keeps the nearest tap. Not yet closed by a routed
-       sign-off run.
+       to 1; the crossbar keeps the nearest tap. On that routed top the
+       functional hold closed at every corner, flat at FF too, but sign-off
+       read 94.3 ps of clock slew at TT (limit 60) on five pins of
+       u_offset_seq, whose far sinks had stretched a leaf net of region 2
+       over 88 um; a sink now moves only within 60 um of its new tap
+       (``TOP_UNIT_REACH_UM``), which on that placement leaves 6 of the 60
+       moves. Not yet closed by a routed sign-off run.
    * - C6
      - The plan gives no hold-buffer figure for the new tree, although the
        release missed the target (11,773 buffers, 10.9% against under 10%).
