@@ -268,8 +268,8 @@ model's tile set.
        read 94.3 ps of clock slew at TT (limit 60) on five pins of
        u_offset_seq, whose far sinks had stretched a leaf net of region 2
        over 88 um; a sink now moves only within 60 um of its new tap
-       (``TOP_UNIT_REACH_UM``), which on that placement leaves 6 of the 60
-       moves. Not yet closed by a routed sign-off run.
+       (``TOP_UNIT_REACH_UM``), which on that placement keeps 6 of the 54
+       sinks it moved before. Not yet closed by a routed sign-off run.
    * - C6
      - The plan gives no hold-buffer figure for the new tree, although the
        release missed the target (11,773 buffers, 10.9% against under 10%).
