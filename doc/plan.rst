@@ -391,6 +391,11 @@ side net, a spine tap of the same BUFx12f drives the spine sinks of its region.
   SS; at FF they came 60 ps apart and the routed top of the make signoff run
   at 74c489b missed functional hold by 7.9 ps between them. Every channel sink
   of a side now joins the region that holds most of them.
+- Each unit's spine sinks in the four regions beside the middle channel hang
+  on the one of them that holds most of the unit's sinks, where they lie
+  within 60 um of its spine tap (``TOP_UNIT_REACH_UM``); the crossbar, in all
+  eight regions, keeps the nearest tap. Without the reach, the routed top at
+  ``736c424`` had a leaf net 88 um long and 94 ps of clock slew at TT.
 - A clock pin that the tree builder leaves open joins the net of its nearest
   neighbour of the same kind (clock gate or register) on a tap's tree, with a
   warning (FLW-849) that names it, and the tree step and global route stop if
