@@ -99,7 +99,9 @@ clock-report modes) and `make handoff`.
 Open (each in `signoff/pending` where `signoff` judges it):
 
 - top IR drop at sign-off, 1.72% / 1.81% against 1.5%: the grid must carry
-  more into the partitions; a new top run from the floorplan.
+  more into the partitions; a new top run from the floorplan. The bump plan's
+  east column of 20 um pads (centred at x = 391 um) also reaches 7.4 um past
+  the die edge, which the next grid must absorb.
 - top setup (-73.1 ps), slew (53 pins) and one capacitance pin, all on buffers
   of the routed ECO at `736c424` read on wire load models; fixed in the ECO
   (`5a7eaae`), which on that top reads +13.4 ps before its re-route, not yet
