@@ -38,11 +38,10 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   models, on shift hold from `presetn` (-29.8 ps), which no repair saw, and
   on five clock pins' slew (94.3 ps at TT against 60) after a change of the
   tree step. Its sign-off read the partitions without their power, so its IR
-  figure does not count (runs/rbb_top_route.rst).
-  Each cause is fixed in the scripts (commits `5a7eaae`, `0276d44` and the
-  tree step's 60 um reach) but not yet run to a routed sign-off; the fixed ECO, run once more on that top,
-  reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route
-  (runs/rbb_top_route.rst).
+  figure does not count (runs/rbb_top_route.rst). Each cause is fixed in the
+  scripts (commits `5a7eaae`, `0276d44` and the tree step's 60 um reach) but
+  not yet run to a routed sign-off; the fixed ECO, run once more on that top,
+  reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route.
 - The tree builder leaves one crossbar slot's clock gate without a clock in
   every run; the tree step now joins such a pin to its nearest neighbour's
   tree with a warning (FLW-849) and stops if one is left, and the routed tops
