@@ -534,3 +534,22 @@ flat-timing``::
 Every placement's boundary holds (worst +14.0 ps at FF); the one boundary
 setup miss is ``u_slice0`` out (-31.5 ps), the ECO's buffer again. The
 functional mode at FF closes flat across both levels for the first time.
+
+The ECO once more, with the fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO of commit ``5a7eaae`` (every net estimated from placement
+before the SPEF is read; the flow SDC of ``0276d44``) on a copy of the
+finished top of this run, with the final SPEF as its extraction::
+
+    ECO before, slow: setup -73.1 ps (TNS -557.2); hold +8.0 ps
+    ECO before, fast: hold +0.2 ps
+    slew: 67 buffers in 87 nets; no EST-0027 warning
+    hold: 1 functional, 463 scan inputs under 4 ps, 1 with scan_mode at 1,
+          2 from ports in shift (presetn and rst_n now seen)
+    ECO after, slow: setup +13.4 ps, hold +8.0 ps; fast: hold +4.0 ps
+    ECO: 582 new or resized cells
+
+Its re-route was started and stopped after 20 minutes, because it could not
+end with a sign-off inside the session. It is the first step of the next top
+run.
