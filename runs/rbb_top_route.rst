@@ -550,6 +550,6 @@ finished top of this run, with the final SPEF as its extraction::
     ECO after, slow: setup +13.4 ps, hold +8.0 ps; fast: hold +4.0 ps
     ECO: 582 new or resized cells
 
-Its re-route was started and stopped after 20 minutes, because it could not
+Its re-route was started and stopped in the first detailed-route pass, because it could not
 end with a sign-off inside the session. It is the first step of the next top
 run.
