@@ -510,10 +510,14 @@ beside it was stopped, since it could not end inside the session)::
   60), on a leaf net of region 2 stretched over 88 um (the tree step's
   unit-per-region rule; now limited to 60 um).
 - ir: the run's build held no sign-off run of the slice, so each partition
-  counted with no power (``power_mw=13.7``); the check then found nothing
-  under the pending row. That figure does not count; the drop of this grid is
-  the trial-5 figure above (1.72% / 1.81%).
-- levels: open for the same reason (no run of the slice beside the build).
+  counted with no power (``power_mw=13.7``, a note only); the check then found
+  nothing under the pending row. That figure does not count. With the slice's
+  sign-off run of the make signoff run at ``74c489b`` copied beside the build,
+  ``--only power,ir,levels`` read 383.95 mW and VDD 12.1 mV (1.73%) at
+  u_slice7, VSS 12.8 mV (1.83%) at u_slice2, as on the trial-5 top.
+- levels: open: the slice's run beside the build is the make signoff run's,
+  which failed on its stale slew row; its PASS came from a later run of the
+  same databases in another folder.
 - record: the figures differ from the record of the run at ``2f187ef``.
 - passed among others: structure, crossings, equiv, bench, coverage,
   mutants, rtl, gatesim, lvs, routing, parasitics, corners, constrained, sdc,

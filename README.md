@@ -24,7 +24,7 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   `74c489b`; with a stale pending row removed, the same databases pass every
   check, also with `--release` (29 checks pass, mutants counted by the slice's
   own testbench alone, figures equal to the record).
-- The top's static IR drop misses its share at sign-off: 1.72% (VDD) and 1.81%
+- The top's static IR drop misses its share at sign-off: 1.73% (VDD) and 1.83%
   (VSS) against the locked 1.5%, worst at the eight partitions, on the grid in
   use since `74c489b` (runs/rbb_top_route.rst, static IR drop). A denser bump
   plan alone (40 um) reads 1.49% / 1.58%, so the grid itself must change
@@ -37,8 +37,7 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   caused by the routed ECO's own buffers, which the ECO had read on wire load
   models, on shift hold from `presetn` (-29.8 ps), which no repair saw, and
   on five clock pins' slew (94.3 ps at TT against 60) after a change of the
-  tree step. Its sign-off read the partitions without their power, so its IR
-  figure does not count (runs/rbb_top_route.rst). Each cause is fixed in the
+  tree step, and on the IR drop above. Each cause is fixed in the
   scripts (commits `5a7eaae`, `0276d44` and the tree step's 60 um reach) but
   not yet run to a routed sign-off; the fixed ECO, run once more on that top,
   reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route.
@@ -73,7 +72,7 @@ abstract fakeram SRAM models and is an estimate.
 | top insertion delay, SS / FF | 600 ps | 430.7 / 279.9 ps routed, func (shift 432.0 / 279.9) | same |
 | flop skew across both levels, SS / FF | 100 ps | 57.0 / 51.9 ps routed, func (shift 58.2 / 63.3) | same |
 | top setup / hold, sign-off | 0 | func setup -73.1 ps at SS (a routed-ECO buffer); func hold met at SS, TT and FF; shift hold -29.8 ps at SS (`presetn`) | top sign-off, top run at `8affc09` / `736c424` |
-| top IR drop, sign-off | 1.5% | 1.72% / 1.81% | top sign-off, routed top of the `74c489b` run after the routed ECO (trial 5); grid unchanged since |
+| top IR drop, sign-off | 1.5% | 1.73% / 1.83% (383.95 mW) | top sign-off (`power`, `ir`), top run at `8affc09` / `736c424`; 1.72% / 1.81% on the trial-5 top |
 | top IR share, own script | 1.5% | 1.93% / 2.08% | `make targets-top`, top run at `8affc09` / `736c424` |
 | top hold-buffer area | under 10% | 8.33% (8,725 buffers) | `make targets-top`, top run at `8affc09` / `736c424` |
 | flat timing, both levels | 0 | func at FF met (setup +187.6, hold +0.2 ps); func setup -66.3 ps at SS (the routed ECO's buffer); shift hold -54.6 ps at SS (reset ports); every placement's boundary holds (worst +14.0 ps), one boundary setup miss (-31.5 ps, the same buffer); feature bus hold +75.1 ps at FF | `make flat-timing`, top run at `8affc09` / `736c424` |
@@ -97,7 +96,7 @@ clock-report modes) and `make handoff`.
 
 Open (each in `signoff/pending` where `signoff` judges it):
 
-- top IR drop at sign-off, 1.72% / 1.81% against 1.5%: the grid must carry
+- top IR drop at sign-off, 1.73% / 1.83% against 1.5%: the grid must carry
   more into the partitions; a new top run from the floorplan. The bump plan's
   east column of 20 um pads (centred at x = 391 um) also reaches 7.4 um past
   the die edge, which the next grid must absorb.
