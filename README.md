@@ -37,9 +37,9 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   caused by the routed ECO's own buffers, which the ECO had read on wire load
   models, on shift hold from `presetn` (-29.8 ps), which no repair saw, and
   on five clock pins' slew (94.3 ps at TT against 60) after a change of the
-  tree step, and on the IR drop above. Each cause is fixed in the
-  scripts (commits `5a7eaae`, `0276d44` and the tree step's 60 um reach) but
-  not yet run to a routed sign-off; the fixed ECO, run once more on that top,
+  tree step, and on the IR drop above. The causes of all but the IR drop are
+  fixed in the scripts (commits `5a7eaae`, `0276d44` and the tree step's
+  60 um reach) but not yet run to a routed sign-off; the fixed ECO, run once more on that top,
   reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route.
 - The tree builder leaves one crossbar slot's clock gate without a clock in
   every run; the tree step now joins such a pin to its nearest neighbour's
