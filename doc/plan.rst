@@ -458,7 +458,12 @@ This match rests on placement estimates. The routed ECO stage (``make
 top-eco``, flow/scripts/top_eco.tcl, on the routed top ahead of finish)
 measures it again on the extracted top at SS, with the taps' extracted
 arrivals as the reference. The stage repairs slew, setup and hold on the
-extracted top, legalises the changed cells with every other cell locked, and
+extracted top (every net first estimated from placement, then the SPEF read
+over it, so that a new net keeps a placement estimate; on the SPEF alone the
+resizer read new nets on wire load models, with no wire, and its buffers broke
+setup and slew after the re-route), with small margins of its own (setup 10 ps,
+hold 8 ps, scan inputs 4 ps, ports in shift 8 ps), legalises the changed cells
+with every other cell locked, and
 routes the whole top again: globally in a session of its own
 (flow/scripts/top_eco_route.tcl) and in detail by the flow's route step.
 Rerouting only the changed nets on guides of their own stopped the detailed
