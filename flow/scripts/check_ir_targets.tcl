@@ -181,23 +181,36 @@ proc partition_windows { name } {
   return $windows
 }
 
-# The top is fed at the bump grid of the power plan. Each pad feeds the M9 straps of its own
-# rail below it.
+# The top is fed at the bump grid of the power plan, at the feed points that
+# flow/scripts/bump_sources.tcl writes for sign-off (TARGET_BUMP_SOURCES): each point is
+# a 2 um square on an M9 strap of its rail under a pad.
 proc bump_windows { name } {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set parity [expr { $name == "VDD" ? 0 : 1 }]
-  set half [expr { round($::bump_pad / 2.0 * $units) }]
+  if { ![info exists ::env(TARGET_BUMP_SOURCES)] || ![file exists $::env(TARGET_BUMP_SOURCES)] } {
+    error "no bump feed points (TARGET_BUMP_SOURCES)"
+  }
+  set file [open $::env(TARGET_BUMP_SOURCES)]
   set windows {}
-  for { set i 0 } { ($i + 0.5) * $::bump_pitch * $units < [$die xMax] } { incr i } {
-    for { set j 0 } { ($j + 0.5) * $::bump_pitch * $units < [$die yMax] } { incr j } {
-      if { ($i + $j) % 2 == $parity } {
-        set x [expr { round(($i + 0.5) * $::bump_pitch * $units) }]
-        set y [expr { round(($j + 0.5) * $::bump_pitch * $units) }]
-        lappend windows [list [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]]
+  set current ""
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^sources\.(\S+) = } $line match rail] } {
+      set current $rail
+    } elseif { [regexp {^\]} $line] } {
+      set current ""
+    } elseif { $current == $name } {
+      if { ![regexp {^\s*\["M9", ([-0-9.]+), ([-0-9.]+)\],$} $line match x y] } {
+        close $file
+        error "unparsed line in $::env(TARGET_BUMP_SOURCES): $line"
       }
+      set x [expr { round($x * $units) }]
+      set y [expr { round($y * $units) }]
+      lappend windows [list [expr { $x - $units }] [expr { $y - $units }] [expr { $x + $units }] [expr { $y + $units }]]
     }
+  }
+  close $file
+  if { [llength $windows] == 0 } {
+    error "no feed points of $name in $::env(TARGET_BUMP_SOURCES)"
   }
   return $windows
 }
@@ -222,7 +235,7 @@ foreach name {VDD VSS} {
   if { $level == "rbb_top" } {
     set windows [bump_windows $name]
     set missed [feed_net $net M9 $windows]
-    set sources "[llength $windows] bumps"
+    set sources "[llength $windows] feed points under the bumps"
   } else {
     set windows [partition_windows $name]
     set missed [feed_net $net M5 $windows]

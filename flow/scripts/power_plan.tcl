@@ -1,9 +1,15 @@
 # BUMP GRID
 # Flow hooks are sourced inside a procedure, so the plan's values are global.
-# VDD and VSS bumps alternate like a checkerboard, from half a pitch inside the lower left
-# corner with VDD at the first site. Sizes in um.
-set ::bump_pitch 46.0
-set ::bump_pad 20.0
+# VDD and VSS bumps alternate like a checkerboard. The columns stand 40 um apart, symmetric
+# about the die's vertical centre line, so that both columns of partitions see the same
+# pattern mirrored. The rows stand half a partition row apart (47.4 um): one over the middle
+# of each row of partitions, where the solver draws a partition's current from its M5 strap
+# pins, and one over each channel between rows. Each bump is centred on the nearest M9 strap
+# of its own rail, and a row that would put its pad past the die edge moves inside it. Sizes
+# in um.
+set ::bump_pitch_x 40.0
+set ::bump_rows_per_partition_row 2
+set ::bump_pad 26.0
 
 # TOP M8 STRAPS
 # One pattern of horizontal M8 straps covers the whole core, partitions, spine and channels

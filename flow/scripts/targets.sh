@@ -60,7 +60,7 @@ session clock_slow RUN_SCRIPT="$PWD/flow/scripts/check_clock_targets.tcl" TARGET
 session clock_fast RUN_SCRIPT="$PWD/flow/scripts/check_clock_targets.tcl" TARGET_CORNER=fast \
   TARGET_SPEF="$spef" TARGET_SDC="$sdc" &
 session ir RUN_SCRIPT="$PWD/flow/scripts/check_ir_targets.tcl" TARGET_SPEF="$spef" TARGET_SDC="$sdc" \
-  TARGET_SRAM_MW=2 TARGET_WORK_DIR="$work" &
+  TARGET_SRAM_MW=2 TARGET_WORK_DIR="$work" TARGET_BUMP_SOURCES="$PWD/signoff/rbb_top.power.toml" &
 wait
 
 # REPORT
