@@ -595,60 +595,62 @@ Power
 - In the partition, M1 and M2 followpins and vertical M5 straps. The straps are
   the partition's power pins and also join the SRAMs' M4 power pins.
 - At the top, an M8 and M9 mesh fed from the bump grid below, with via stacks
-  down to the partitions' M5 straps. M9 straps are 1.6 um wide on a 5.4 um
-  pitch per rail. Over a partition the M8 straps (1.6 um, 5.4 um per rail) are
-  placed from the partition's south edge, so all eight placements are fed at the
-  same points. In the spine, channels and edge strips they follow the core on a
-  10.8 um pitch per rail.
-- The via stacks keep a cut pitch that respects the V6 spacing under the M6 and
-  M7 signal tracks, and hold five rows of cuts (0.37 um), so an M8 strap blocks
-  only that much of the M6 tracks under it. M6 and M7 carry no power.
+  down to the partitions' M5 straps and to the top's own M5 straps (0.12 um,
+  5.4 um apart per rail, with M1 and M2 followpins). M9 straps are vertical,
+  2.0 um wide, one of each rail in every 6.0 um. M8 straps are horizontal,
+  0.634 um wide, one of each rail in every 3.269 um, with 1.0 um between them,
+  the least that the design rules allow between long M8 edges (M8.S.8). One
+  pattern covers the whole core; its offset puts the middle of every
+  partition's M5 strap pins in a gap between a VSS strap below and a VDD strap
+  above (the pitch is a 29th of the partition rows' 94.8 um).
+- Every crossing of a partition's M5 strap pin with an M8 strap of its rail has
+  a full stack of eight rows of cuts, the most that the 0.64 um limit on an M6
+  piece allows (M6.W.2). In the spine and channels a stack has three rows, which
+  leaves four M6 tracks in five to the tree and the long nets. Cut pitches keep
+  the V6 and V7 cuts 46 nm apart and the V8 cuts 57 nm. M6 and M7 carry no
+  power.
 - The 3% static drop is shared out as 1.5% for the partition and 1.5% for the
   top, because the drops of the two levels add. At the typical 0.70 V this is
-  10.5 mV for each level. Each SRAM counts 2 mW while active. The partition's
-  own analysis feeds its M5 straps only where the top's M8 straps of the same
-  rail cross them, because that is where the via stacks land.
+  10.5 mV for each level. Each SRAM counts 2 mW while active.
 - The solver, in our analysis and at sign-off, draws a partition's whole
   current at the middle of each of its M5 strap pins. Those pins are 0.12 um
   wide, and every um between the middle and a via stack reads about 8 mV at the
-  top. The middle of the pins therefore lies halfway between a VSS and a VDD
-  strap. The strap pattern and the bump grid are kept in one script, which both
-  the grid and the analysis read.
+  top, so the middle lies halfway between the two nearest M8 straps. With the
+  M8 spacing fixed by M8.S.8 and a stack's height by M6.W.2, the stretch of pin
+  from the middle to its stacks cannot be shortened from the top; what the top
+  can change is how far the current travels on M9 and M8 to a bump.
 
-Bump grid. We assume bumps on a 46 um square grid over the block, with
-20 x 20 um pads above M9, alternating VDD and VSS like a checkerboard, with VDD
-at (23, 23) um. That gives 36 sites for each rail. The first plan had a 92 um
-grid with 40 um pads and eight sites a rail, which read 82 mV (11.8%) at the top.
-The drop across the thin M9 and M8 straps grows with the current of each bump
-and with the distance between bumps, so the grid is made four times as dense.
-The IR analysis of the top feeds each rail at its bump sites, on the M9 straps of
-the rail under each pad.
+Bump grid. The bump plan assumes pads above M9 in a checkerboard of VDD and
+VSS. The columns stand 40 um apart, symmetric about the die's vertical centre
+line, so that the west column of partitions and the mirrored east column see
+the same pattern. The rows stand 47.4 um apart, half a partition row: one row
+over the middle of each row of partitions, where the solver draws the
+partitions' current, and one over each channel between rows; the outer rows
+move inside the die. Each 26 x 26 um pad is centred on the nearest M9 strap of
+its own rail and so lands on five straps of that rail. That gives 45 bumps a
+rail, 90 in all, each carrying about 12 mA at the block's 384 mW (an estimate,
+on the abstract SRAM models). flow/scripts/power_plan.tcl holds the plan and
+flow/scripts/bump_sources.tcl writes its feed points for sign-off
+(signoff/rbb_top.power.toml, make top-bump-sources).
 
-Per-rail current:
+Bump plans compared on one top grid, the final database of the top run at
+8affc09/736c424, by our own run of the solver (OpenROAD's analyze_power_grid)
+with sign-off's per-instance power and layer resistances. Its first row equals
+that top's sign-off figure.
 
-- SRAMs: 96 x 2 mW = 192 mW with all active, as in the query phase.
-- Logic and clock: about 110 mW for 220,000 cells at about 0.5 uW each. This is
-  an estimate, because the power of the workload has not been measured yet.
-- Total about 300 mW, or 0.43 A per rail at 0.70 V. A partition draws
-  24 + 11 = 35 mW (50 mA per rail), and each bump carries about 12 mA.
-- With the default activity of 0.1, the analysis reads 503 mW (58 mW a
-  partition), so a bump carries about 20 mA.
+================================================================== ====== ======
+bump plan                                                          VDD    VSS
+================================================================== ====== ======
+46 um checkerboard, 20 um pads (the first plan)                    1.73%  1.83%
+40 um checkerboard, 20 um pads                                     1.50%  1.59%
+46 um checkerboard, 30 um pads                                     1.35%  1.50%
+40 x 47.4 um, rows over partition middles and channels, 26 um pads 1.24%  1.33%
+================================================================== ====== ======
 
-==================================== ============= ================================
-figure                               budget        measured
-==================================== ============= ================================
-block power, workload                about 300 mW  not measured yet
-static drop, partition               1.5%          1.32% VDD, 1.21% VSS
-static drop, top                     1.5%          2.7% placed, see below
-==================================== ============= ================================
-
-The top's drop on the placed top, with 503 mW, is 19.0 mV (2.71%) on VDD and
-18.9 mV (2.70%) on VSS, worst at a partition. With every M9 strap fed along its
-length it is still 13.9 mV at each partition and 14.4 mV at a channel cell, so
-most of it lies below M9. At a partition, most of it is the stretch of M5 strap
-pin from the middle to the nearest stacks. In the channels between partition
-rows, the core's M8 straps do not always give both rails a strap, so those
-cells hang on M5 and the followpins. The target is not met yet.
+With the M5 layer ten times less resistive the first plan read 0.86% / 0.81%,
+and with M8 and M9 ten times less resistive 0.99% / 1.08%: both the stretch of
+partition pin and the mesh above it count, and the bump rows over the
+partitions' middles shorten the second.
 
 Timing budget
 -------------

@@ -557,3 +557,32 @@ finished top of this run, with the final SPEF as its extraction::
 Its re-route was started and stopped in the first detailed-route pass, because it could not
 end with a sign-off inside the session. It is the first step of the next top
 run.
+
+The bump plan at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop of the top is set by the stretch of each partition's 0.12 um M5 strap
+pin between its middle, where the solver draws the partition's current, and
+the nearest via stacks, and by the path on M8 and M9 from there to a bump.
+The first cannot shrink from the top: the M8 straps already stand at the least
+spacing that M8.S.8 allows (1.0 um between long edges) with their gap on the
+pins' middle, and a stack holds the most cut rows that M6.W.2 allows. Our own
+run of the solver (OpenROAD's analyze_power_grid with sign-off's per-instance
+power and layer resistances, on the final database of this run; it gives
+sign-off's 1.73% / 1.83% with the old feed points) compared bump plans on the
+unchanged grid: a 40 um checkerboard with 20 um pads 1.50% / 1.59%, 30 um pads
+on the 46 um grid 1.35% / 1.50%, and bump rows over the partitions' middle rows
+and over the channels (47.4 um apart, columns 40 um apart and symmetric about
+the die's centre line, each 26 um pad centred on a strap of its own rail)
+1.24% / 1.33%. The last is the new plan (commit ``ea06032``): 45 bumps a rail,
+every pad on the die, so the old east column past the die edge is gone.
+
+``signoff run signoff/rbb_top.toml --only ir`` on this run's top with the new
+feed points (the layout unchanged; the slice's sign-off run beside the build
+for its power; 17 minutes)::
+
+    power 384 mW; VDD 1.24%, VSS 1.33% against 1.5%
+    FAIL ir  2 of 3 items passed
+      fail pending/drop/*: nothing fails under the pending row rbb_top:ir:drop/*: remove the row
+
+The row is removed. The next routed top carries the same grid.
