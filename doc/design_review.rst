@@ -312,7 +312,14 @@ model's tile set.
      - State the bound per register. Add CHECK lines for each region's
        earliest and latest register against its partition's middle at both
        corners.
-     - The next routed top's clock report at both corners.
+     - The next routed top's clock report at both corners. Done as figures
+       in flow/scripts/top_clock_report.tcl: each region's line gives its
+       earliest, mean and latest spine register against its partition's
+       middle at both corners (on the routed top at 8affc09/736c424, region 2
+       at SS: -8.5 / -3.7 / +21.5 ps). They are not CHECK lines: the
+       requirement bounds the skew across both levels (100 ps), which
+       ``CHECK skew_*`` tests, and the 30 ps a register is the plan's own
+       split of it.
    * - C9
      - The match targets and the report add the slice's flop arrivals to the
        tap's arrival at the partition pin. Those arrivals are counted from the
@@ -336,7 +343,11 @@ model's tile set.
      - Drop the claim for SS, or have the clock report give the worst
        clock-pin slew at SS in each mode. Give one figure for the HB4.
      - The next routed top's clock report at SS. Signoff run of the top,
-       clocks (slew at TT).
+       clocks (slew at TT). Done: the plan no longer claims the slow corner,
+       the HB4 figure is 60 ps in both places, and the clock report gives the
+       worst register clock-pin slew at SS in each mode (99.5 ps on
+       u_offset_seq on the routed top at 8affc09/736c424, where sign-off read
+       94.3 ps at TT).
    * - C11
      - The shift clock's path through ``rbb_clock_mux`` is whatever synthesis
        makes of its ternary (INVx1, AND2x2_SL and AO21x2_SL on the release

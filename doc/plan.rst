@@ -443,7 +443,7 @@ derates, so we do not use it for the match.
   overshoot by 5 ps, hence the 5 ps added to the target.
 - The cells are BUFx4f, BUFx2 and HB1 to HB4 (20 to 71 ps each at SS), with
   their delays measured on the placed top. After an HB4 the next buffer's
-  input sees at most 58 ps of slew at SS.
+  input sees at most 60 ps of slew at SS (flow/rbb_top/config.mk).
 - The partition taps are never padded. If a region's spine is late, the match
   would be made by delay cells at the partition tap, which costs tap spread.
 - The APB clock behind the clock mux is balanced the same way, its ungated
@@ -495,7 +495,11 @@ Budget
   within 25 ps this gives at most 25 + 60 = 85 ps, and the partitions alone
   take 25 + 29 = 54 ps.
 - The sign-off check holds clock-pin slew to 60 ps at the typical corner on
-  ASAP7. The tree buffers are sized so that the slow corner meets it as well.
+  ASAP7. The tree is built for that corner only; the slow corner is not held
+  to it. The clock report gives the worst register clock-pin slew at SS in
+  each mode (99.5 ps on the routed top at 8affc09/736c424, on the leaf net of
+  u_offset_seq that read 94.3 ps at TT at sign-off), and each region's
+  earliest and latest spine register against its partition's middle.
 
 The table gives the release top's routed figures and those of the new tree at
 the tree stage (placement estimates, functional mode, one CTS run on the

@@ -140,10 +140,12 @@ proc clock_summary { corner regions } {
       continue
     }
     set tap [lindex $taps $slice]
-    lappend lines [format "%s: region %d: tap %.1f ps, %d spine registers %.1f / %.1f / %.1f ps, partition registers %.1f to %.1f ps (spine mean %+.1f ps from their middle)" \
+    set middle [expr { $tap + ($early + $late) / 2 }]
+    lappend lines [format "%s: region %d: tap %.1f ps, %d spine registers %.1f / %.1f / %.1f ps, partition registers %.1f to %.1f ps (spine earliest / mean / latest %+.1f / %+.1f / %+.1f ps from their middle)" \
       $corner $slice $tap [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] \
       [tcl::mathfunc::max {*}$times] [expr { $tap + $early }] [expr { $tap + $late }] \
-      [expr { [mean $times] - $tap - ($early + $late) / 2 }]]
+      [expr { [tcl::mathfunc::min {*}$times] - $middle }] [expr { [mean $times] - $middle }] \
+      [expr { [tcl::mathfunc::max {*}$times] - $middle }]]
   }
   set tap_first [tcl::mathfunc::min {*}$taps]
   set tap_last [tcl::mathfunc::max {*}$taps]

@@ -84,6 +84,21 @@ foreach corner $::env(CORNERS) {
   dict set checks skew_$corner [dict get $summary skew] $::env(TOP_SKEW_PS)
 }
 
+# CLOCK-PIN SLEW
+# The worst slew at any register's clock pin (flops, latches and clock gates' CLK), with both
+# corners loaded, which is the slow corner's. Sign-off judges clock slew at the typical corner
+# (60 ps); this line shows how near the slow corner comes to it.
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { $slew > $worst_slew } {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+line "worst register clock-pin slew, slow corner: %.1f ps at %s" $worst_slew $worst_slew_pin
+
 # TARGETS
 dict for {name figures} $checks {
   lassign $figures value limit
