@@ -197,14 +197,22 @@ Power
 
 The block has one supply pair, VDD and VSS, fed from bumps onto its M9 straps.
 
-- M9 straps are 1.6 um wide on a 5.4 um pitch per rail and are the block's
-  power pins.
-- M8 straps are 1.6 um wide on a 5.4 um pitch per rail over the partitions and
-  a 10.8 um pitch elsewhere. Via stacks join them to the partitions' M5 straps.
-- The bump plan assumes a 46 um checkerboard of 20 x 20 um pads over the block,
-  VDD first at (23, 23) um from the lower-left corner, 36 bumps per rail
-  (signoff/rbb_top.power.toml, generated from the grid). A chip bump grid that
-  differs needs the top's IR analysis repeated.
+- M9 straps are vertical, 2.0 um wide, one of each rail in every 6.0 um, and
+  are the block's power pins.
+- M8 straps are horizontal, 0.634 um wide, one of each rail in every 3.269 um,
+  over the whole core. Via stacks of eight cut rows join them to the
+  partitions' M5 straps wherever an M8 strap crosses an M5 strap of its rail,
+  and stacks of three rows to the top's own M5 straps. M6 and M7 carry no
+  power.
+- The bump plan assumes a checkerboard of 26 x 26 um pads over the block,
+  with columns 40 um apart, symmetric about the block's vertical centre line,
+  and rows 47.4 um apart: one over the middle of each row of partitions and one
+  over each channel between rows, the outer rows moved inside the die. Each
+  pad is centred on an M9 strap of its own rail. That gives 45 bumps a rail
+  (signoff/rbb_top.power.toml, written by make top-bump-sources from the grid
+  and flow/scripts/power_plan.tcl). A chip bump grid that differs needs the
+  top's IR analysis repeated: on the same top, the earlier 46 um checkerboard
+  of 20 um pads read 1.73% / 1.83%.
 
 The static drop limit of 3% per rail (21 mV at 0.70 V) is taken in full by the
 block, from the bumps down: 1.5% at the top level and 1.5% in the partitions,
@@ -216,15 +224,17 @@ figure                               limit        measured
 ==================================== ============ ================================================
 power, bench workload at TT          --           383.7 mW, 369.4 mW of it in the partitions,
                                                   mostly SRAM models (make signoff run, estimate)
-current per rail at 0.70 V           --           about 0.55 A, about 15 mA per bump
+current per rail at 0.70 V           --           about 0.55 A, about 12 mA per bump
                                                   (from the power above, estimate)
 static drop, partitions              1.5%         0.50% VDD, 0.47% VSS sign-off (signed-off slice)
-static drop, top level               1.5%         2.33% VDD, 2.38% VSS sign-off (make signoff
-                                                  run), open
+static drop, top level               1.5%         1.24% VDD, 1.33% VSS sign-off (top run at
+                                                  8affc09/736c424 with the bump plan of
+                                                  commit ea06032, estimate)
 ==================================== ============ ================================================
 
-The top's drop is limited by each partition's current entering at the middle
-of its 0.12 um M5 strap pins.
+The top's drop is set by each partition's current entering at the middle of its
+0.12 um M5 strap pins, and by the way from there to the nearest bumps; the bump
+rows over the partitions' middles shorten the second.
 
 Hand-off views
 --------------
