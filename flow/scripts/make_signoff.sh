@@ -79,7 +79,7 @@ fi
 # TOP TREE AND ROUTE
 # The top's tree matches its spine to the partitions' flops that the slice's targets report gives.
 # It needs that report's clock figures, not a pass of every slice target: a missed slice target
-# (its own IR share, in the run at commit 74c489b) would otherwise leave the whole top unbuilt.
+# would otherwise leave the whole top unbuilt.
 slice_targets=$BUILD_DIR/rbb_slice/reports/asap7/rbb_slice/base/targets.txt
 if [ -f "$OUT/targets_slice.status" ] && grep -q "^FIGURE clock_latest_fast " "$slice_targets" 2>/dev/null &&
   passed top_place; then

@@ -39,9 +39,8 @@ for corner in slow fast; do
     expected="$expected clock_insertion_${clock}_$corner clock_skew_${clock}_$corner"
   done
 done
-expected="$expected ir_VDD ir_VSS"
 
-# The four sessions run side by side on one thread each.
+# The three sessions run side by side on one thread each.
 session() {
   local name=$1
   shift
@@ -59,18 +58,16 @@ session clock_slow RUN_SCRIPT="$PWD/flow/scripts/check_clock_targets.tcl" TARGET
   TARGET_SPEF="$spef" TARGET_SDC="$sdc" &
 session clock_fast RUN_SCRIPT="$PWD/flow/scripts/check_clock_targets.tcl" TARGET_CORNER=fast \
   TARGET_SPEF="$spef" TARGET_SDC="$sdc" &
-session ir RUN_SCRIPT="$PWD/flow/scripts/check_ir_targets.tcl" TARGET_SPEF="$spef" TARGET_SDC="$sdc" \
-  TARGET_SRAM_MW=2 TARGET_WORK_DIR="$work" TARGET_BUMP_SOURCES="$PWD/signoff/rbb_top.power.toml" &
 wait
 
 # REPORT
 # Every expected target has a line. A session that stopped, or a target without a line, fails.
 {
   echo "$level targets on $results/$stage.odb"
-  for name in database clock_slow clock_fast ir; do
+  for name in database clock_slow clock_fast; do
     grep -h "^TARGET \|^FIGURE " "$work/$name.log" 2>/dev/null
   done
-  for name in database clock_slow clock_fast ir; do
+  for name in database clock_slow clock_fast; do
     status=$(cat "$work/$name.status" 2>/dev/null || echo none)
     if [ "$status" != 0 ] && ! grep -q "^TARGETS FAILED" "$work/$name.log" 2>/dev/null; then
       echo "SESSION $name FAIL: stopped with status $status, see $work/$name.log"

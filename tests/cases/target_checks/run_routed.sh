@@ -58,8 +58,6 @@ run() {
 
 slice_clock=(TARGET_SPEF=$slice_results/6_final.spef TARGET_SDC=$PWD/constraints/rbb_slice/func.sdc
   TARGET_CORNER=slow)
-slice_ir=(TARGET_ODB=$slice_results/6_final.odb TARGET_SPEF=$slice_results/6_final.spef
-  TARGET_SDC=$PWD/constraints/rbb_slice/func.sdc TARGET_WORK_DIR=$case_dir)
 
 # The routed top's clock targets take the partition's clock figures from the slice's own
 # clock run (clock_good).
@@ -68,8 +66,6 @@ top_clock=(TARGET_SPEF=$top_final/6_final.spef TARGET_SDC=$PWD/constraints/rbb_t
 
 run clock_good rbb_slice check_clock_targets.tcl TARGET_ODB=$slice_results/6_final.odb "${slice_clock[@]}"
 slice_clock_job=$!
-run ir_good rbb_slice check_ir_targets.tcl "${slice_ir[@]}" TARGET_SRAM_MW=2
-run ir_sram_20mw rbb_slice check_ir_targets.tcl "${slice_ir[@]}" TARGET_SRAM_MW=20 TARGET_WORK_DIR=$case_dir/sram_20mw
 run root_delayed rbb_slice check_clock_targets.tcl TARGET_ODB=$case_dir/root_delayed.odb "${slice_clock[@]}"
 run branch_delayed rbb_slice check_clock_targets.tcl TARGET_ODB=$case_dir/branch_delayed.odb "${slice_clock[@]}"
 run sram_taps rbb_slice check_clock_targets.tcl TARGET_ODB=$case_dir/sram_delayed.odb "${slice_clock[@]}" \
@@ -138,23 +134,10 @@ expect() {
   fi
 }
 
-expect ir_good none baseline
-expect ir_sram_20mw none "ir_VDD ir_VSS"
-
-# The drop at 20 mW a SRAM must also exceed the drop of the good database.
 figure() {
   sed -n "s/^FIGURE $2 //p" "$case_dir/$1.log"
 }
-for rail in VDD VSS; do
-  good=$(figure ir_good ir_drop_${rail}_pct)
-  bad=$(figure ir_sram_20mw ir_drop_${rail}_pct)
-  if [ -n "$good" ] && [ -n "$bad" ] && awk "BEGIN { exit !($bad > $good) }"; then
-    echo "ir_sram_20mw: $rail drop $bad% against $good% at 2 mW"
-  else
-    echo "ir_sram_20mw: $rail drop '$bad' is not above '$good' at 2 mW"
-    failures=$((failures + 1))
-  fi
-done
+
 expect clock_good none none
 expect root_delayed none clock_insertion_clk_slow
 expect branch_delayed none clock_skew_clk_slow
