@@ -16,8 +16,18 @@
 # global-route estimates had put above the margins. Rerouting only the changed nets, on
 # guides of their own, stopped the detailed router four times on the release top (runs/
 # rbb_top_route.rst): the whole top is routed again instead, as it was the first time.
+# The routed top is loaded without an SDC: the flow SDC below is its only constraint set.
+# Loaded with 5_1_grt.sdc first, as ORFS's load_design does, the top run started at d427e48 stopped with a
+# segmentation fault in the timer's reference-pin input delays once the flow SDC was read over
+# it (the constraints of both name the same ports and reference pins).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/scripts/eco_route_common.tcl
 source $::env(FLOW_DIR)/scripts/top_hold_repair.tcl
 set block [ord::get_db_block]
