@@ -156,6 +156,12 @@ export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 8
 export TOP_ECO_SCAN_HOLD_MARGIN = 4
 export TOP_ECO_PORT_HOLD_MARGIN = 8
+# The touch-up after the finish (flow/scripts/top_touchup.tcl): hold endpoints under this at FF
+# get a slower flavour of their launching register (ps), input ports whose net's slew at SS
+# passes this get a buffer beside the port (ps, against the 320 ps limit), of this cell.
+export TOP_TOUCHUP_HOLD_PS ?= 2
+export TOP_TOUCHUP_PORT_SLEW_PS ?= 310
+export TOP_TOUCHUP_PORT_BUFFER ?= BUFx4f_ASAP7_75t_R
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after
 # extraction, up to 407 ps on the long channel nets that global-route repair had buffered to
 # the limit on its own parasitics. The margin is the slice's: 30%.

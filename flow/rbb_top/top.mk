@@ -3,7 +3,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk)
 endif
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-route-trial \
-	top-cts top-clock-report-cts top-grt top-route top-eco top-final top-clock-report top-clock-check top-route-picture \
+	top-cts top-clock-report-cts top-grt top-route top-eco top-touchup top-final top-clock-report top-clock-check top-route-picture \
 	top-clean
 
 # PARTITION VIEWS
@@ -110,6 +110,17 @@ top-eco: top-views
 	if [ -f $(TOP_RESULTS)/5_eco_placed.odb ]; then \
 	  $(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route) && \
 	  $(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc); \
+	fi
+
+# The touch-up (flow/scripts/top_touchup.tcl) reads the finished top's extraction and mends
+# the last hold and input-port slew misses that the re-route left. When it changes anything,
+# fill and the route's last steps run again, and make top-final must follow.
+top-touchup: top-views
+	rm -f $(TOP_RESULTS)/5_2_route_pre_touchup.odb
+	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_touchup.tcl RUN_LOG_NAME_STEM=5_touchup \
+		TOP_TOUCHUP_SPEF=$(TOP_RESULTS)/6_final.spef)
+	if [ -f $(TOP_RESULTS)/5_2_route_pre_touchup.odb ]; then \
+	  $(call top_orfs,do-5_3_fillcell do-5_route do-5_route.sdc); \
 	fi
 
 top-final: top-views

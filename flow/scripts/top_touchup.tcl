@@ -1,0 +1,220 @@
+# TOUCH-UP OF THE ROUTED TOP
+# Run on 5_2_route.odb after the routed ECO's re-route (make top-touchup, between make top-eco
+# and make top-final), with the extraction of the finished top (6_final.spef) as its
+# parasitics. It mends the last misses that the re-route of the whole top leaves behind the
+# routed ECO, with as little new routing as possible, and writes 5_2_route.odb again; fill,
+# the final report and the GDS then run again.
+#
+# - Hold: every endpoint under TOP_TOUCHUP_HOLD_PS at FF, in the functional constraints with
+#   the flow's shift-mode port lines (the flow SDC), gets its launching register swapped to
+#   the next slower threshold flavour of the same cell (SL to L, L to R). The flavours share
+#   one layout, so nothing is routed again. A swap that takes the register's worst setup
+#   slack at SS under TOP_ECO_SETUP_MARGIN, or leaves the hold slack no better, is undone.
+# - Input port slew: every input port whose net reaches a slew over TOP_TOUCHUP_PORT_SLEW_PS
+#   at SS at one of its loads gets a buffer (TOP_TOUCHUP_PORT_BUFFER) beside the port. The
+#   port's net and the buffer's new net are routed again (flow/scripts/eco_route_common.tcl).
+#
+# Why: the top run started at d427e48 ended its routed ECO with setup +12.6 ps and hold +11.3
+# ps at SS, and sign-off read one scan input 0.26 ps short of hold at FF
+# (u_xbar/g_output[2].g_queue[2].g_slot[1].stored[9], fed straight from its neighbour's QN)
+# and one input port net at 320.8 ps against 320 (vox_data[9], 112 um from the west edge to
+# its buffer beside u_ingest in the middle channel, 25.9 fF). The ECO repairs both kinds, but
+# on the extraction from before its re-route, and repair_design does not buffer a net that a
+# port drives.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/scripts/eco_route_common.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PARASITICS AND CONSTRAINTS
+# New nets get placement estimates; the extraction of the finished top overrides the rest.
+proc touchup_parasitics { } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(TOP_TOUCHUP_SPEF)
+  }
+}
+touchup_parasitics
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set hold_ps $::env(TOP_TOUCHUP_HOLD_PS)
+set setup_ps $::env(TOP_ECO_SETUP_MARGIN)
+set slew_ps $::env(TOP_TOUCHUP_PORT_SLEW_PS)
+
+proc touchup_slack { label } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 900 [format "Touch-up %s, %s: setup WNS %.1f ps; hold WNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+touchup_slack before
+
+# HOLD
+proc slower_flavour { name } {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [string match *$from $name] } {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc worst_setup_from { inst scene } {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction==output"] {
+    foreach path [find_timing_paths -through $pin -path_delay max -scenes $scene -group_path_count 1] {
+      set slack [get_property $path slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set swapped 0
+set paths [find_timing_paths -path_delay min -scenes $fast -group_path_count 100 \
+  -slack_max $hold_ps]
+foreach path $paths {
+  set hold_before [get_property $path slack]
+  set start [get_property $path startpoint]
+  set end [get_full_name [get_property $path endpoint]]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $start]]]
+  if { $inst == "NULL" } {
+    utl::warn FLW 901 "Touch-up: no launching instance for the hold path to $end."
+    continue
+  }
+  set master [$inst getMaster]
+  set slower [slower_flavour [$master getName]]
+  set new [expr { $slower == "" ? "NULL" : [$db findMaster $slower] }]
+  if { $new == "NULL" } {
+    utl::warn FLW 902 "Touch-up: [$inst getName] ([$master getName]) has no slower flavour; hold to $end stays at [format %.2f $hold_before] ps."
+    continue
+  }
+  $inst swapMaster $new
+  set setup_after [worst_setup_from $inst $slow]
+  set hold_after [get_property [lindex [find_timing_paths -to [get_pins $end] -path_delay min \
+    -scenes $fast] 0] slack]
+  if { ($setup_after != "" && $setup_after < $setup_ps) || $hold_after <= $hold_before } {
+    $inst swapMaster $master
+    utl::warn FLW 903 [format "Touch-up: %s to %s undone (setup at SS %s ps, hold to %s %.2f -> %.2f ps)." \
+      [$inst getName] $slower $setup_after $end $hold_before $hold_after]
+    continue
+  }
+  utl::info FLW 904 [format "Touch-up: %s %s -> %s; hold to %s %.2f -> %.2f ps, its worst setup at SS %s ps." \
+    [$inst getName] [$master getName] $slower $end $hold_before $hold_after $setup_after]
+  incr swapped
+}
+
+# INPUT PORT SLEW
+set buffer_master [$db findMaster $::env(TOP_TOUCHUP_PORT_BUFFER)]
+if { $buffer_master == "NULL" } {
+  utl::error FLW 905 "Touch-up: no buffer master $::env(TOP_TOUCHUP_PORT_BUFFER)."
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set new_insts {}
+set reroute {}
+set index 0
+foreach port [get_ports -filter "direction==input"] {
+  set name [get_full_name $port]
+  if { $name in $clock_ports } {
+    continue
+  }
+  set sta_net [get_nets -quiet $name]
+  if { $sta_net == "" } {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  if { $worst <= $slew_ps } {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(($box xMin + $box xMax) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+  set y [expr { min(max(($box yMin + $box yMax) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  set buffer [odb::dbInst_create $block $buffer_master touchup_port_buffer_$index]
+  set out [odb::dbNet_create $block touchup_port_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  lappend reroute $net $out
+  utl::info FLW 906 [format "Touch-up: %s reached %.1f ps at SS; buffer touchup_port_buffer_%d beside the port." \
+    $name $worst $index]
+  incr index
+}
+
+# PLACEMENT
+# Only the new buffers move: every other instance is held while they are legalised.
+if { [llength $new_insts] > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { $inst ni $new_insts && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    utl::info FLW 907 [format "Touch-up: %s at (%.3f, %.3f) um." [$inst getName] \
+      [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]]
+  }
+  global_connect
+}
+
+# ROUTING
+if { [llength $reroute] > 0 } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set layers {}
+  foreach layer [[$db getTech] getLayers] {
+    if { [$layer getType] == "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7 } {
+      lappend layers [$layer getName]
+    }
+  }
+  set rerouted [eco_reroute $reroute $layers $::env(REPORTS_DIR)/5_route_drc_touchup.rpt]
+  set markers [eco_violations $::env(REPORTS_DIR)/5_route_drc_touchup.rpt]
+  utl::info FLW 908 "Touch-up: [llength $rerouted] nets routed again, $markers router markers."
+  if { $markers > 0 } {
+    utl::error FLW 909 "Touch-up: $markers router markers after the reroute."
+  }
+  file copy -force $::env(REPORTS_DIR)/5_route_drc_touchup.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+
+touchup_parasitics
+touchup_slack after
+utl::info FLW 910 "Touch-up: $swapped registers swapped, [llength $new_insts] port buffers."
+if { $swapped > 0 || [llength $new_insts] > 0 } {
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_touchup.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
