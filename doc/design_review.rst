@@ -367,5 +367,12 @@ Offset barrier and store, includes the merge rule of R11.
 
 C1 to C11 come from a review of the changed clock plan (plan, section Clock
 tree) against the requirements, read on the tree run on the placed top of the
-make signoff run. None of them is closed by a routed run yet. Each names the
-run that will cover it and what has been done so far.
+make signoff run. Each names the run that covers it and what has been done.
+The top run started at d427e48 (runs/rbb_top_route.rst) is the first routed
+run with all of them in its scripts: its clock report passes every CHECK in
+both modes (tap spread 6.7 / 6.5 ps, skew across both levels 57.2 / 51.5 ps
+functional and 68.2 / 57.8 ps in shift), the worst register clock-pin slew
+at SS is 53.3 ps, sign-off passes clocks and reads hold +11.3 ps at SS in
+both modes with no miss from the resets or the APB ports, and its one hold
+miss is a scan input between neighbouring crossbar registers at FF
+(-0.26 ps), which the touch-up stage mends.

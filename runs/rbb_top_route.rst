@@ -586,3 +586,87 @@ for its power; 17 minutes)::
       fail pending/drop/*: nothing fails under the pending row rbb_top:ir:drop/*: remove the row
 
 The row is removed. The next routed top carries the same grid.
+
+Top run started at d427e48: every fix together
+----------------------------------------------
+
+Tree, route, routed ECO and finish on the placement of the make signoff run at
+``74c489b`` and its signed-off slice (between that placement and this run, the
+synthesis and placement scripts changed only in lines that hold-repair reads:
+the flow SDC's shift-mode port lines and the hold margins). The run carries the
+fixed routed ECO (``5a7eaae``), the flow SDC's shift-mode port lines
+(``0276d44``), the tree step's 60 um reach, and from the ECO on the clock
+report of ``3df8a69`` and the ECO's own loading (``f044f5e``). 10 threads,
+in a clone under /var/cache with the slice's build and the slice's passing
+sign-off run beside it.
+
+Tree (``make top-cts``, 22 min)::
+
+    FLW-0825 u_offset_seq to region 2 (5 sinks moved within 60 um), u_merge to 6
+             (0 moved), u_ingest to 1 (1 moved)
+    FLW-0849 one crossbar slot gate open after the tree builder, joined to its
+             neighbour's leaf net (as in every run)
+    latency match: 209, 196, 82, 20, 4, 2, 0 delay cells in seven rounds
+    func: tap spread 2.5 / 2.1 ps, insertion 441.8 / 283.5 ps, skew 48.0 / 43.8 ps
+    slow: setup +28.2 ps, hold +9.1 ps; fast: hold +1.5 ps
+
+Route (``make top-route``, 60 min): global route with no overflow (M2 to M5 at
+20 to 31%, M6 and M7 under 2%), 603 hold buffers by class; detailed route
+42 min, 0 violations.
+
+The first routed ECO stopped at once with a segmentation fault in the timer's
+reference-pin input delays, twice, where the flow SDC is read over
+5_1_grt.sdc. A session that loaded the same database and SDCs in the same
+order stopped the same way, also with the flow SDC's new shift-mode lines
+left out; the ECO now loads the routed top without 5_1_grt.sdc (commit
+``f044f5e``). Then (``make top-eco``, 47 min)::
+
+    ECO before, slow: setup +24.9 ps, hold +7.1 ps; fast: hold -2.9 ps
+    ECO clock: every region's spine mean within 5.2 ps of its partition's middle; no cell
+    slew: 82 buffers in 98 nets, 20 resized
+    hold: 2,411 scan inputs under 4 ps, 1 more in a second pass
+    ECO after, slow: setup +24.9 ps, hold +14.1 ps; fast: hold +4.0 ps
+    ECO: 2,514 new or resized cells; re-route 39 min, 0 violations
+
+Finish (``make top-final``, 12 min), routed and extracted clock report::
+
+    func:  tap spread 6.7 / 6.5 ps, insertion 430.8 / 279.1 ps, skew across both
+           levels 57.2 / 51.5 ps (SS / FF); every CHECK passes
+    shift: insertion 441.8 / 279.1 ps, skew 68.2 / 57.8 ps; every CHECK passes
+    worst register clock-pin slew at SS 53.3 ps (was 99.5 ps on u_offset_seq)
+    func:  setup +12.6 ps at SS, hold +11.3 ps at SS, -0.3 ps at FF (one scan input)
+    shift: hold +18.3 ps at SS, +3.5 ps at FF
+
+``signoff run signoff/rbb_top.toml -j 10 --record`` (55 min, drc included)::
+
+    SIGNOFF FAIL rbb_top (not signed off): 27 passed; failed: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+- slack: hold -0.26 ps at FF in both modes, one endpoint of 34,641: the scan
+  input of ``u_xbar/g_output[2].g_queue[2].g_slot[1].stored[9]``, fed straight
+  from its neighbour's QN (the ECO's 4 ps margin on scan inputs, lost in the
+  re-route). Setup +13.0 ps at SS; hold +11.3 ps at SS and +5.1 ps at TT;
+  shift hold as functional.
+- electrical: one pin, ``input674/A`` at 320.8 ps against 320 ps at SS: the
+  input buffer of ``vox_data[9]`` stands 112 um from its port on the west edge,
+  beside its loads in u_ingest in the middle channel (25.9 fF on the port's
+  net). repair_design does not buffer a net that a port drives.
+- passed: clocks (clock slew 48.1 ps at TT, skew 67.6 ps, latency 389.5 ps),
+  ir (1.32%, 9.2 mV, at 381.2 mW), drc (312 of 1,560 windows; 148,871 markers
+  in 16 rules that stock blocks break too), lvs, routing (0 violations,
+  663,922 um), gatesim, equiv, mutants, bench, coverage, crossings, levels
+  (the slice's passing run beside the build), goals (die area 149,613 um2 and
+  the bench's throughput), and the rest.
+
+Own checks of the same run: ``make targets-top`` passes every target
+(hold-buffer area 8.58%, 9,038 buffers; SLVT 11.4%; scan chains 3,946 to
+3,947 flops; taps 7.1 / 6.9 ps; skew of clk 75.3 / 62.3 ps and of pclk 12.8 /
+10.2 ps); ``make top-clock-check`` passes; ``make flat-timing``::
+
+    session     setup     hold      skew   ft_hold  result
+    func/slow   +21.8     +11.3     93.7   175.6    PASS
+    func/fast   +193.1    -0.3      69.0   73.8     FAIL
+    shift/slow  +2662.9   +11.3     93.7   175.6    PASS
+    shift/fast  +2840.6   -0.3      69.0   73.8     FAIL
+
+The one flat miss is the same scan input; every placement's boundary holds.

@@ -42,6 +42,11 @@ rbb_top             routed ECO, 736c424     +22.3     0         +4.0            
 rbb_top             finish, 736c424         -73.1     -557.2    -23.7 (shift SS) --        --        --                Run at 8affc09
 rbb_top             sign-off, 736c424       -73.1     --        -29.8 (shift SS) --        not run   --                Run at 8affc09
 rbb_top             ECO again, 5a7eaae      +13.4     0         +4.0             --        --        +582 cells        Run at 8affc09
+rbb_top             sign-off ir, new bumps  --        --        --               --        --        IR 1.24% / 1.33%  The bump plan at sign-off
+rbb_top             tree, d427e48           0 (+28.2) 0         +1.5             --        --        --                Top run started at d427e48
+rbb_top             routed, d427e48         0 (+24.9) 0         -2.9             0         0 router  --                Top run started at d427e48
+rbb_top             routed ECO, d427e48     0 (+24.9) 0         +4.0             0         0 router  +2,514 cells      Top run started at d427e48
+rbb_top             sign-off, d427e48       +13.0     0         -0.26 (SI)       --        0         60,637 / 10,736   Top run started at d427e48
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

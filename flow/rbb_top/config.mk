@@ -159,7 +159,7 @@ export TOP_ECO_PORT_HOLD_MARGIN = 8
 # The touch-up after the finish (flow/scripts/top_touchup.tcl): hold endpoints under this at FF
 # get a slower flavour of their launching register (ps), input ports whose net's slew at SS
 # passes this get a buffer beside the port (ps, against the 320 ps limit), of this cell.
-export TOP_TOUCHUP_HOLD_PS ?= 2
+export TOP_TOUCHUP_HOLD_PS ?= 1
 export TOP_TOUCHUP_PORT_SLEW_PS ?= 310
 export TOP_TOUCHUP_PORT_BUFFER ?= BUFx4f_ASAP7_75t_R
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after

@@ -70,27 +70,32 @@ proc slower_flavour { name } {
   return ""
 }
 
-proc worst_setup_from { inst scene } {
+# The worst setup slack through any output of a cell, over both corners (the slow one
+# binds), in ps.
+proc worst_setup_from { cell } {
   set worst ""
-  foreach pin [get_pins -of_objects [get_cells [get_full_name $inst]] -filter "direction==output"] {
-    foreach path [find_timing_paths -through $pin -path_delay max -scenes $scene -group_path_count 1] {
-      set slack [get_property $path slack]
-      if { $worst == "" || $slack < $worst } {
-        set worst $slack
-      }
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack != "" && ($worst == "" || $slack < $worst) } {
+      set worst $slack
     }
   }
   return $worst
 }
 
 set swapped 0
-set paths [find_timing_paths -path_delay min -scenes $fast -group_path_count 100 \
-  -slack_max $hold_ps]
-foreach path $paths {
-  set hold_before [get_property $path slack]
-  set start [get_property $path startpoint]
-  set end [get_full_name [get_property $path endpoint]]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $start]]]
+# Path objects do not outlive a change of the netlist: the paths are read into names first.
+set todo {}
+foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 100 \
+  -slack_max $hold_ps] {
+  lappend todo [list [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach item $todo {
+  lassign $item start_name end hold_before
+  set start [get_pins $start_name]
+  set cell [get_cells -of_objects $start]
+  set inst [[sta::sta_to_db_pin $start] getInst]
   if { $inst == "NULL" } {
     utl::warn FLW 901 "Touch-up: no launching instance for the hold path to $end."
     continue
@@ -103,9 +108,8 @@ foreach path $paths {
     continue
   }
   $inst swapMaster $new
-  set setup_after [worst_setup_from $inst $slow]
-  set hold_after [get_property [lindex [find_timing_paths -to [get_pins $end] -path_delay min \
-    -scenes $fast] 0] slack]
+  set setup_after [worst_setup_from $cell]
+  set hold_after [get_property [get_pins $end] slack_min]
   if { ($setup_after != "" && $setup_after < $setup_ps) || $hold_after <= $hold_before } {
     $inst swapMaster $master
     utl::warn FLW 903 [format "Touch-up: %s to %s undone (setup at SS %s ps, hold to %s %.2f -> %.2f ps)." \
@@ -151,8 +155,8 @@ foreach port [get_ports -filter "direction==input"] {
   set net [$bterm getNet]
   set box [$bterm getBBox]
   set core [$block getCoreArea]
-  set x [expr { min(max(($box xMin + $box xMax) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
-  set y [expr { min(max(($box yMin + $box yMax) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
   set buffer [odb::dbInst_create $block $buffer_master touchup_port_buffer_$index]
   set out [odb::dbNet_create $block touchup_port_net_$index]
   foreach iterm [$net getITerms] {

@@ -10,8 +10,8 @@ top logic in a vertical spine between them.
 
 <img src="runs/rbb_top_route.png" alt="routed top" width="420">
 
-The routed `rbb_top` (393.6 x 380.2 um) of the top run at commit `8affc09`
-with its routed ECO at `736c424`: eight `rbb_slice` partitions in two columns,
+The routed `rbb_top` (393.6 x 380.2 um) of the top run started at commit
+`d427e48`: eight `rbb_slice` partitions in two columns,
 the east column mirrored, the top logic and the H-tree in the 48 um spine.
 
 ## Status
@@ -24,31 +24,34 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   `74c489b`; with a stale pending row removed, the same databases pass every
   check, also with `--release` (29 checks pass, mutants counted by the slice's
   own testbench alone, figures equal to the record).
+- The top's latest run (tree, route, routed ECO and finish, started at commit
+  `d427e48`, on the placement and signed-off slice of the `74c489b` run; record
+  in runs/rbb_top_route.rst, top run started at d427e48) fails sign-off on two
+  items only, 27 checks passing, DRC and LVS among them:
+  - hold -0.26 ps at FF on one scan input of 34,641 endpoints
+    (`u_xbar/g_output[2].g_queue[2].g_slot[1].stored[9]/SI`, fed straight from
+    its neighbour's QN), the routed ECO's 4 ps margin lost in its re-route;
+  - slew 320.8 ps against 320 ps at SS on `input674/A`, the input buffer of
+    `vox_data[9]`, which stands 112 um from its port beside its loads in the
+    middle channel; repair_design does not buffer a net that a port drives.
+  Everything else passes there: setup +13.0 ps at SS, clock slew 48.1 ps at
+  TT, static IR drop 1.32% (the new bump plan, commit `ea06032`), every clock
+  target in both modes, every own target, the scan shift simulation and flat
+  timing apart from the same scan input.
+- A touch-up stage (`make top-touchup`, flow/scripts/top_touchup.tcl, commit
+  `9937f2f`) mends both on the finished top: a slower flavour of the launching
+  register for hold endpoints under 1 ps at FF (the same layout, no routing)
+  and a buffer beside each input port whose net passes 310 ps. Its first run
+  on this top swapped three registers (-0.26 to +7.06 ps) and placed one port
+  buffer; its reroute and the sign-off after it are not finished here.
 - The top's static IR drop meets its 1.5% share at sign-off with the bump plan
-  of commit `ea06032` (rows over the partitions' middles and the channels):
-  1.24% (VDD) and 1.33% (VSS) on the top run at `8affc09` / `736c424`, the
-  layout unchanged (runs/rbb_top_route.rst, the bump plan at sign-off). Each
-  level's IR share is judged by sign-off's `ir` check alone; the project's own
-  IR script was retired, since the requirements allow no copy of a sign-off
-  check.
-- The top's latest run (tree, route and routed ECO at commits `8affc09` and
-  `736c424`, on the placement and signed-off slice of the `74c489b` run) meets
-  every clock target routed in both modes and closes functional hold at every
-  corner. Its sign-off fails on setup (-73.1 ps at SS), on slew (53 pins)
-  caused by the routed ECO's own buffers, which the ECO had read on wire load
-  models, on shift hold from `presetn` (-29.8 ps), which no repair saw, and
-  on five clock pins' slew (94.3 ps at TT against 60) after a change of the
-  tree step, and on the IR drop above. The causes of all but the IR drop are
-  fixed in the scripts (commits `5a7eaae`, `0276d44` and the tree step's
-  60 um reach) but not yet run to a routed sign-off; the fixed ECO, run once more on that top,
-  reads setup +13.4 ps and hold +8.0 / +4.0 ps before its re-route.
+  of commit `ea06032` (rows over the partitions' middles and the channels).
+  Each level's IR share is judged by sign-off's `ir` check alone; the
+  project's own IR script was retired, since the requirements allow no copy of
+  a sign-off check.
 - The tree builder leaves one crossbar slot's clock gate without a clock in
-  every run; the tree step now joins such a pin to its nearest neighbour's
-  tree with a warning (FLW-849) and stops if one is left, and the routed tops
-  read no register without a clock arrival.
-- The routed ECO of the top (`make top-eco`) repairs on the extracted top and
-  routes the whole top again; it routes clean (0 router violations in both
-  of its runs so far) and is part of `make signoff`.
+  every run; the tree step joins such a pin to its nearest neighbour's tree
+  with a warning (FLW-849) and stops if one is left.
 
 Figures below name their run and commit. Every layout figure rests on the
 abstract fakeram SRAM models and is an estimate.
@@ -68,20 +71,21 @@ abstract fakeram SRAM models and is an estimate.
 | slice utilisation, aspect | 54%, about 2:1 | 55.0% at the floorplan, 57.6% routed, 2.0 | same |
 | slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.8% | `make targets-slice`, make signoff run `74c489b` |
 | slice clock skew SS / FF | -- | 26.0 / 24.3 ps | same |
-| top H-tree tap spread, SS / FF | 25 ps | 6.6 / 6.3 ps routed (func and shift) | clock report of `make top-final`, top run at `8affc09` with its routed ECO at `736c424` |
-| top insertion delay, SS / FF | 600 ps | 430.7 / 279.9 ps routed, func (shift 432.0 / 279.9) | same |
-| flop skew across both levels, SS / FF | 100 ps | 57.0 / 51.9 ps routed, func (shift 58.2 / 63.3) | same |
-| top setup / hold, sign-off | 0 | func setup -73.1 ps at SS (a routed-ECO buffer); func hold met at SS, TT and FF; shift hold -29.8 ps at SS (`presetn`) | top sign-off, top run at `8affc09` / `736c424` |
-| top IR drop, sign-off | 1.5% | 1.24% / 1.33% (384 mW) | `signoff run --only ir` on the top run at `8affc09` / `736c424` with the bump plan of commit `ea06032` (1.73% / 1.83% with the first plan) |
-| top hold-buffer area | under 10% | 8.33% (8,725 buffers) | `make targets-top`, top run at `8affc09` / `736c424` |
-| flat timing, both levels | 0 | func at FF met (setup +187.6, hold +0.2 ps); func setup -66.3 ps at SS (the routed ECO's buffer); shift hold -54.6 ps at SS (reset ports); every placement's boundary holds (worst +14.0 ps), one boundary setup miss (-31.5 ps, the same buffer); feature bus hold +75.1 ps at FF | `make flat-timing`, top run at `8affc09` / `736c424` |
+| top H-tree tap spread, SS / FF | 25 ps | 6.7 / 6.5 ps routed (func and shift) | clock report of `make top-final`, top run started at `d427e48` |
+| top insertion delay, SS / FF | 600 ps | 430.8 / 279.1 ps routed, func (shift 441.8 / 279.1) | same |
+| flop skew across both levels, SS / FF | 100 ps | 57.2 / 51.5 ps routed, func (shift 68.2 / 57.8) | same |
+| top setup / hold, sign-off | 0 | setup +13.0 ps at SS; hold +11.3 ps at SS, +5.1 ps at TT, -0.26 ps at FF (one scan input), both modes | top sign-off, top run started at `d427e48` |
+| top IR drop, sign-off | 1.5% | 1.32% (9.2 mV, worst rail; 381.2 mW) | top sign-off, top run started at `d427e48` (bump plan of commit `ea06032`; 1.73% / 1.83% with the first plan) |
+| top hold-buffer area | under 10% | 8.58% (9,038 buffers) | `make targets-top`, top run started at `d427e48` |
+| flat timing, both levels | 0 | setup +21.8 ps at SS; hold +11.3 ps at SS, -0.3 ps at FF (the same scan input), both modes; every placement's boundary holds; feature bus hold +73.8 ps at FF | `make flat-timing`, top run started at `d427e48` |
 | scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports |
-| scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | top run at `8affc09` / `736c424` |
+| scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | top run started at `d427e48` |
 
 Records: runs/make_signoff.rst (the run at `74c489b`), runs/rbb_slice_route.rst
 (fourth run), runs/rbb_top_route.rst (hold by path class at global route, the
 routed ECO trials, the run at `8affc09` / `736c424`, the top's IR drop at
-sign-off), runs/table.rst (every run).
+sign-off, the bump plan at sign-off, the top run started at `d427e48`),
+runs/table.rst (every run).
 
 Closed: the specification and the review table (doc/design_review.rst names
 each finding's test or run), the reference and queueing models, the RTL of
@@ -95,23 +99,20 @@ clock-report modes) and `make handoff`.
 
 Open (each in `signoff/pending` where `signoff` judges it):
 
-- top setup (-73.1 ps), slew (53 pins) and one capacitance pin, all on buffers
-  of the routed ECO at `736c424` read on wire load models; fixed in the ECO
-  (`5a7eaae`), which on that top reads +13.4 ps before its re-route, not yet
-  routed and signed off.
-- top shift hold from `presetn` (-29.8 ps at SS): fixed in the flow SDC
-  (`0276d44`), not yet routed.
-- top clock slew: five clock pins of `u_offset_seq` at 94.3 ps against 60 at
-  TT, on a leaf net that the unit-per-region rule of the tree step stretched
-  over 88 um; the rule now has a 60 um reach, not yet run.
-- the top's DRC was read on the trial-5 top (312 of 1,560 windows, nothing
-  beyond the stock blocks' rule classes); the run at `736c424` left DRC out for
-  time.
-- findings C3, C6 and C8 to C11 of the clock review are open; C1, C2, C4, C5
-  and C7 are done in the scripts and wait for a signed-off routed run.
+- top hold at FF (-0.26 ps, one scan input) and one input port's slew
+  (320.8 ps against 320 ps), on the top run started at `d427e48`; the
+  touch-up stage (`make top-touchup`) mends both on that top, and its routed
+  result has not been signed off yet. Until a run closes them they stand in
+  signoff/pending.
+- the top's DRC is read by sign-off on 312 of its 1,560 windows (the
+  command's sample; `--seed` draws others), and passes there.
+- findings C3, C6, C9 and C11 of the clock review are open; C1, C2, C4, C5,
+  C7, C8 and C10 are done in the scripts, and the run started at `d427e48`
+  covers C1, C2, C4, C5 and C7 at sign-off.
 - `make signoff` does not fit a session: the run at `74c489b` took 2 h 56 min
-  to the top's placement, and the top's tree (25 min), route (90 min), routed
-  ECO (about 80 min), finish (20 min) and sign-off come on top.
+  to the top's placement, and the top's tree (22 min), route (60 min), routed
+  ECO (47 min), finish (12 min) and sign-off (55 min) come on top, about 6 h
+  in all.
 
 Known limits: a full tile meets 24,000 cycles only while its heaviest slice
 lists at most 632 voxels, and 6 queries a cycle up to 584 (interface
