@@ -86,10 +86,16 @@ if [ -f "$OUT/targets_slice.status" ] && grep -q "^FIGURE clock_latest_fast " "$
   (
     # The routed ECO (make top-eco) repairs what the estimates left on the extracted top and
     # routes it again before the finish.
+    # The touch-up (make top-touchup) reads the finished top's extraction and mends the last
+    # hold and input-port slew misses; when it changes the top, the finish runs again.
     step top_cts make top-cts "${top_final_views[@]}" &&
       step top_route make top-route "${top_final_views[@]}" &&
       step top_eco make top-eco "${top_final_views[@]}" &&
-      step top_final make top-final "${top_final_views[@]}"
+      step top_final make top-final "${top_final_views[@]}" &&
+      step top_touchup make top-touchup "${top_final_views[@]}" &&
+      if [ -f "$BUILD_DIR/rbb_top/results/asap7/rbb_top/base/5_2_route_pre_touchup.odb" ]; then
+        step top_final make top-final "${top_final_views[@]}"
+      fi
   ) &
   top_pid=$!
 fi
@@ -111,7 +117,7 @@ fi
 # SUMMARY
 failed=0
 for name in slice_place slice_cts slice_route slice_eco slice_final slice_views slice_picture top_place \
-  top_cts top_route top_eco top_final signoff_slice scan_sim_slice targets_slice signoff_top scan_sim_top targets_top \
+  top_cts top_route top_eco top_final top_touchup signoff_slice scan_sim_slice targets_slice signoff_top scan_sim_top targets_top \
   clock_targets_top flat_timing; do
   if ! passed $name; then
     [ -f "$OUT/$name.status" ] || echo "$name not run: a step it needs failed" >> "$SUMMARY"
