@@ -469,6 +469,17 @@ routes the whole top again: globally in a session of its own
 Rerouting only the changed nets on guides of their own stopped the detailed
 router in four trials on the release top (runs/rbb_top_route.rst).
 
+The re-route moves every wire, so the ECO's margins can be eaten by it: on the
+top run started at d427e48 one scan input ended 0.26 ps short of hold at FF
+after a 4 ps margin, and one input port's net, which repair_design does not
+buffer because a port drives it, read 320.8 ps of slew against 320 ps. A
+touch-up stage (``make top-touchup``, flow/scripts/top_touchup.tcl) follows
+the finish: on the finished top's extraction it gives each hold endpoint under
+1 ps at FF a slower threshold flavour of its launching register (one layout,
+no routing), kept only where the register's setup slack stays above the ECO's
+setup margin, and puts a buffer beside each input port whose net passes
+310 ps, routing only those nets again. The finish then runs again.
+
 - A region whose spine registers' mean lies more than 10 ps
   (``TOP_CLOCK_ECO_PS``) after the middle of its partition's flops loses delay
   cells from the chain in front of its spine and channel taps, nearest the tap
