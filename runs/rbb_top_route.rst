@@ -670,3 +670,29 @@ Own checks of the same run: ``make targets-top`` passes every target
     shift/fast  +2840.6   -0.3      69.0   73.8     FAIL
 
 The one flat miss is the same scan input; every placement's boundary holds.
+
+The touch-up on that top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-touchup`` (flow/scripts/top_touchup.tcl) on a copy of the finished
+top, with its own extraction (6_final.spef)::
+
+    Touch-up before, slow: setup +12.6 ps, hold +11.3 ps; fast: hold -0.3 ps
+    stored[9] (slot 0 of output 2, queue 2)  SDFHx1 L -> R: hold -0.26 -> +7.06 ps, its setup +512.8 ps
+    stored[31] (slot 3 of output 6, queue 4) SDFHx1 L -> R: hold +0.01 -> +7.59 ps, its setup +662.5 ps
+    u_xbar/g_output[4].passed[5]             SDFHx1 L -> R: hold +0.95 -> +10.32 ps, its setup +44.5 ps
+    vox_data[9] at 320.8 ps: touchup_port_buffer_0 (BUFx4f) at (1.188, 200.070) um
+
+The swaps need no routing. The port buffer's net does: in each run the first
+detailed route stopped on a pin of an untouched scan-enable net without an
+access point (DRT-1231), and the second attempt rerouted that net too. The
+first run gave each rerouted net one guide box on every layer from M2 to M7,
+and the router took the new net across u_slice1 on M2 and M3: 117 markers,
+111 of them shorts with the partition, and the stage stopped (FLW-909). The
+second cut the guides below M6 around the partitions: 11 markers left, where
+the new net ran along the channel on M4 beside two feedthrough nets
+(``feed_in[574]``, ``feed_in[594]``) that were not rerouted. The stage now runs
+up to three rounds, each on the nets that the last round's markers name, and
+gives each pin a guide piece of its own, so that a net into a partition's edge
+pin can be rerouted. Its third run was still routing when this record was
+written.

@@ -196,6 +196,100 @@ if { [llength $new_insts] > 0 } {
   global_connect
 }
 
+# GUIDES
+# The partitions block M2 to M5 (their own layers), so a net rerouted past one needs its
+# guides on those layers outside the partitions, and M6 and M7 over them. This replaces the
+# shared procedure's one box a layer: the bounding box of the net's pins, 1.5 um wider, on
+# every layer named, cut on the layers below M6 into the pieces that no macro covers. (With
+# one box on every layer, the first touch-up run routed the port buffer's net across u_slice1
+# on M2 and M3: 111 shorts with the partition.)
+proc eco_reroute_prepare { nets layer_names } {
+  set block [ord::get_db_block]
+  set margin [expr { round(1.5 * [$block getDbUnitsPerMicron]) }]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [expr { max([tcl::mathfunc::min {*}$xs] - $margin, [$die xMin]) }]
+    set y0 [expr { max([tcl::mathfunc::min {*}$ys] - $margin, [$die yMin]) }]
+    set x1 [expr { min([tcl::mathfunc::max {*}$xs] + $margin, [$die xMax]) }]
+    set y1 [expr { min([tcl::mathfunc::max {*}$ys] + $margin, [$die yMax]) }]
+    # The box cut along every macro edge inside it; a piece that no macro covers is open.
+    set cuts_x [list $x0 $x1]
+    set cuts_y [list $y0 $y1]
+    foreach macro $macros {
+      lassign $macro mx0 my0 mx1 my1
+      foreach x [list $mx0 $mx1] { if { $x > $x0 && $x < $x1 } { lappend cuts_x $x } }
+      foreach y [list $my0 $my1] { if { $y > $y0 && $y < $y1 } { lappend cuts_y $y } }
+    }
+    set cuts_x [lsort -integer -unique $cuts_x]
+    set cuts_y [lsort -integer -unique $cuts_y]
+    set open {}
+    for { set i 0 } { $i < [llength $cuts_x] - 1 } { incr i } {
+      for { set j 0 } { $j < [llength $cuts_y] - 1 } { incr j } {
+        set px0 [lindex $cuts_x $i]
+        set px1 [lindex $cuts_x [expr { $i + 1 }]]
+        set py0 [lindex $cuts_y $j]
+        set py1 [lindex $cuts_y [expr { $j + 1 }]]
+        set covered 0
+        foreach macro $macros {
+          lassign $macro mx0 my0 mx1 my1
+          if { $px0 >= $mx0 && $px1 <= $mx1 && $py0 >= $my0 && $py1 <= $my1 } {
+            set covered 1
+            break
+          }
+        }
+        if { !$covered } {
+          lappend open [list $px0 $py0 $px1 $py1]
+        }
+      }
+    }
+    # A pin on a partition's edge lies inside the partition's box: each pin gets a piece of
+    # its own, 0.5 um wider, on every layer.
+    set pad [expr { $margin / 3 }]
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend open [list [expr { max([$box xMin] - $pad, [$die xMin]) }] \
+        [expr { max([$box yMin] - $pad, [$die yMin]) }] [expr { min([$box xMax] + $pad, [$die xMax]) }] \
+        [expr { min([$box yMax] + $pad, [$die yMax]) }]]
+    }
+    foreach name $layer_names {
+      set layer [$tech findLayer $name]
+      if { [$layer getRoutingLevel] >= 6 } {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      } else {
+        foreach piece $open {
+          odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$piece] 0
+        }
+      }
+    }
+  }
+}
+
 # ROUTING
 if { [llength $reroute] > 0 } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -206,13 +300,24 @@ if { [llength $reroute] > 0 } {
       lappend layers [$layer getName]
     }
   }
-  set rerouted [eco_reroute $reroute $layers $::env(REPORTS_DIR)/5_route_drc_touchup.rpt]
-  set markers [eco_violations $::env(REPORTS_DIR)/5_route_drc_touchup.rpt]
-  utl::info FLW 908 "Touch-up: [llength $rerouted] nets routed again, $markers router markers."
-  if { $markers > 0 } {
-    utl::error FLW 909 "Touch-up: $markers router markers after the reroute."
+  # A round that leaves router markers starts another on the nets that they name, up to
+  # three rounds. (In the second touch-up run the port buffer's net, routed along the
+  # channel on M4, kept 11 markers against two feedthrough nets that stayed as they were.)
+  set report $::env(REPORTS_DIR)/5_route_drc_touchup.rpt
+  set nets $reroute
+  for { set round 1 } { 1 } { incr round } {
+    set rerouted [eco_reroute $nets $layers $report]
+    set markers [eco_violations $report]
+    utl::info FLW 908 "Touch-up round $round: [llength $rerouted] nets routed again, $markers router markers."
+    if { $markers == 0 } {
+      break
+    }
+    if { $round >= 3 } {
+      utl::error FLW 909 "Touch-up: $markers router markers after three rounds."
+    }
+    set nets [eco_marker_nets $report]
   }
-  file copy -force $::env(REPORTS_DIR)/5_route_drc_touchup.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+  file copy -force $report $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 
 touchup_parasitics
