@@ -227,9 +227,9 @@ power, bench workload at TT          --           383.7 mW, 369.4 mW of it in th
 current per rail at 0.70 V           --           about 0.55 A, about 12 mA per bump
                                                   (from the power above, estimate)
 static drop, partitions              1.5%         0.50% VDD, 0.47% VSS sign-off (signed-off slice)
-static drop, top level               1.5%         1.24% VDD, 1.33% VSS sign-off (top run at
-                                                  8affc09/736c424 with the bump plan of
-                                                  commit ea06032, estimate)
+static drop, top level               1.5%         1.23% VDD, 1.32% VSS sign-off (top run
+                                                  started at d427e48, bump plan of commit
+                                                  ea06032, estimate)
 ==================================== ============ ================================================
 
 The top's drop is set by each partition's current entering at the middle of its

@@ -652,7 +652,7 @@ Finish (``make top-final``, 12 min), routed and extracted clock report::
   beside its loads in u_ingest in the middle channel (25.9 fF on the port's
   net). repair_design does not buffer a net that a port drives.
 - passed: clocks (clock slew 48.1 ps at TT, skew 67.6 ps, latency 389.5 ps),
-  ir (1.32%, 9.2 mV, at 381.2 mW), drc (312 of 1,560 windows; 148,871 markers
+  ir (VDD 1.23%, VSS 1.32%, 9.2 mV, at 381.2 mW), drc (312 of 1,560 windows; 148,871 markers
   in 16 rules that stock blocks break too), lvs, routing (0 violations,
   663,922 um), gatesim, equiv, mutants, bench, coverage, crossings, levels
   (the slice's passing run beside the build), goals (die area 149,613 um2 and

@@ -78,7 +78,7 @@ abstract fakeram SRAM models and is an estimate.
 | top insertion delay, SS / FF | 600 ps | 430.8 / 279.1 ps routed, func (shift 441.8 / 279.1) | same |
 | flop skew across both levels, SS / FF | 100 ps | 57.2 / 51.5 ps routed, func (shift 68.2 / 57.8) | same |
 | top setup / hold, sign-off | 0 | setup +13.0 ps at SS; hold +11.3 ps at SS, +5.1 ps at TT, -0.26 ps at FF (one scan input), both modes | top sign-off, top run started at `d427e48` |
-| top IR drop, sign-off | 1.5% | 1.32% (9.2 mV, worst rail; 381.2 mW) | top sign-off, top run started at `d427e48` (bump plan of commit `ea06032`; 1.73% / 1.83% with the first plan) |
+| top IR drop, sign-off | 1.5% | 1.23% / 1.32% (8.6 / 9.2 mV; 381.2 mW) | top sign-off, top run started at `d427e48` (bump plan of commit `ea06032`; 1.73% / 1.83% with the first plan) |
 | top hold-buffer area | under 10% | 8.58% (9,038 buffers) | `make targets-top`, top run started at `d427e48` |
 | flat timing, both levels | 0 | setup +21.8 ps at SS; hold +11.3 ps at SS, -0.3 ps at FF (the same scan input), both modes; every placement's boundary holds; feature bus hold +73.8 ps at FF | `make flat-timing`, top run started at `d427e48` |
 | scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports |
