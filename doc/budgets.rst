@@ -170,14 +170,12 @@ Measured slack at the ports
 
 The worst slack of the paths through each group of the partition's ports, in
 all eight placements, from ``make flat-timing`` on the final netlists of the
-top run at commit ``8affc09`` with its routed ECO at ``736c424`` (both levels
-with every instance's SPEF; the slice of the make signoff run at ``74c489b``),
-written by ``make port-slack-table``. That top is not signed off: the one miss,
-``qo_dest`` of ``u_slice0`` at -31.5 ps, runs through a slew buffer of the
-routed ECO that the ECO read on wire load models (runs/rbb_top_route.rst).
-Every other group with a timed path has positive slack in every placement
-(``scan_en``, ``scan_mode`` and ``clk`` have none: constants in each mode, and
-the clock). The figures rest on the
-abstract SRAM models and are estimates.
+top run started at commit ``d427e48`` (both levels with every instance's SPEF;
+the slice of the make signoff run at ``74c489b``), written by ``make
+port-slack-table``. That top is not signed off (one scan input inside the
+spine 0.26 ps short of hold at FF, and one input port's slew). Every group
+with a timed path has positive slack in every placement (``scan_en``,
+``scan_mode`` and ``clk`` have none: constants in each mode, and the clock).
+The figures rest on the abstract SRAM models and are estimates.
 
 .. include:: port_slack.rst
