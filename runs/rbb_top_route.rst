@@ -696,3 +696,46 @@ up to three rounds, each on the nets that the last round's markers name, and
 gives each pin a guide piece of its own, so that a net into a partition's edge
 pin can be rerouted. Its third run was still routing when this record was
 written.
+
+H-tree report of the top run started at d427e48
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Excerpt of the routed, extracted clock report (flow/scripts/top_clock_report.tcl,
+written by ``make top-final``), functional mode; times in ps from the clk port;
+each region line gives its spine registers earliest / mean / latest, and their
+distance from the middle of the partition's flops::
+
+    registers with a clock arrival: 15787 of 15787
+    slow: taps 219.5 221.2 225.1 218.4 221.6 219.5 221.4 220.9 ps
+    slow: tap spread 6.7 ps, tap arrival 218.4 to 225.1 ps
+    slow: slice flops 155.2 to 181.2 ps behind the tap (slice's targets report); its Liberty clock tree path 141.2 to 198.7 ps
+    slow: region 0: tap 219.5 ps, 1392 spine registers 381.4 / 388.5 / 398.6 ps, partition registers 374.7 to 400.7 ps (spine earliest / mean / latest -6.3 / +0.8 / +10.9 ps from their middle)
+    slow: region 1: tap 221.2 ps, 2929 spine registers 377.2 / 390.1 / 430.8 ps, partition registers 376.4 to 402.4 ps (spine earliest / mean / latest -12.2 / +0.7 / +41.4 ps from their middle)
+    slow: region 2: tap 225.1 ps, 1906 spine registers 380.9 / 393.1 / 409.4 ps, partition registers 380.3 to 406.3 ps (spine earliest / mean / latest -12.4 / -0.2 / +16.1 ps from their middle)
+    slow: region 3: tap 218.4 ps, 1679 spine registers 374.2 / 385.0 / 399.4 ps, partition registers 373.6 to 399.6 ps (spine earliest / mean / latest -12.4 / -1.6 / +12.8 ps from their middle)
+    slow: region 4: tap 221.6 ps, 1300 spine registers 378.3 / 391.6 / 401.7 ps, partition registers 376.8 to 402.8 ps (spine earliest / mean / latest -11.5 / +1.8 / +11.9 ps from their middle)
+    slow: region 5: tap 219.5 ps, 2615 spine registers 376.4 / 386.4 / 401.2 ps, partition registers 374.7 to 400.7 ps (spine earliest / mean / latest -11.2 / -1.2 / +13.5 ps from their middle)
+    slow: region 6: tap 221.4 ps, 1915 spine registers 386.1 / 395.4 / 403.0 ps, partition registers 376.6 to 402.6 ps (spine earliest / mean / latest -3.5 / +5.8 / +13.4 ps from their middle)
+    slow: region 7: tap 220.9 ps, 1774 spine registers 376.0 / 385.6 / 402.6 ps, partition registers 376.1 to 402.1 ps (spine earliest / mean / latest -13.1 / -3.5 / +13.4 ps from their middle)
+    slow: spine registers 374.2 to 430.8 ps, mean 389.4 ps, 15510 registers
+    slow: partition registers 373.6 to 406.3 ps
+    slow: insertion delay 430.8 ps, register skew across both levels 57.2 ps
+    fast: taps 141.3 143.1 146.8 140.3 143.9 141.8 143.2 142.9 ps
+    fast: tap spread 6.5 ps, tap arrival 140.3 to 146.8 ps
+    fast: slice flops 87.2 to 111.5 ps behind the tap (slice's targets report); its Liberty clock tree path 92.6 to 145.6 ps
+    fast: region 0: tap 141.3 ps, 1392 spine registers 234.6 / 239.4 / 245.4 ps, partition registers 228.5 to 252.8 ps (spine earliest / mean / latest -6.1 / -1.3 / +4.7 ps from their middle)
+    fast: region 1: tap 143.1 ps, 2929 spine registers 232.2 / 244.0 / 279.1 ps, partition registers 230.3 to 254.6 ps (spine earliest / mean / latest -10.3 / +1.5 / +36.6 ps from their middle)
+    fast: region 2: tap 146.8 ps, 1906 spine registers 236.4 / 244.1 / 253.3 ps, partition registers 234.0 to 258.3 ps (spine earliest / mean / latest -9.7 / -2.0 / +7.2 ps from their middle)
+    fast: region 3: tap 140.3 ps, 1679 spine registers 230.3 / 237.1 / 245.8 ps, partition registers 227.5 to 251.8 ps (spine earliest / mean / latest -9.4 / -2.6 / +6.1 ps from their middle)
+    fast: region 4: tap 143.9 ps, 1300 spine registers 234.7 / 243.0 / 249.3 ps, partition registers 231.1 to 255.4 ps (spine earliest / mean / latest -8.5 / -0.3 / +6.0 ps from their middle)
+    fast: region 5: tap 141.8 ps, 2615 spine registers 232.1 / 239.1 / 251.6 ps, partition registers 229.0 to 253.3 ps (spine earliest / mean / latest -9.0 / -2.0 / +10.4 ps from their middle)
+    fast: region 6: tap 143.2 ps, 1915 spine registers 236.3 / 244.0 / 250.0 ps, partition registers 230.4 to 254.7 ps (spine earliest / mean / latest -6.3 / +1.4 / +7.5 ps from their middle)
+    fast: region 7: tap 142.9 ps, 1774 spine registers 232.0 / 238.8 / 248.9 ps, partition registers 230.1 to 254.4 ps (spine earliest / mean / latest -10.2 / -3.5 / +6.7 ps from their middle)
+    fast: spine registers 230.3 to 279.1 ps, mean 241.3 ps, 15510 registers
+    fast: partition registers 227.5 to 258.3 ps
+    fast: insertion delay 279.1 ps, register skew across both levels 51.5 ps
+    worst register clock-pin slew, slow corner: 53.3 ps at u_xbar/g_output[6].data_out[0]$_DFF_P_/CLK
+
+The one region past the plan's 30 ps a register is region 1
+(+41.4 ps at SS, +36.6 ps at FF, the middle channel's units hung on it); the skew
+across both levels, which the requirement bounds, is 57.2 / 51.5 ps.
