@@ -179,7 +179,7 @@ NumPy. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 | `make handoff` | the hand-off views of both levels from one stamped build into build/handoff, with a manifest; fails on a missing or empty view or two commits |
 | `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's stages; `slice-eco` reroutes nets with router markers or open macro pins |
-| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` repairs the extracted top and routes it again |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final`, `top-touchup` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` repairs the extracted top and routes it again; `top-touchup` mends the last hold and input-port slew misses of the finished top (then `top-final` again) |
 | `make port-slack-table` | the measured slack of each partition port group in all eight placements, from the last flat timing |
 | `make scan-sim-slice`, `scan-sim-top` | scan shift simulation through every chain of the final netlists |
 | `make flat-timing` | both levels' final netlists and every instance's SPEF in `sta`, both modes, SS and FF |
