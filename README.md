@@ -38,8 +38,9 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   TT, static IR drop 1.32% (the new bump plan, commit `ea06032`), every clock
   target in both modes, every own target, the scan shift simulation and flat
   timing apart from the same scan input.
-- A touch-up stage (`make top-touchup`, flow/scripts/top_touchup.tcl, commit
-  `9937f2f`) mends both on the finished top: a slower flavour of the launching
+- A touch-up stage (`make top-touchup`, flow/scripts/top_touchup.tcl, commits
+  `9937f2f` and `27499e8`) is written to mend both on the finished top, and
+  has not yet done so on a routed top: a slower flavour of the launching
   register for hold endpoints under 1 ps at FF (the same layout, no routing)
   and a buffer beside each input port whose net passes 310 ps. On a copy of
   this top it swapped three registers (-0.26 to +7.06 ps in its own timing)
