@@ -694,8 +694,14 @@ the new net ran along the channel on M4 beside two feedthrough nets
 (``feed_in[574]``, ``feed_in[594]``) that were not rerouted. The stage now runs
 up to three rounds, each on the nets that the last round's markers name, and
 gives each pin a guide piece of its own, so that a net into a partition's edge
-pin can be rerouted. Its third run was still routing when this record was
-written.
+pin can be rerouted. Its third run (commit ``27499e8``) kept the same 11
+markers after its first round and after a second round that rerouted the two
+feedthrough nets with the new one, and was stopped in its third round: the
+port buffer's net cannot pass between the feedthrough wires at u_slice1's
+south edge on guides of its own. The register swaps need no routing and are
+kept; the port buffer belongs in the routed ECO ahead of its whole-top
+re-route, which global-routes every net again (next run). No touch-up result
+has been signed off.
 
 H-tree report of the top run started at d427e48
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,10 +44,11 @@ commit `74c489b`). `rbb_top` is **not signed off**.
   register for hold endpoints under 1 ps at FF (the same layout, no routing)
   and a buffer beside each input port whose net passes 310 ps. On a copy of
   this top it swapped three registers (-0.26 to +7.06 ps in its own timing)
-  and placed one port buffer; the port buffer's reroute left router markers
-  in its first two runs (117, then 11, runs/rbb_top_route.rst), and the stage
-  now reroutes the nets that markers name in up to three rounds. No routed
-  top with the touch-up has been signed off.
+  and placed one port buffer; the port buffer's net did not reroute clean
+  on guides of its own (117, then 11 router markers, and 11 again after
+  rerouting the feedthrough nets it met; runs/rbb_top_route.rst), so the
+  port buffer belongs in the routed ECO ahead of its whole-top re-route. No
+  routed top with the touch-up has been signed off.
 - The top's static IR drop meets its 1.5% share at sign-off with the bump plan
   of commit `ea06032` (rows over the partitions' middles and the channels).
   Each level's IR share is judged by sign-off's `ir` check alone; the
