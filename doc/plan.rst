@@ -478,7 +478,12 @@ the finish: on the finished top's extraction it gives each hold endpoint under
 1 ps at FF a slower threshold flavour of its launching register (one layout,
 no routing), kept only where the register's setup slack stays above the ECO's
 setup margin, and puts a buffer beside each input port whose net passes
-310 ps, routing only those nets again. The finish then runs again.
+310 ps, routing only those nets again. The finish then runs again. On the
+top of that run the swaps mended hold in its own timing (-0.26 to +7.06 ps),
+but the port buffer's net kept 11 router markers against feedthrough wires
+at a partition's edge on guides of its own, so the port buffer goes into the
+routed ECO, ahead of its whole-top re-route, in the next run; no touch-up
+result has been signed off yet.
 
 - A region whose spine registers' mean lies more than 10 ps
   (``TOP_CLOCK_ECO_PS``) after the middle of its partition's flops loses delay
