@@ -156,12 +156,14 @@ export TOP_ECO_SETUP_MARGIN = 10
 export TOP_ECO_HOLD_MARGIN = 8
 export TOP_ECO_SCAN_HOLD_MARGIN = 4
 export TOP_ECO_PORT_HOLD_MARGIN = 8
+# Input ports whose net's slew at SS passes this in the routed ECO get a buffer beside the
+# port (ps, against the 320 ps limit), of this cell. vox_data[9] read 320.8 ps at sign-off
+# and ran to its buffer 112 um away; the margin is the extraction's change over a re-route.
+export TOP_ECO_PORT_SLEW_PS ?= 300
+export TOP_ECO_PORT_BUFFER ?= BUFx4f_ASAP7_75t_R
 # The touch-up after the finish (flow/scripts/top_touchup.tcl): hold endpoints under this at FF
-# get a slower flavour of their launching register (ps), input ports whose net's slew at SS
-# passes this get a buffer beside the port (ps, against the 320 ps limit), of this cell.
+# get a slower flavour of their launching register (ps).
 export TOP_TOUCHUP_HOLD_PS ?= 1
-export TOP_TOUCHUP_PORT_SLEW_PS ?= 310
-export TOP_TOUCHUP_PORT_BUFFER ?= BUFx4f_ASAP7_75t_R
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after
 # extraction, up to 407 ps on the long channel nets that global-route repair had buffered to
 # the limit on its own parasitics. The margin is the slice's: 30%.

@@ -113,7 +113,7 @@ top-eco: top-views
 	fi
 
 # The touch-up (flow/scripts/top_touchup.tcl) reads the finished top's extraction and mends
-# the last hold and input-port slew misses that the re-route left. When it changes anything,
+# the last hold misses that the re-route left (slower flavours, no new routing). When it changes anything,
 # fill and the route's last steps run again, and make top-final must follow.
 top-touchup: top-views
 	rm -f $(TOP_RESULTS)/5_2_route_pre_touchup.odb

@@ -4,7 +4,8 @@
 # joins any clock pin left open, matches each region's clock to its partition on the
 # extracted top, and repairs what the estimates of the earlier stages left: slew and
 # capacitance, setup with the flow's margin, then hold by path class as after the tree and at
-# global route (flow/scripts/top_hold_repair.tcl). New and resized cells are legalised with
+# global route (flow/scripts/top_hold_repair.tcl), and buffers input ports whose nets are
+# too slow. New and resized cells are legalised with
 # every other cell locked, and the result is written as 5_eco_placed.odb. The top is then
 # routed again from it: globally by flow/scripts/top_eco_route.tcl, in a session of its own,
 # and in detail by the flow's own route step (make top-eco). A round that changes nothing
@@ -189,6 +190,69 @@ repair_timing_helper -setup
 top_repair_hold ""
 eco_slack after
 
+# INPUT PORT SLEW
+# repair_design does not buffer a net that a port drives. Every input port other than a
+# clock whose net reaches a slew over TOP_ECO_PORT_SLEW_PS at SS at one of its loads gets a
+# buffer (TOP_ECO_PORT_BUFFER) beside the port, after the repair, so that no later move of the
+# repair takes it out again. It is legalised with the other new cells and routed with the
+# whole top below. Why: sign-off of the top run started at d427e48 read vox_data[9]'s net at
+# 320.8 ps against the 320 ps limit at SS (112 um from the west edge to its input buffer in
+# the middle channel, 25.9 fF); a buffer added after the finish, rerouted on guides of its
+# own, left 11 router markers against feedthrough wires at the edge of u_slice1.
+set port_buffer_master [[ord::get_db] findMaster $::env(TOP_ECO_PORT_BUFFER)]
+if { $port_buffer_master == "NULL" } {
+  utl::error FLW 893 "ECO: no buffer master $::env(TOP_ECO_PORT_BUFFER)."
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach port [get_ports -filter "direction==input"] {
+  set name [get_full_name $port]
+  if { $name in $clock_ports } {
+    continue
+  }
+  set sta_net [get_nets -quiet $name]
+  if { $sta_net == "" } {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew != "" } {
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  if { $worst <= $::env(TOP_ECO_PORT_SLEW_PS) } {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight]) }]
+  set buffer [odb::dbInst_create $block $port_buffer_master eco_port_buffer_$port_buffers]
+  set out [odb::dbNet_create $block eco_port_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 894 [format "ECO: %s reached %.1f ps at SS; buffer eco_port_buffer_%d beside the port." \
+    $name $worst $port_buffers]
+  incr port_buffers
+}
+if { $port_buffers > 0 } {
+  eco_slack "after the port buffers"
+}
+
 # CHANGED CELLS
 set changed {}
 foreach inst [$block getInsts] {
@@ -197,7 +261,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-utl::info FLW 891 "ECO: [llength $changed] new or resized cells, $removed clock delay cells removed."
+utl::info FLW 891 "ECO: [llength $changed] new or resized cells ($port_buffers port buffers), $removed clock delay cells removed."
 if { [llength $changed] == 0 && $removed == 0 && [llength $joined] == 0 } {
   utl::info FLW 892 "ECO: nothing to change; 5_2_route.odb stays as it is."
   exit
