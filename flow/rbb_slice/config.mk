@@ -131,6 +131,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 	-allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SLICE_DIR)/detail_route.tcl
+# The detailed router stops after 17 passes (0 to 16). In the make signoff run at 74c489b it
+# reached 3 markers in its 12th pass and kept those 3 through the 52 passes after it (about 25
+# minutes); the routed ECO (make slice-eco) then routed their nets again and left none.
+export DETAILED_ROUTE_END_ITERATION = 16
 # The platform's LEF has no antenna rules and no diode cell, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
 

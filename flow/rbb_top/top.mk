@@ -112,13 +112,15 @@ top-eco: top-views
 	  $(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc); \
 	fi
 
-# The touch-up (flow/scripts/top_touchup.tcl) reads the finished top's extraction and mends
-# the last hold misses that the re-route left (slower flavours, no new routing). When it changes anything,
-# fill and the route's last steps run again, and make top-final must follow.
+# The touch-up (flow/scripts/top_touchup.tcl) extracts the routed top in a session of its
+# own (as the routed ECO does) and mends the last hold misses that the re-route left (slower
+# flavours, no new routing). When it changes anything, fill and the route's last steps run
+# again. make top-final follows.
 top-touchup: top-views
 	rm -f $(TOP_RESULTS)/5_2_route_pre_touchup.odb
+	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_touchup_extract)
 	$(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_touchup.tcl RUN_LOG_NAME_STEM=5_touchup \
-		TOP_TOUCHUP_SPEF=$(TOP_RESULTS)/6_final.spef)
+		TOP_TOUCHUP_SPEF=$(TOP_RESULTS)/5_eco.spef)
 	if [ -f $(TOP_RESULTS)/5_2_route_pre_touchup.odb ]; then \
 	  $(call top_orfs,do-5_3_fillcell do-5_route do-5_route.sdc); \
 	fi

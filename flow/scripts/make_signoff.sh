@@ -18,12 +18,14 @@ record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 
 # THREADS
-# 15 cores: the top's tree and route beside the slice's sign-off, and the checks of the top
-# beside its sign-off.
+# 15 cores: the slice's route beside the top's placement, the top's tree and route beside the
+# slice's sign-off, and the checks of the top beside its sign-off.
 SLICE_CORES=${SLICE_CORES:-12}
-TOP_CORES=${TOP_CORES:-10}
+SLICE_ROUTE_CORES=${SLICE_ROUTE_CORES:-11}
+TOP_PLACE_CORES=${TOP_PLACE_CORES:-4}
+TOP_CORES=${TOP_CORES:-11}
 SLICE_SIGNOFF_JOBS=${SLICE_SIGNOFF_JOBS:-4}
-TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-8}
+TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
 
 # step NAME COMMAND...: runs the command with its log in $OUT/NAME.log.
 step() {
@@ -45,6 +47,18 @@ passed() {
   [ "$(cat "$OUT/$1.status" 2>/dev/null)" = 0 ]
 }
 
+# keep_top_placement RESULTS: marks the top's results up to placement newer than the slice's
+# final views, in the order that the flow builds them, so that the flow keeps them.
+keep_top_placement() {
+  local now
+  now=$(date +%s)
+  echo "The final LEF of the slice is the one that the top was placed on; the placed top stands."
+  for file in "$1"/1_* "$1"/2_* "$1"/3_* "$1"/clock_period.txt "$1"/mem.json; do
+    [ -e "$file" ] && touch -d "@$now" "$file" && echo "kept $file"
+  done
+  [ -s "$1/3_place.odb" ]
+}
+
 echo "make signoff at commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown), $(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a "$SUMMARY"
 slice=(BUILD_DIR="$BUILD_DIR" NUM_CORES="$SLICE_CORES")
 top_final_views=(BUILD_DIR="$BUILD_DIR" TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no TOP_CORES="$TOP_CORES")
@@ -53,18 +67,29 @@ top_final_views=(BUILD_DIR="$BUILD_DIR" TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=n
 step slice_place make slice-place "${slice[@]}" &&
   step slice_cts make slice-cts "${slice[@]}"
 
-# SLICE ROUTE, THEN THE TOP'S PLACEMENT
-# The flow's steps depend on the Liberty and LEF files they read, so a top placed against the
-# slice's post-tree views is synthesised and placed again once the final views are written. The
-# top is therefore placed on the final views, after the slice.
+# SLICE ROUTE BESIDE THE TOP'S PLACEMENT
+# The top is synthesised and placed on views written from the slice's tree (its LEF and its
+# Liberty at both corners), while the slice is routed. Its tree and everything after it read
+# the slice's final views. Placement reads of the slice its outline, pins and blockages, which
+# the LEF gives, and its timing only for the placer's estimates; the tree and the repairs
+# after it time the top on the final views. The flow's steps list the views among their
+# inputs, so once the final views are written, the placed top is kept only if the final LEF
+# is the same file as the one that it was placed on: its results up to placement are then
+# marked newer than the views. Otherwise the top is synthesised and placed again on the final
+# views.
+slice_route=(BUILD_DIR="$BUILD_DIR" NUM_CORES="$SLICE_ROUTE_CORES")
+top_early=(BUILD_DIR="$BUILD_DIR" TOP_SLICE_SOURCE=abstract TOP_SLICE_STAGE=4_cts TOP_CORES="$TOP_PLACE_CORES")
 if passed slice_cts; then
-  step slice_route make slice-route "${slice[@]}" &&
-    step slice_eco make slice-eco "${slice[@]}" &&
+  step top_place_early make top-place "${top_early[@]}" &
+  top_place_pid=$!
+  step slice_route make slice-route "${slice_route[@]}" &&
+    step slice_eco make slice-eco "${slice_route[@]}" &&
     step slice_final make slice-final "${slice[@]}" &&
     step slice_views make slice-views "${slice[@]}" &&
     step targets_slice make targets-slice BUILD_DIR="$BUILD_DIR"
+  wait $top_place_pid
 fi
-# The slice's sign-off runs beside the top's placement, tree and route.
+# The slice's sign-off runs beside the top's tree and route.
 if passed slice_views; then
   (
     step slice_picture make slice-route-picture "${slice[@]}"
@@ -73,7 +98,13 @@ if passed slice_views; then
     step scan_sim_slice make scan-sim-slice BUILD_DIR="$BUILD_DIR"
   ) &
   slice_checks_pid=$!
-  step top_place make top-place "${top_final_views[@]}"
+  top_results=$BUILD_DIR/rbb_top/results/asap7/rbb_top/base
+  if passed top_place_early && cmp -s "$BUILD_DIR/rbb_top/slice_abstract/rbb_slice.lef" \
+    "$BUILD_DIR/rbb_slice/views/rbb_slice.lef"; then
+    step top_place keep_top_placement "$top_results"
+  else
+    step top_place make top-place "${top_final_views[@]}"
+  fi
 fi
 
 # TOP TREE AND ROUTE
@@ -85,17 +116,13 @@ if [ -f "$OUT/targets_slice.status" ] && grep -q "^FIGURE clock_latest_fast " "$
   passed top_place; then
   (
     # The routed ECO (make top-eco) repairs what the estimates left on the extracted top and
-    # routes it again before the finish.
-    # The touch-up (make top-touchup) reads the finished top's extraction and mends the last
-    # hold and input-port slew misses; when it changes the top, the finish runs again.
+    # routes it again. The touch-up (make top-touchup) extracts the re-routed top and mends the
+    # last hold misses by slower flavours of the launching registers, without new routing.
     step top_cts make top-cts "${top_final_views[@]}" &&
       step top_route make top-route "${top_final_views[@]}" &&
       step top_eco make top-eco "${top_final_views[@]}" &&
-      step top_final make top-final "${top_final_views[@]}" &&
       step top_touchup make top-touchup "${top_final_views[@]}" &&
-      if [ -f "$BUILD_DIR/rbb_top/results/asap7/rbb_top/base/5_2_route_pre_touchup.odb" ]; then
-        step top_final make top-final "${top_final_views[@]}"
-      fi
+      step top_final make top-final "${top_final_views[@]}"
   ) &
   top_pid=$!
 fi
@@ -116,7 +143,7 @@ fi
 
 # SUMMARY
 failed=0
-for name in slice_place slice_cts slice_route slice_eco slice_final slice_views slice_picture top_place \
+for name in slice_place slice_cts slice_route slice_eco slice_final slice_views slice_picture top_place_early top_place \
   top_cts top_route top_eco top_final top_touchup signoff_slice scan_sim_slice targets_slice signoff_top scan_sim_top targets_top \
   clock_targets_top flat_timing; do
   if ! passed $name; then

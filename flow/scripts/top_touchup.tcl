@@ -1,6 +1,7 @@
 # TOUCH-UP OF THE ROUTED TOP
 # Run on 5_2_route.odb after the routed ECO's re-route (make top-touchup, between make top-eco
-# and make top-final), with the extraction of the finished top (6_final.spef) as its
+# and make top-final), with the routed top's extraction (5_eco.spef, written again from the
+# re-routed top by flow/scripts/top_eco_extract.tcl in a session of its own) as its
 # parasitics. It mends the last hold misses that the re-route of the whole top leaves behind
 # the routed ECO without new routing, and writes 5_2_route.odb again; fill, the final report
 # and the GDS then run again.
@@ -30,7 +31,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PARASITICS AND CONSTRAINTS
-# New nets get placement estimates; the extraction of the finished top overrides the rest.
+# New nets get placement estimates; the routed top's extraction overrides the rest.
 proc touchup_parasitics { } {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
