@@ -110,8 +110,8 @@ export TOP_LATENCY_ROUNDS ?= 8
 # The routed ECO (flow/scripts/top_eco.tcl) moves a region whose spine registers' mean lies
 # more than this from its partition's middle at SS, in ps.
 export TOP_CLOCK_ECO_PS ?= 10
-# The slice's own flop arrivals behind its clk pin (FIGURE clock_earliest_* and
-# clock_latest_*), from its targets report on the routed slice.
+# The slice's own flop arrivals behind its clk pin (FIGURE clock_tap_earliest_* and
+# clock_tap_latest_*), from its targets report on the routed slice.
 export TOP_SLICE_TARGETS ?= $(abspath $(TOP_SLICE_VIEWS)/..)/reports/asap7/rbb_slice/base/targets.txt
 # The specification's clock targets, in ps, checked by flow/scripts/top_clock_report.tcl
 export TOP_TAP_SPREAD_PS = 25

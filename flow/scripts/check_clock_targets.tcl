@@ -235,4 +235,49 @@ dict for { clock settings } $clocks {
   }
 }
 
+# FROM THE TOP'S TAP (design review C9)
+# The top's clock report and its tree's latency match place each partition's flops at the
+# arrival at its clk pin plus these two figures, and read the top's own registers midway
+# between their early and late arrivals. The figures are therefore the slice's earliest and
+# latest flop midway between early and late, counted from the clk net's loads (midway too),
+# with the top's tap buffer (TARGET_TAP_CELL) driving the pin. Counted as above instead
+# (late arrivals, behind the SDC's BUFx2), the routed slice of the make signoff run at
+# 74c489b gave 155.2 to 181.2 ps at SS, where flat timing of the top run started at d427e48
+# put its flops 126.0 to 148.9 ps behind the arrival at the slice's first clock buffer; with
+# the tap buffer and midway arrivals it gives about 134 to 157 ps. The driving cell is set
+# last, since it changes every arrival above.
+if { $level == "rbb_slice" } {
+  if { ![info exists ::env(TARGET_TAP_CELL)] || $::env(TARGET_TAP_CELL) == "" } {
+    target_fail clock_tap_figures_$corner "TARGET_TAP_CELL names no tap buffer"
+  } elseif { ![dict exists $clocks clk] || ![dict exists $register_pins clk] } {
+    target_fail clock_tap_figures_$corner "clk reaches no register"
+  } else {
+    set_driving_cell -lib_cell $::env(TARGET_TAP_CELL) -pin Y [get_ports clk]
+    proc middle { pin } {
+      return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
+    }
+    set loads {}
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [middle [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    set origin [tcl::mathfunc::min {*}$loads]
+    set times {}
+    foreach pin [dict get $register_pins clk] {
+      set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+      if { $master != "NULL" && [$master getType] == "BLOCK" } {
+        continue
+      }
+      lappend times [expr { [middle $pin] - $origin }]
+    }
+    if { [llength $times] == 0 } {
+      target_fail clock_tap_figures_$corner "clk reaches no flop"
+    } else {
+      target_figure clock_tap_earliest_$corner [format %.1f [tcl::mathfunc::min {*}$times]]
+      target_figure clock_tap_latest_$corner [format %.1f [tcl::mathfunc::max {*}$times]]
+    }
+  }
+}
+
 targets_done

@@ -112,7 +112,7 @@ fi
 # It needs that report's clock figures, not a pass of every slice target: a missed slice target
 # would otherwise leave the whole top unbuilt.
 slice_targets=$BUILD_DIR/rbb_slice/reports/asap7/rbb_slice/base/targets.txt
-if [ -f "$OUT/targets_slice.status" ] && grep -q "^FIGURE clock_latest_fast " "$slice_targets" 2>/dev/null &&
+if [ -f "$OUT/targets_slice.status" ] && grep -q "^FIGURE clock_tap_latest_fast " "$slice_targets" 2>/dev/null &&
   passed top_place; then
   (
     # The routed ECO (make top-eco) repairs what the estimates left on the extracted top and

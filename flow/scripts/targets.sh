@@ -20,7 +20,9 @@ case $level in
   rbb_slice)
     expected="utilisation aspect macros keepouts pins layers scan slvt hold_buffers scan_chains"
     clocks="clk"
-    extra=()
+    # The top's H-tree tap buffer (TOP_TAP_BUFFER of the top's flow), for the figures that
+    # the top adds to its tap arrivals.
+    extra=(TARGET_TAP_CELL=BUFx12f_ASAP7_75t_L)
     ;;
   rbb_top)
     expected="aspect channels scan slvt hold_buffers scan_chains clock_taps_slow clock_taps_fast"

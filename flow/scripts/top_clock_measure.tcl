@@ -30,9 +30,11 @@ proc slice_clock_insertion { corner } {
 }
 
 # Earliest and latest flop of the slice behind its clk pin, {min max} in ps, as the slice's
-# own targets report gives them (FIGURE clock_earliest_CORNER and clock_latest_CORNER, on
-# the routed slice with its extracted parasitics, counted from the clk port's loads). The
-# report must be at least as new as the views, or it describes another slice.
+# own targets report gives them (FIGURE clock_tap_earliest_CORNER and clock_tap_latest_CORNER,
+# on the routed slice with its extracted parasitics: midway between early and late, as the
+# top's own registers are read below, counted from the clk net's loads with the top's tap
+# buffer driving the pin; design review C9). The report must be at least as new as the
+# views, or it describes another slice.
 proc slice_flop_arrival { corner } {
   set report_path $::env(TOP_SLICE_TARGETS)
   if { ![file exists $report_path] } {
@@ -46,8 +48,8 @@ proc slice_flop_arrival { corner } {
   close $file
   set arrival {}
   foreach side {earliest latest} {
-    if { ![regexp -line "^FIGURE clock_${side}_$corner (\[0-9.\]+)\$" $text match value] } {
-      utl::error FLW 834 "$report_path has no clock_${side}_$corner figure."
+    if { ![regexp -line "^FIGURE clock_tap_${side}_$corner (\[0-9.\]+)\$" $text match value] } {
+      utl::error FLW 834 "$report_path has no clock_tap_${side}_$corner figure."
     }
     lappend arrival $value
   }
