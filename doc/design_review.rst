@@ -332,7 +332,23 @@ model's tile set.
        driving cell on ``clk`` in the slice's targets run. Check the report's
        partition arrivals against flat timing once.
      - ``make flat-timing``, the partitions' register arrivals compared with
-       the top clock report.
+       the top clock report. Compared once on the top run started at
+       ``d427e48`` (SS, u_slice0): flat timing puts the slice's flops 338.1
+       to 361.0 ps midway between early and late, 126.0 to 148.9 ps behind
+       the arrival at its first clock buffer (212.1 ps), while the clock
+       report put them at 374.7 to 400.7 ps (tap 219.5 ps plus the targets
+       report's 155.2 to 181.2 ps, late arrivals behind the SDC's BUFx2):
+       37 ps late, so the latency match had hung the spine about that much
+       after the partitions, and flat timing read 93.7 ps of skew across both
+       levels where the report read 57.2 ps. From commit ``6015b54`` the
+       slice's targets report also gives ``clock_tap_earliest`` and
+       ``clock_tap_latest``, midway between early and late and counted from
+       the clk net's loads with the tap buffer (BUFx12f) driving the pin:
+       134.5 to 157.4 ps at SS and 79.2 to 101.1 ps at FF on the same slice,
+       and the top's tree, routed ECO and clock report use them. What is
+       left is 8.5 ps in the slice's figures and 7.4 ps in the top's own tap
+       arrival (219.5 ps against 212.1 ps flat), about 16 ps late in all.
+       Not yet run in a top tree.
    * - C10
      - The plan (section Budget) says the tree buffers are sized so that the
        slow corner also meets the 60 ps clock-pin slew. No script reads
