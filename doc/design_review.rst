@@ -224,7 +224,13 @@ model's tile set.
        halves in the routed clock ECO.
      - The next routed top's clock report at both corners (tap spread).
        ``make flat-timing``, feature-bus hold between rows 1 and 2 at FF with
-       OCV.
+       OCV. Not done as proposed: the trunk is still left to the router, and
+       no script compares the taps' routed wires. What stands in is the
+       clock report's CHECK tap_spread_* on the routed, extracted top, which
+       fails beyond 25 ps. Since the tree's redesign the taps sit at the ends
+       of one balanced H-tree, and the top run started at ``d427e48`` read
+       6.7 / 6.5 ps routed (SS / FF) and a feature-bus hold of +73.8 ps at FF
+       in flat timing.
    * - C4
      - The shift-mode clock report of the plan's tree run counts 1,620
        registers (82 in region 0 and 83 behind the clock mux). The functional
@@ -282,7 +288,12 @@ model's tile set.
        Report the hold-buffer area at the tree, after global route and at
        the end, in the run record and the plan's table.
      - ``make targets-top`` (``hold_buffers_top``) on the next routed top.
-       The tree run's repair log.
+       The tree run's repair log. The chains are still stitched before the
+       tree; the re-stitch is not done. The target is met without it on the
+       top run started at ``d427e48``: hold buffers inserted 6,023 after the
+       tree, 603 at global route and 2,412 in the routed ECO, 9,038 at the
+       end, 8.58% of the standard-cell area (``make targets-top``), against
+       10.9% at the release.
    * - C7
      - The test-input loop in flow/scripts/top_repair_cts.tcl stops after
        round 3 whatever the error. The latency match also stops after round 3
@@ -374,7 +385,11 @@ model's tile set.
      - low
      - Instantiate the mux cell in the wrapper, as ``rbb_clock_gate`` does
        with its ICG, and find the test pin by that cell's pin name.
-     - The next top synthesis and tree run (``make top-cts``).
+     - The next top synthesis and tree run (``make top-cts``). Not done: it
+       is an RTL change after the freeze, with the bench, mutants and reset
+       simulation to run again. Until then a mapping other than the one the
+       search expects stops the tree step (FLW-823) rather than passing
+       unseen.
 
 R10, R12 and R13 are fixed in the interface specification (sections Offsets,
 Tile sequence and throughput, and Rulebook stream) and R11 in the slice
