@@ -200,20 +200,68 @@ proc clock_delay_stage { name master_name loads } {
   return $buffer
 }
 
-# Delay cells in front of one pin for about the given delay at SS, largest first, each at
-# most 5 ps over what is left. Returns the nominal delay added and the number of cells.
+# Delay cells in front of one pin for about the given delay at SS: of the chains of up to
+# eight cells, the shortest whose nominal delay lies within 2.5 ps of the given delay, or
+# else the one that lies nearest, largest cell next to the pin. Returns the nominal delay added and
+# the number of cells. (Taking the largest cells first, each at most 5 ps over what was left,
+# could not close a gap of 5 to 15 ps, since the smallest cell adds 20 ps: in the tree trial
+# on the placement of the make signoff run at 74c489b with the tap figures of design review
+# C9, the APB registers' shift clock stayed at 2 cells and -11.5 ps for three rounds.)
 proc clock_delay_chain { name pin delay } {
   set cells [lsort -stride 2 -index 1 -real -decreasing $::env(TOP_CLOCK_DELAY_CELLS)]
+  set ceiling [expr { round(($delay + 80.0) * 10) }]
+  # Sums in 0.1 ps, each with its shortest chain.
+  set chains [dict create 0 {}]
+  set frontier [dict create 0 {}]
+  for { set length 1 } { $length <= 8 } { incr length } {
+    set next [dict create]
+    dict for {sum chain} $frontier {
+      foreach {master cell_delay} $cells {
+        set total [expr { $sum + round($cell_delay * 10) }]
+        if { $total > $ceiling || [dict exists $chains $total] || [dict exists $next $total] } {
+          continue
+        }
+        dict set next $total [concat $chain [list $master]]
+      }
+    }
+    dict for {sum chain} $next {
+      dict set chains $sum $chain
+    }
+    set frontier $next
+  }
+  # Within 2.5 ps of the delay, the shortest chain (then the nearer); else the nearest.
+  set best ""
+  dict for {sum chain} $chains {
+    set gap [expr { abs($sum / 10.0 - $delay) }]
+    set key [expr { $gap <= 2.5 ? [list 0 [llength $chain] $gap] : [list 1 $gap [llength $chain]] }]
+    if { $best == "" } {
+      set best $sum
+      set best_key $key
+      continue
+    }
+    foreach a $key b $best_key {
+      if { $a < $b - 1e-9 } {
+        set best $sum
+        set best_key $key
+        break
+      }
+      if { $a > $b + 1e-9 } {
+        break
+      }
+    }
+  }
+  set delays [dict create {*}$cells]
+  set chosen [lsort -command [list apply {{delays a b} {
+    expr { [dict get $delays $a] < [dict get $delays $b] ? 1 : ([dict get $delays $a] > [dict get $delays $b] ? -1 : 0) }
+  }} $delays] [dict get $chains $best]]
   set added 0
   set index 0
   set load $pin
-  foreach {master cell_delay} $cells {
-    while { $cell_delay <= $delay - $added + 5 } {
-      set stage [clock_delay_stage ${name}_$index $master [list $load]]
-      set load [$stage findITerm A]
-      set added [expr { $added + $cell_delay }]
-      incr index
-    }
+  foreach master $chosen {
+    set stage [clock_delay_stage ${name}_$index $master [list $load]]
+    set load [$stage findITerm A]
+    set added [expr { $added + [dict get $delays $master] }]
+    incr index
   }
   return [list $added $index]
 }
