@@ -177,3 +177,34 @@ on the final netlist, its watchdog ends every run). Apart from them:
 The hold-buffer area of this top is 6.02% (6,154 buffers, ``make
 targets-top``), against 10.9% at commit ``2f187ef``, and its own IR share
 1.93% / 2.08%.
+
+Schedule from commit de6942d
+----------------------------
+
+The runs above took about 6 hours from a clean clone, since every step waited
+for the one before it. From commit ``de6942d`` the script runs side by side
+what does not depend on each other:
+
+- The top is synthesised and placed on views written from the slice's tree
+  (``TOP_SLICE_SOURCE=abstract TOP_SLICE_STAGE=4_cts``, 4 threads) while the
+  slice is routed (11 threads). The abstract LEF of the slice's tree database
+  is the same file as the final view's (compared on the slice of the run at
+  ``74c489b``), so once the final views are written and ``cmp`` finds the two
+  LEFs equal, the placed top is kept: its results up to placement are marked
+  newer than the views, and the flow's steps from the tree on read the final
+  views. If the LEFs differ, the top is synthesised and placed again.
+- The slice's detailed route stops after pass 16 (``DETAILED_ROUTE_END_ITERATION``).
+  In the run at ``74c489b`` it reached 3 markers in pass 12 and kept them
+  through pass 64, about 25 minutes; the slice's routed ECO reroutes the nets
+  with markers.
+- The touch-up extracts the re-routed top itself, so the top's finish runs
+  once instead of twice.
+- The top's tree, route and ECO take 11 threads beside the slice's sign-off (4
+  jobs), and the top's sign-off 12 jobs beside its own checks.
+
+Estimated from the step times of the runs at ``74c489b`` and of the top run
+started at ``d427e48``: slice to its views about 2 hours (place 25, tree 6,
+route about 50, ECO 21, finish and views 13 minutes), the top's tree to its
+finish about 2 hours 20 minutes (tree 22, route 60, ECO 47, touch-up 10,
+finish 12), and the top's sign-off about 45 minutes: about 5 hours in all,
+against the 4 hours aimed at. Not yet measured end to end.
