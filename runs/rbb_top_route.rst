@@ -745,3 +745,63 @@ distance from the middle of the partition's flops::
 The one region past the plan's 30 ps a register is region 1
 (+41.4 ps at SS, +36.6 ps at FF, the middle channel's units hung on it); the skew
 across both levels, which the requirement bounds, is 57.2 / 51.5 ps.
+
+Second routed ECO on the top run started at d427e48: signed off
+---------------------------------------------------------------
+
+The routed ECO now buffers input ports whose nets pass 300 ps of slew at SS,
+ahead of its whole-top re-route, and the touch-up keeps only its register
+swaps (commit ``2200067``). Both pending rows were removed (commit
+``8ca3c42``), and the routed top of the run started at ``d427e48`` went through
+the stages again in a clone of ``8ca3c42`` (10 threads): routed ECO (46 min),
+finish (17 min), touch-up (4 min), then sign-off with ``--record`` beside the
+own checks.
+
+Routed ECO, on the extraction of the routed top::
+
+    ECO before, slow: setup WNS 12.6 ps, TNS 0.0 ps; hold WNS 11.3 ps, TNS 0.0 ps
+    ECO before, fast: setup WNS 178.8 ps, TNS 0.0 ps; hold WNS -0.3 ps, TNS -0.3 ps
+    ECO clock: 0 delay cells removed, 0 added.
+    ECO after, slow: setup WNS 13.0 ps, TNS 0.0 ps; hold WNS 14.9 ps, TNS 0.0 ps
+    ECO after, fast: setup WNS 193.4 ps, TNS 0.0 ps; hold WNS 4.0 ps, TNS 0.0 ps
+    ECO: 499 new or resized cells (0 port buffers), 0 clock delay cells removed.
+
+No port reached 300 ps after the repair: the shift-mode hold class had put a
+buffer on ``vox_data[9]``'s net ahead of ``input674``, which split the 112 um
+net. The re-route ended with 0 markers (5 in its last pass but one). The
+touch-up found no hold endpoint under 1 ps at FF (hold +1.8 ps at FF, setup
++15.5 ps at SS in its own timing) and changed nothing.
+
+Sign-off (``signoff run signoff/rbb_top.toml -j 10 --record``, 67 min, drc on
+312 of the 1,560 windows)::
+
+    SIGNOFF PASS rbb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- setup +15.5 ps at SS (``u_core_reset/stage2`` into a crossbar slot's
+  clock-gate enable), hold +13.8 / +6.3 / +1.8 ps at SS / TT / FF in both
+  modes (scan inputs of the crossbar's slots);
+- slew: worst 263 ps at SS against 320; capacitance 17.0 fF against 23.0;
+- clocks: slew 52.9 ps at TT against 60, port skew 33.6 ps at SS against 50;
+- static IR drop 1.23% (VDD) / 1.32% (VSS), 8.6 / 9.2 mV, against 1.5%;
+- DRC 0 markers, LVS, routing, equivalence, gate simulation, levels and goals
+  pass; 214,039 cells across both levels, 61,132 placed in the top.
+
+Own checks of the same databases: scan shift simulation of the final netlist
+passes (68 chains, 49,931 scan flops, 75,008 shift cycles); ``make
+targets-top`` passes every target (hold buffers 9,492, 8.97% of the
+standard-cell area); ``make top-clock-check`` passes both modes (tap spread
+6.1 / 5.9 ps, insertion 430.0 / 279.2 ps, skew across both levels 55.0 / 50.2
+ps in the functional mode, 63.0 / 60.7 ps in shift; worst register clock-pin
+slew at SS 58.0 ps); ``make flat-timing`` passes all four sessions (setup
++17.5 ps at SS, hold +13.8 / +1.8 ps at SS / FF, feature-bus hold +73.7 ps at
+FF). Flat timing reads the skew across both levels midway between early and
+late as 91.6 ps at SS and 67.7 ps at FF; the clock report's 55.0 ps counts
+the slice's flops late and behind a BUFx2, 37 ps later than flat timing puts
+them (design review C9, changed after this run).
+
+This is the first top to pass sign-off. It is not the output of one ``make
+signoff`` from a clean clone: its placement comes from the run at ``74c489b``,
+its tree and first route from the run started at ``d427e48``, and its routed
+ECO ran twice. The scripts of commit ``8ca3c42`` made it; later commits change
+the slice's tap figures (design review C9), the delay-chain rule and the
+schedule of ``make signoff``.

@@ -18,16 +18,16 @@ rbb_top,bench_heavy_tile_cycles,25925
 rbb_top,bench_hit_rate,0.482
 rbb_top,bench_queries_per_cycle,7.241
 rbb_top,bench_tile_cycles,18873
-rbb_top,cell_area_um2,10736.4
+rbb_top,cell_area_um2,10787.8
 rbb_top,core_area_um2,147946
 rbb_top,die_area_um2,149613
 rbb_top,excepted_endpoints,422
 rbb_top,exceptions,10
-rbb_top,hold_slack_ns,-0.000259
+rbb_top,hold_slack_ns,0.001787
 rbb_top,max_delays_ns,1
 rbb_top,period_ns,1
 rbb_top,power_mw,381.179
-rbb_top,setup_slack_ns,0.012974
+rbb_top,setup_slack_ns,0.015479
 rbb_top,synth_cells,43165
 rbb_top,timed_endpoints,71144
-rbb_top,wire_length_um,663922
+rbb_top,wire_length_um,664375

@@ -47,6 +47,8 @@ rbb_top             tree, d427e48           0 (+28.2) 0         +1.5            
 rbb_top             routed, d427e48         0 (+24.9) 0         -2.9             0         0 router  --                Top run started at d427e48
 rbb_top             routed ECO, d427e48     0 (+24.9) 0         +4.0             0         0 router  +2,514 cells      Top run started at d427e48
 rbb_top             sign-off, d427e48       +13.0     0         -0.26 (SI)       --        0         60,637 / 10,736   Top run started at d427e48
+rbb_top             ECO round 2, 8ca3c42    +13.0     0         +4.0             --        0 router  +499 cells        Second routed ECO, signed off
+rbb_top             sign-off, 8ca3c42       +15.5     0         +1.8             --        0         61,132 / 10,788   Second routed ECO, signed off
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -10,45 +10,38 @@ top logic in a vertical spine between them.
 
 <img src="runs/rbb_top_route.png" alt="routed top" width="420">
 
-The routed `rbb_top` (393.6 x 380.2 um) of the top run started at commit
-`d427e48`: eight `rbb_slice` partitions in two columns,
-the east column mirrored, the top logic and the H-tree in the 48 um spine.
+The routed `rbb_top` (393.6 x 380.2 um) that passed sign-off (second routed
+ECO, scripts of commit `8ca3c42`): eight `rbb_slice` partitions in two
+columns, the east column mirrored, the top logic and the H-tree in the 48 um
+spine.
 
 ## Status
 
-`rbb_slice` is **signed off**: `signoff run signoff/rbb_slice.toml` ends in
-`SIGNOFF PASS` (commit `a173916`, on the databases of the `make signoff` run at
-commit `74c489b`). `rbb_top` is **not signed off**.
+Both levels pass sign-off, on databases of separate runs; neither the whole
+design from one `make signoff` of a clean clone nor release 1.0 exists yet.
 
-- The slice was built from a clean clone by `make signoff` at commit
-  `74c489b`; with a stale pending row removed, the same databases pass every
-  check, also with `--release` (29 checks pass, mutants counted by the slice's
-  own testbench alone, figures equal to the record).
-- The top's latest run (tree, route, routed ECO and finish, started at commit
-  `d427e48`, on the placement and signed-off slice of the `74c489b` run; record
-  in runs/rbb_top_route.rst, top run started at d427e48) fails sign-off on two
-  items only, 27 checks passing, DRC and LVS among them:
-  - hold -0.26 ps at FF on one scan input of 34,641 endpoints
-    (`u_xbar/g_output[2].g_queue[2].g_slot[1].stored[9]/SI`, fed straight from
-    its neighbour's QN), the routed ECO's 4 ps margin lost in its re-route;
-  - slew 320.8 ps against 320 ps at SS on `input674/A`, the input buffer of
-    `vox_data[9]`, which stands 112 um from its port beside its loads in the
-    middle channel; repair_design does not buffer a net that a port drives.
-  Everything else passes there: setup +13.0 ps at SS, clock slew 48.1 ps at
-  TT, static IR drop 1.32% (the new bump plan, commit `ea06032`), every clock
-  target in both modes, every own target, the scan shift simulation and flat
-  timing apart from the same scan input.
-- A touch-up stage (`make top-touchup`, flow/scripts/top_touchup.tcl, commits
-  `9937f2f` and `27499e8`) is written to mend both on the finished top, and
-  has not yet done so on a routed top: a slower flavour of the launching
-  register for hold endpoints under 1 ps at FF (the same layout, no routing)
-  and a buffer beside each input port whose net passes 310 ps. On a copy of
-  this top it swapped three registers (-0.26 to +7.06 ps in its own timing)
-  and placed one port buffer; the port buffer's net did not reroute clean
-  on guides of its own (117, then 11 router markers, and 11 again after
-  rerouting the feedthrough nets it met; runs/rbb_top_route.rst), so the
-  port buffer belongs in the routed ECO ahead of its whole-top re-route. No
-  routed top with the touch-up has been signed off.
+- `rbb_slice` is **signed off**: `signoff run signoff/rbb_slice.toml` ends in
+  `SIGNOFF PASS` (commit `a173916`, on the databases of the `make signoff` run
+  at commit `74c489b`, also with `--release`: 29 checks pass, mutants counted
+  by the slice's own testbench alone, figures equal to the record).
+- `rbb_top` is **signed off** on the routed top of its second routed ECO:
+  `SIGNOFF PASS rbb_top: 29 passed` (commit `8ca3c42`, `--record`; record in
+  runs/rbb_top_route.rst, section Second routed ECO). That top was placed in
+  the `make signoff` run at `74c489b`, got its tree and first route in the top
+  run started at `d427e48` (whose sign-off failed on one scan input's hold,
+  -0.26 ps at FF, and one input port's slew, 320.8 ps), and went through the
+  routed ECO again with the scripts of `8ca3c42`: the ECO's shift-mode hold
+  class split the slow port net, its re-route closed the hold, and the
+  touch-up found nothing left. The scan shift simulation, every own target,
+  the clock targets in both modes and flat timing in all four sessions pass
+  on the same databases.
+- Later commits change what the next run builds, not yet run to a routed top:
+  `make signoff`'s schedule (the top placed beside the slice's route, the
+  slice's detailed route ending after pass 16, one finish of the top), the
+  slice's tap figures that the top's tree balances to (design review C9), and
+  the delay-chain rule of the tree step. A tree trial on the same placement
+  with the last two (tap spread 2.5 ps, 15 latency-match cells against 513
+  before, APB shift clock within 1.6 ps) is being routed.
 - The top's static IR drop meets its 1.5% share at sign-off with the bump plan
   of commit `ea06032` (rows over the partitions' middles and the channels).
   Each level's IR share is judged by sign-off's `ir` check alone; the
@@ -76,48 +69,62 @@ abstract fakeram SRAM models and is an estimate.
 | slice utilisation, aspect | 54%, about 2:1 | 55.0% at the floorplan, 57.6% routed, 2.0 | same |
 | slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.8% | `make targets-slice`, make signoff run `74c489b` |
 | slice clock skew SS / FF | -- | 26.0 / 24.3 ps | same |
-| top H-tree tap spread, SS / FF | 25 ps | 6.7 / 6.5 ps routed (func and shift) | clock report of `make top-final`, top run started at `d427e48` |
-| top insertion delay, SS / FF | 600 ps | 430.8 / 279.1 ps routed, func (shift 441.8 / 279.1) | same |
-| flop skew across both levels, SS / FF | 100 ps | 57.2 / 51.5 ps routed, func (shift 68.2 / 57.8) | same |
-| top setup / hold, sign-off | 0 | setup +13.0 ps at SS; hold +11.3 ps at SS, +5.1 ps at TT, -0.26 ps at FF (one scan input), both modes | top sign-off, top run started at `d427e48` |
-| top IR drop, sign-off | 1.5% | 1.23% / 1.32% (8.6 / 9.2 mV; 381.2 mW) | top sign-off, top run started at `d427e48` (bump plan of commit `ea06032`; 1.73% / 1.83% with the first plan) |
-| top hold-buffer area | under 10% | 8.58% (9,038 buffers) | `make targets-top`, top run started at `d427e48` |
-| flat timing, both levels | 0 | setup +21.8 ps at SS; hold +11.3 ps at SS, -0.3 ps at FF (the same scan input), both modes; every placement's boundary holds; feature bus hold +73.8 ps at FF | `make flat-timing`, top run started at `d427e48` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, DRC on 312 of 1,560 windows) | top sign-off, second routed ECO, commit `8ca3c42` |
+| top die area | at most 149,613 um2 | 149,613 um2 | same |
+| top H-tree tap spread, SS / FF | 25 ps | 6.1 / 5.9 ps routed (func and shift) | clock report of `make top-final`, second routed ECO, `8ca3c42` |
+| top insertion delay, SS / FF | 600 ps | 430.0 / 279.2 ps routed, func (shift 438.0 / 279.2) | same |
+| flop skew across both levels, SS / FF | 100 ps | 55.0 / 50.2 ps routed, func (shift 63.0 / 60.7); flat timing, midway arrivals: 91.6 / 67.7 ps (design review C9) | same; `make flat-timing` |
+| top setup / hold, sign-off | 0 | setup +15.5 ps at SS; hold +13.8 / +6.3 / +1.8 ps at SS / TT / FF, both modes | top sign-off, `8ca3c42` |
+| top slew, capacitance, clock slew | 320 ps, 23 fF, 60 ps | 263 ps at SS, 17.0 fF, 52.9 ps at TT | same |
+| top IR drop, sign-off | 1.5% | 1.23% / 1.32% (8.6 / 9.2 mV; 381.2 mW) | same (bump plan of commit `ea06032`; 1.73% / 1.83% with the first plan) |
+| top hold-buffer area | under 10% | 8.97% (9,492 buffers) | `make targets-top`, `8ca3c42` |
+| flat timing, both levels | 0 | setup +17.5 ps at SS; hold +13.8 ps at SS, +1.8 ps at FF, both modes; every placement's boundary holds; feature bus hold +73.7 ps at FF | `make flat-timing`, `8ca3c42` |
 | scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports |
-| scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | top run started at `d427e48` |
+| scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | second routed ECO, `8ca3c42` |
 
-Records: runs/make_signoff.rst (the run at `74c489b`), runs/rbb_slice_route.rst
-(fourth run), runs/rbb_top_route.rst (hold by path class at global route, the
-routed ECO trials, the run at `8affc09` / `736c424`, the top's IR drop at
-sign-off, the bump plan at sign-off, the top run started at `d427e48`),
+Records: runs/make_signoff.rst (the run at `74c489b`, and the schedule from
+commit `de6942d`), runs/rbb_slice_route.rst (fourth run), runs/rbb_top_route.rst
+(hold by path class at global route, the routed ECO trials, the run at
+`8affc09` / `736c424`, the top's IR drop at sign-off, the bump plan at
+sign-off, the top run started at `d427e48`, its second routed ECO),
 runs/table.rst (every run).
 
 Closed: the specification and the review table (doc/design_review.rst names
 each finding's test or run), the reference and queueing models, the RTL of
 both levels, the testbenches of both levels, mutants of both levels, constraints
 by mode, the four-state reset simulation, coverage, scan chains and shift
-constraints, the slice from RTL to a signed-off GDS, the routed ECO stage of the
-slice, the partition's views (one corner a session), flat timing with its
+constraints, the slice from RTL to a signed-off GDS, the top from its tree to a
+signed-off GDS (on the slice and placement of the run at `74c489b`), the routed
+ECO stages of both levels, the partition's views (one corner a session), flat timing with its
 per-placement boundary table and per-port-group slack, the own target scripts
 (per-clock skew, chain trace through lockup latches, register count in both
 clock-report modes) and `make handoff`.
 
-Open (each in `signoff/pending` where `signoff` judges it):
+Open (signoff/pending is empty: nothing that `signoff` judges is open on the
+signed-off databases):
 
-- top hold at FF (-0.26 ps, one scan input) and one input port's slew
-  (320.8 ps against 320 ps), on the top run started at `d427e48`; the
-  touch-up stage (`make top-touchup`) mends both on that top, and its routed
-  result has not been signed off yet. Until a run closes them they stand in
-  signoff/pending.
-- the top's DRC is read by sign-off on 312 of its 1,560 windows (the
+- One `make signoff` from a clean clone that ends `SIGNOFF PASS` at both
+  levels, and release 1.0 after it. The signed-off top above is not the output
+  of one run.
+- `make signoff` in a session: the run at `74c489b` took about 6 hours with
+  every step in turn. From commit `de6942d` the top is placed beside the
+  slice's route, the slice's detailed route stops after pass 16, the top is
+  finished once, and sign-off takes 12 jobs; estimated at about 5 hours from
+  the step times measured so far, against the 4 aimed at. Not yet measured end
+  to end.
+- The top's DRC is read by sign-off on 312 of its 1,560 windows (the
   command's sample; `--seed` draws others), and passes there.
-- findings C3, C6, C9 and C11 of the clock review are open; C1, C2, C4, C5,
-  C7, C8 and C10 are done in the scripts, and the run started at `d427e48`
-  covers C1, C2, C4, C5 and C7 at sign-off.
-- `make signoff` does not fit a session: the run at `74c489b` took 2 h 56 min
-  to the top's placement, and the top's tree (22 min), route (60 min), routed
-  ECO (47 min), finish (12 min) and sign-off (55 min) come on top, about 6 h
-  in all.
+- Clock review: C9 is done in the scripts (commit `6015b54`) and not yet run
+  to a routed top; C3 and C6 are met by measurement without the fix they
+  propose (tap spread 6.1 ps routed; hold buffers 8.97%); C11 (the shift
+  clock mux as an instantiated cell) is not done, since it changes the RTL
+  after the freeze. C1, C2, C4, C5, C7, C8 and C10 are done, and the
+  signed-off top covers them.
+- Flat timing puts the skew across both levels at 91.6 ps at SS, midway
+  between early and late arrivals, against the clock report's 55.0 ps: the
+  report counted the slice's flops behind a BUFx2 and late (C9). Both are
+  under the 100 ps target; the spine's latest registers (region 1, the
+  middle channel's units, +41 ps from their partitions' middle) set it.
 
 Known limits: a full tile meets 24,000 cycles only while its heaviest slice
 lists at most 632 voxels, and 6 queries a cycle up to 584 (interface
@@ -177,11 +184,11 @@ NumPy. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below; build/make_signoff/summary.txt lists every step (not yet timed end to end with its steps side by side) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below, with independent steps side by side; build/make_signoff/summary.txt lists every step (not yet timed end to end in this schedule) |
 | `make handoff` | the hand-off views of both levels from one stamped build into build/handoff, with a manifest; fails on a missing or empty view or two commits |
 | `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's stages; `slice-eco` reroutes nets with router markers or open macro pins |
-| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-final`, `top-touchup` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` repairs the extracted top and routes it again; `top-touchup` mends the last hold and input-port slew misses of the finished top (then `top-final` again) |
+| `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-touchup`, `top-final` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` repairs the extracted top, buffers slow input ports and routes it again; `top-touchup` extracts the re-routed top and swaps the launching register of any hold endpoint under 1 ps at FF to a slower flavour, without routing |
 | `make port-slack-table` | the measured slack of each partition port group in all eight placements, from the last flat timing |
 | `make scan-sim-slice`, `scan-sim-top` | scan shift simulation through every chain of the final netlists |
 | `make flat-timing` | both levels' final netlists and every instance's SPEF in `sta`, both modes, SS and FF |
