@@ -430,10 +430,17 @@ Matching the spine to the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A partition's flops see the clock at its tap plus the slice's own flop
-arrivals, 162.1 to 190.7 ps at SS and 92.3 to 114.8 ps at FF, as the slice's
-targets report gives them on the routed slice. The Liberty view's clock tree
-path (147.5 to 204.1 ps at SS) also counts the SRAM clock pins and the
-derates, so we do not use it for the match.
+arrivals behind its clk pin, as the slice's targets report gives them on the
+routed slice (``clock_tap_earliest`` and ``clock_tap_latest``): midway between
+early and late, as the top's own registers are read, and counted from the clk
+net's loads with the top's tap buffer (BUFx12f) driving the pin. On the slice
+of the make signoff run at ``74c489b`` they are 134.5 to 157.4 ps at SS and
+79.2 to 101.1 ps at FF. Until commit ``6015b54`` the match used the slice's
+late arrivals behind the BUFx2 of its own SDC (155.2 to 181.2 ps at SS), which
+flat timing showed 37 ps later than the flops really are, so the spine was
+hung that much after the partitions (design review C9). The Liberty view's
+clock tree path (141.2 to 198.7 ps at SS) also counts the SRAM clock pins and
+the derates, so we do not use it for the match.
 
 - Each region's target is its tap's arrival at SS plus the middle of the
   slice's flops plus 5 ps.
@@ -442,7 +449,8 @@ derates, so we do not use it for the match.
   net up to the target, and no leaf is left more than 15 ps early. A stage may
   overshoot by 5 ps, hence the 5 ps added to the target.
 - The cells are BUFx4f, BUFx2 and HB1 to HB4 (20 to 71 ps each at SS), with
-  their delays measured on the placed top. After an HB4 the next buffer's
+  their delays measured on the placed top. A chain is the shortest of up to
+  eight cells within 2.5 ps of the delay asked for, or else the nearest. After an HB4 the next buffer's
   input sees at most 60 ps of slew at SS (flow/rbb_top/config.mk).
 - The partition taps are never padded. If a region's spine is late, the match
   would be made by delay cells at the partition tap, which costs tap spread.
