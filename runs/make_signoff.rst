@@ -208,3 +208,37 @@ route about 50, ECO 21, finish and views 13 minutes), the top's tree to its
 finish about 2 hours 20 minutes (tree 22, route 60, ECO 47, touch-up 10,
 finish 12), and the top's sign-off about 45 minutes: about 5 hours in all,
 against the 4 hours aimed at. Not yet measured end to end.
+
+First half of the new schedule, commit 51fcd3d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started on a clean clone of commit ``51fcd3d`` at 03:22
+UTC, under ``nice -n 19`` beside a top run that held 12 threads, so its step
+times are upper bounds. It had to be stopped before the session's end, during
+the top's route. Its summary up to there::
+
+    make signoff at commit 51fcd3d, 2026-12-26 03:22 UTC
+    slice_place            exit 0     16 min  ended 03:38
+    slice_cts              exit 0      4 min  ended 03:42
+    top_place_early        exit 0     40 min  ended 04:21
+    slice_route            exit 0     41 min  ended 04:23
+    slice_eco              exit 0     19 min  ended 04:42
+    slice_final            exit 0      8 min  ended 04:50
+    slice_views            exit 0      4 min  ended 04:54
+    targets_slice          exit 0      1 min  ended 04:54  TARGETS PASSED
+    top_place              exit 0      0 min  ended 04:54
+    slice_picture          exit 0      0 min  ended 04:54
+    signoff_slice          exit 0     18 min  ended 05:12  SIGNOFF PASS rbb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scan_sim_slice         exit 0      1 min  ended 05:13  SCAN PASS: 8 chains, 4268 scan flops, longest chain 534, 8559 shift cycles, 14 state checks
+    top_cts                exit 0     21 min  ended 05:15
+
+- The top's placement on the slice's post-tree views ran beside the slice's
+  route and was kept: the final LEF was the same file, and the flow then
+  took the placed top as it stood (``top_place``, 0 min) and built the tree
+  on the final views.
+- The slice's detailed route stopped after pass 16 with the same 3 markers as
+  before, and its routed ECO left none. The slice came out as in the run at
+  ``74c489b`` (the same clock figures, 155.2 to 181.2 ps at SS) and passed
+  sign-off from this clean clone.
+- The top reached its tree 1 h 53 min after the start, against 2 h 56 min to
+  its placement in the run at ``74c489b``.

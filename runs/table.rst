@@ -49,6 +49,10 @@ rbb_top             routed ECO, d427e48     0 (+24.9) 0         +4.0            
 rbb_top             sign-off, d427e48       +13.0     0         -0.26 (SI)       --        0         60,637 / 10,736   Top run started at d427e48
 rbb_top             ECO round 2, 8ca3c42    +13.0     0         +4.0             --        0 router  +499 cells        Second routed ECO, signed off
 rbb_top             sign-off, 8ca3c42       +15.5     0         +1.8             --        0         61,132 / 10,788   Second routed ECO, signed off
+rbb_top             tree, C9 figures        0 (+32.3) 0         +1.8             --        --        17 delay cells    Tree trial and top run 5
+rbb_top             routed ECO, ee74abc     +10.8     0         +4.0             --        0 router  +2,689 cells      Tree trial and top run 5
+rbb_top             sign-off, ee74abc       +20.6     0         +1.1             --        0         59,517 / 10,617   Tree trial and top run 5
+both                make signoff 51fcd3d    --        --        --               --        --        slice PASS        make signoff, first half of the new schedule
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -35,13 +35,16 @@ design from one `make signoff` of a clean clone nor release 1.0 exists yet.
   touch-up found nothing left. The scan shift simulation, every own target,
   the clock targets in both modes and flat timing in all four sessions pass
   on the same databases.
-- Later commits change what the next run builds, not yet run to a routed top:
-  `make signoff`'s schedule (the top placed beside the slice's route, the
-  slice's detailed route ending after pass 16, one finish of the top), the
-  slice's tap figures that the top's tree balances to (design review C9), and
-  the delay-chain rule of the tree step. A tree trial on the same placement
-  with the last two (tap spread 2.5 ps, 15 latency-match cells against 513
-  before, APB shift clock within 1.6 ps) is being routed.
+- The scripts of commit `ee74abc`, with the slice's tap figures that the
+  top's tree now balances to (design review C9) and the new delay-chain rule,
+  also pass sign-off on the same placement: top run 5, `SIGNOFF PASS rbb_top:
+  30 passed` (setup +20.6 ps, hold +1.1 ps at FF, 17 latency-match cells
+  against 513; runs/rbb_top_route.rst, section Tree trial and top run 5).
+- `make signoff`'s new schedule (commit `de6942d`) ran on a clean clone of
+  `51fcd3d` as far as the top's route, beside other runs: the top placed
+  beside the slice's route and kept, the slice signed off from the clean clone
+  (`SIGNOFF PASS rbb_slice: 29 passed`), the top's tree after 1 h 53 min
+  (runs/make_signoff.rst). It was stopped there at the session's end.
 - The top's static IR drop meets its 1.5% share at sign-off with the bump plan
   of commit `ea06032` (rows over the partitions' middles and the channels).
   Each level's IR share is judged by sign-off's `ir` check alone; the
@@ -109,13 +112,15 @@ signed-off databases):
 - `make signoff` in a session: the run at `74c489b` took about 6 hours with
   every step in turn. From commit `de6942d` the top is placed beside the
   slice's route, the slice's detailed route stops after pass 16, the top is
-  finished once, and sign-off takes 12 jobs; estimated at about 5 hours from
-  the step times measured so far, against the 4 aimed at. Not yet measured end
-  to end.
+  finished once, and sign-off takes 12 jobs. The first half ran in 1 h 53 min
+  to the top's tree; with the top's tree to finish (about 2 h 20 min) and its
+  sign-off (about 1 h) about 5 hours in all, against the 4 aimed at. Not yet
+  measured end to end.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
   command's sample; `--seed` draws others), and passes there.
-- Clock review: C9 is done in the scripts (commit `6015b54`) and not yet run
-  to a routed top; C3 and C6 are met by measurement without the fix they
+- Clock review: C9 is done in the scripts (commit `6015b54`) and run to a
+  signed-off top (run 5; the clock report's skew now reads 77.3 ps at SS
+  against flat timing's 93.1); C3 and C6 are met by measurement without the fix they
   propose (tap spread 6.1 ps routed; hold buffers 8.97%); C11 (the shift
   clock mux as an instantiated cell) is not done, since it changes the RTL
   after the freeze. C1, C2, C4, C5, C7, C8 and C10 are done, and the
