@@ -359,7 +359,10 @@ model's tile set.
        and the top's tree, routed ECO and clock report use them. What is
        left is 8.5 ps in the slice's figures and 7.4 ps in the top's own tap
        arrival (219.5 ps against 212.1 ps flat), about 16 ps late in all.
-       Not yet run in a top tree.
+       Top run 5 (scripts of commit ``ee74abc``, same placement) balanced to
+       them with 17 delay cells where the run at ``d427e48`` took 513, passed
+       sign-off, and its clock report read 77.3 ps of skew across both levels
+       at SS against flat timing's 93.1 ps (runs/rbb_top_route.rst).
    * - C10
      - The plan (section Budget) says the tree buffers are sized so that the
        slow corner also meets the 60 ps clock-pin slew. No script reads
