@@ -170,12 +170,13 @@ Measured slack at the ports
 
 The worst slack of the paths through each group of the partition's ports, in
 all eight placements, from ``make flat-timing`` on the final netlists of the
-top run started at commit ``d427e48`` (both levels with every instance's SPEF;
-the slice of the make signoff run at ``74c489b``), written by ``make
-port-slack-table``. That top is not signed off (one scan input inside the
-spine 0.26 ps short of hold at FF, and one input port's slew). Every group
-with a timed path has positive slack in every placement (``scan_en``,
-``scan_mode`` and ``clk`` have none: constants in each mode, and the clock).
-The figures rest on the abstract SRAM models and are estimates.
+make signoff run at commit ``a1d2db9`` (both levels from one clean clone, with
+every instance's SPEF), written by ``make port-slack-table``. In that run the
+slice is signed off and the top's sign-off failed on one item only (a port
+register's clock 51.9 ps from the mean at FF, against 50; make signoff run
+record); flat timing passed in all four sessions. Every group with a timed path
+has positive slack in every placement (``scan_en``, ``scan_mode`` and ``clk``
+have none: constants in each mode, and the clock). The figures rest on the
+abstract SRAM models and are estimates.
 
 .. include:: port_slack.rst

@@ -208,7 +208,9 @@ model's tile set.
        ``0276d44`` the flow SDC also holds those ports against clk as shift
        mode does, and a fourth class repairs the port paths with
        ``scan_mode`` at 1 (40 ps after the tree and at global route, 8 ps in
-       the routed ECO). Not yet closed by a routed sign-off run.
+       the routed ECO). Closed by the routed, signed-off tops of commits
+       ``8ca3c42`` and ``ee74abc`` and by the make signoff run at
+       ``a1d2db9`` (shift hold +8.9 / +1.0 ps at SS / FF at sign-off).
    * - C3
      - The plan (section Clock tree) holds that the taps differ only by the
        loads on their side nets. The first routed top went from 20.4 ps of
@@ -275,7 +277,9 @@ model's tile set.
        u_offset_seq, whose far sinks had stretched a leaf net of region 2
        over 88 um; a sink now moves only within 60 um of its new tap
        (``TOP_UNIT_REACH_UM``), which on that placement keeps 6 of the 54
-       sinks it moved before. Not yet closed by a routed sign-off run.
+       sinks it moved before. Closed by the routed tops of commits
+       ``8ca3c42``, ``ee74abc`` and ``a1d2db9`` (clock slew 52.9 ps on the first and 37.1 ps on the last, at
+       TT at sign-off).
    * - C6
      - The plan gives no hold-buffer figure for the new tree, although the
        release missed the target (11,773 buffers, 10.9% against under 10%).

@@ -10,11 +10,10 @@ on its south side. It is built from eight copies of the hardened partition
 builders, each an instance of this block.
 
 These notes give what the chip needs beyond the interface specification, which
-fixes the ports, the register map and the resets. The partition is signed off
-and the top is not yet (section Open items). Figures name the run that made them. The layout
-figures come from the make signoff run at commit ``2f187ef`` (make signoff run
-record) unless noted, and every figure that rests on the fakeram SRAM models is
-an estimate.
+fixes the ports, the register map and the resets. Figures name the run that
+made them. The layout figures come from the make signoff run at commit
+``a1d2db9`` (make signoff run record, section Closure run) unless noted, and
+every figure that rests on the fakeram SRAM models is an estimate.
 
 Outline and pins
 ----------------
@@ -67,27 +66,36 @@ Clocks
 
 ``clk`` enters at the west edge. Inside the block an H-tree on M6 and M7 runs
 from the spine centre to one tap per partition, each partition has its own tree
-below its tap, and the spine's registers are being moved onto the H-tree at the
-level of the partition taps. The clock section therefore gives the targets, and
-the measured figures follow from the release run.
+below its tap, and the spine's registers hang off the H-tree at the level of
+the partition taps, on a spine tap and a channel tap beside each partition
+tap, with their local trees matched to the partition's own flops (plan,
+section Clock tree).
 
-=================================== ===================================== ========================
-figure                              target                                measured
-=================================== ===================================== ========================
-``clk``, functional mode            1.0 GHz at SS (0.63 V, 100 C), 5%     --
-                                    OCV, hold also at FF
-``clk``, shift mode                 100 MHz                               --
-``pclk``                            100 MHz, asynchronous to ``clk``      --
+=================================== ===================================== ==============================
+figure                              target                                measured (SS / FF, routed)
+=================================== ===================================== ==============================
+``clk``, functional mode            1.0 GHz at SS (0.63 V, 100 C), 5%     setup +5.9 ps, hold +1.0 ps
+                                    OCV, hold also at FF                  (top sign-off)
+``clk``, shift mode                 100 MHz                               hold +1.0 ps (top sign-off)
+``pclk``                            100 MHz, asynchronous to ``clk``      registers within 8.4 / 8.2 ps
 clock uncertainty, setup / hold     30 ps / 10 ps                         --
-insertion, ``clk`` pin to register  at most 600 ps                        from the release run
-flop skew across both levels        within 100 ps                         from the release run
-tap arrivals at the partitions      within 25 ps at SS and FF             from the release run
-=================================== ===================================== ========================
+insertion, ``clk`` pin to register  at most 600 ps                        429.2 / 288.4 ps
+flop skew across both levels        within 100 ps                         75.1 / 69.0 ps; flat timing
+                                                                          91.0 / 69.8 ps
+tap arrivals at the partitions      within 25 ps at SS and FF             5.0 / 4.5 ps apart
+mean register arrival               --                                    380.0 / 236.6 ps
+=================================== ===================================== ==============================
+
+The clock figures come from ``make top-clock-check`` on the extracted top
+(midway between early and late arrivals), flat timing from ``make
+flat-timing``, and the mean arrival from the top's sign-off (functional mode;
+288.2 ps at TT).
 
 The port budgets below count from the mean clock arrival at the block's own
 registers, not from the ``clk`` pin. The chip's tree must therefore allow for
-the block's insertion (up to 600 ps) and balance its own registers at the block
-boundary to that mean arrival. Any skew between them comes out of the outside
+the block's insertion (up to 600 ps; 380.0 ps at SS to the mean in the
+closure run) and balance its own registers at the block boundary to that mean
+arrival. Any skew between them comes out of the outside
 share of the budget on setup, and must be covered by the chip's own minimum
 path delay on hold, because every minimum delay at the ports is 0.
 
@@ -145,9 +153,8 @@ or reset. The hold it needs at the neighbours:
   less the figure of ``rbb_top_hold.txt`` (section Hand-off views).
 
 Inside the block, the feature-bus hold between neighbouring partitions is
-+35.3 ps at FF with OCV (Flat timing across both levels, section make signoff
-run, estimate). It depends on the tap arrivals and is measured again once the
-clock structure has changed.
++74.8 ps at FF with OCV, and its setup +524.6 ps at SS (flat timing of the
+closure run, estimate).
 
 APB
 ---
@@ -222,14 +229,14 @@ outside it.
 ==================================== ============ ================================================
 figure                               limit        measured
 ==================================== ============ ================================================
-power, bench workload at TT          --           383.7 mW, 369.4 mW of it in the partitions,
-                                                  mostly SRAM models (make signoff run, estimate)
+power, bench workload at TT          --           380.8 mW, 367.4 mW of it in the SRAM
+                                                  models (top sign-off, closure run, estimate)
 current per rail at 0.70 V           --           about 0.55 A, about 12 mA per bump
                                                   (from the power above, estimate)
-static drop, partitions              1.5%         0.50% VDD, 0.47% VSS sign-off (signed-off slice)
-static drop, top level               1.5%         1.23% VDD, 1.32% VSS sign-off (top run
-                                                  started at d427e48, bump plan of commit
-                                                  ea06032, estimate)
+static drop, partitions              1.5%         0.50% VDD, 0.47% VSS (slice sign-off,
+                                                  closure run, estimate)
+static drop, top level               1.5%         1.23% VDD, 1.32% VSS (top sign-off, closure
+                                                  run, bump plan of commit ea06032, estimate)
 ==================================== ============ ================================================
 
 The top's drop is set by each partition's current entering at the middle of its
@@ -288,25 +295,23 @@ the block):
 - The netlists instantiate the fakeram macros by name. The LEF abstracts hold
   no SRAM detail.
 
-The partition is signed off (``SIGNOFF PASS``, also at ``--release``) on the
-databases of the make signoff run at commit ``74c489b``. The top of that run
-is built on those views; until it is signed off, the two levels are not yet a
-set that can be handed off together.
+``make handoff`` ran on the databases of the closure run and wrote every view
+of both levels, in 4 minutes (manifest of that run: both levels of commit
+``a1d2db9``). In that run the partition is signed off (``SIGNOFF PASS``) and
+the top is not: sign-off read one port register's clock 51.9 ps from the
+mean at FF, against 50 (below). The top's own timing on the partition's views
+read hold +1.0 ps at FF, and flat timing of the same netlists with every
+instance's SPEF read +1.0 ps too, so the partition's views (late arcs and the
+early-launch table) hide no hold miss there.
 
 Open items
 ----------
 
-The block is not signed off. What stands open, from signoff/pending:
-
-- Top: setup -12.2 ps at SS and hold -9.3 ps at SS in the functional mode;
-  hold -130 ps at SS in the shift mode, at the APB registers behind the clock
-  mux (make signoff run).
-- Top clock targets: the routed top of ``2f187ef`` missed insertion, tap
-  spread and flop skew across both levels. The spine-tap tree that replaced
-  its clock structure meets them at the tree stage (2.2 ps tap spread, 437.7
-  ps insertion and 43.8 ps skew at SS), and has yet to show them routed.
-- Top IR drop above its 1.5% share (above) and the trunk's width rule on M6
-  and M7.
+- The top of the closure run is not signed off: the lockup latch that
+  captures ``scan_in[66]`` sees the clock 51.9 ps after the mean arrival at
+  FF, against 50. The routed ECO now moves such registers up their clock
+  path; no clean-clone run with that fix has been made.
+- The top's DRC is read by sign-off on 312 of its 1,560 windows.
 
 Known limits
 ------------

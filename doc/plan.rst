@@ -525,18 +525,33 @@ Budget
   u_offset_seq that read 94.3 ps at TT at sign-off), and each region's
   earliest and latest spine register against its partition's middle.
 
-The table gives the release top's routed figures and those of the new tree at
-the tree stage (placement estimates, functional mode, one CTS run on the
-release top's placement).
+The table gives the routed, extracted figures of the make signoff run at
+``a1d2db9`` (``make top-clock-check``, functional mode; make signoff run
+record, section Closure run), beside those of the first routed top of the
+make signoff run at ``2f187ef``, which still hung the spine on one tree below
+the root.
 
-====================================== ======== ================ ===============
-figure                                 target   release, routed  new tree, CTS
-====================================== ======== ================ ===============
-tap spread, SS / FF                    25 ps    32.9 / 27.5 ps   3.7 / 2.8 ps
-insertion delay, SS                    600 ps   607.5 ps         436.0 ps
-flop skew across both levels, SS / FF  100 ps   155.3 / 119.8 ps 38.9 / 35.6 ps
-spine mean from its partition's middle 30 ps    not measured     -1.6 to +5.3 ps
-====================================== ======== ================ ===============
+====================================== ======== ================ ======================
+figure                                 target   ``2f187ef``      ``a1d2db9``
+====================================== ======== ================ ======================
+tap spread, SS / FF                    25 ps    32.9 / 27.5 ps   5.0 / 4.5 ps
+insertion delay, SS / FF               600 ps   607.5 ps (SS)    429.2 / 288.4 ps
+flop skew across both levels, SS / FF  100 ps   155.3 / 119.8 ps 75.1 / 69.0 ps
+spine mean from its partition's middle 30 ps    not measured     +8.2 to +20.1 ps (SS),
+                                                                 -0.3 to +10.1 ps (FF)
+port register from the mean, SS / FF   50 ps    not measured     46.8 / 51.9 ps
+====================================== ======== ================ ======================
+
+The last row is sign-off's: every register on a port path must see the clock
+within 5% of the period of the mean arrival at every corner. In the run at
+``a1d2db9`` the lockup latch at the head of the APB chain, which captures
+``scan_in[66]``, missed it by 1.9 ps at FF, on the latest leaf of region 1's
+channel tap (the west edge strip, 170 um from the spine). The routed ECO
+therefore also moves the clock pin of each ``clk`` register on a port path
+that lies more than ``TOP_ECO_PORT_CLOCK_PS`` (35 ps) after the mean at SS or
+FF up its own clock path, past clock buffers only (no clock gate, inverter or
+tap buffer), to the net that brings it nearest the mean at its worse corner;
+that net's buffer stands in the leaf's own subtree, near the register.
 
 Floorplan
 ---------

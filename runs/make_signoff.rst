@@ -242,3 +242,134 @@ the top's route. Its summary up to there::
   sign-off from this clean clone.
 - The top reached its tree 1 h 53 min after the start, against 2 h 56 min to
   its placement in the run at ``74c489b``.
+
+Closure run, commit a1d2db9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started on a clean clone of commit ``a1d2db9`` at 07:07
+UTC, alone on the machine (15 cores), with an empty HOME, the locked limits
+in signoff/ and ``SIGNOFF_RECORD=1``, and ``make handoff`` after it. Its
+summary::
+
+    make signoff at commit a1d2db9, 2026-12-26 07:07 UTC
+    slice_place            exit 0     11 min  ended 07:18
+    slice_cts              exit 0      3 min  ended 07:21
+    slice_route            exit 0     30 min  ended 07:51
+    top_place_early        exit 0     31 min  ended 07:52
+    slice_eco              exit 0     15 min  ended 08:05
+    slice_final            exit 0      4 min  ended 08:09
+    slice_views            exit 0      3 min  ended 08:12
+    targets_slice          exit 0      0 min  ended 08:12  TARGETS PASSED
+    top_place              exit 0      0 min  ended 08:12
+    slice_picture          exit 0      0 min  ended 08:12
+    top_cts                exit 0     14 min  ended 08:26
+    signoff_slice          exit 0     14 min  ended 08:26  SIGNOFF PASS rbb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan_sim_slice         exit 0      1 min  ended 08:27  SCAN PASS: 8 chains, 4268 scan flops, longest chain 534, 8559 shift cycles, 14 state checks
+    top_route              exit 0     47 min  ended 09:13
+    top_eco                exit 0     46 min  ended 10:00
+    top_touchup            exit 0      6 min  ended 10:05
+    top_final              exit 0     14 min  ended 10:19
+    scan_sim_top           exit 0     10 min  ended 10:29  SCAN PASS: 68 chains, 49931 scan flops, longest chain 3947, 75008 shift cycles, 17 state checks
+    targets_top            exit 0      2 min  ended 10:31  TARGETS PASSED
+    clock_targets_top      exit 0      7 min  ended 10:37
+    flat_timing            exit 0     22 min  ended 10:59  flat timing: 1316 s for 4 sessions
+    signoff_top            exit 1     59 min  ended 11:18  SIGNOFF FAIL rbb_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    make signoff: some steps failed (see above)
+
+- Time: 4 h 11 min from the clean clone to the top's verdict (aim: about 4
+  hours; the run at ``74c489b`` took 6 h 10 min). The top's tree started 1 h
+  19 min in. ``make handoff`` then wrote every view of both levels in 4
+  minutes.
+- ``rbb_slice``: ``SIGNOFF PASS`` (28 checks; ``record`` is not applicable
+  when the run writes the figures). Its figures equal those of the run at
+  ``74c489b``: setup +48.9 ps at SS, hold +3.6 ps at FF, 14,210 um2.
+- ``rbb_top``: ``SIGNOFF FAIL`` on one item of ``clocks``:
+  ``port_skew/func/FF/clk``, 51.9 ps against 50 (``scan_lockup_in_66/CLK`` at
+  288.4 ps, mean 236.6 ps; 1 of 318 port registers over). The same latch
+  reads 48.1 ps at TT, and ``u_apb_regs/snap_core[60]`` 46.8 ps at SS. Every
+  other check passes: setup +5.9 ps at SS (``rb_ready`` into
+  ``u_merge/beat0[84]``), hold +8.9 / +5.4 / +1.0 ps at SS / TT / FF in both
+  modes, slew 308.9 ps at SS, capacitance 14.3 fF, clock slew 37.1 ps at TT,
+  IR drop 1.23% (VDD) and 1.32% (VSS), power 380.8 mW, DRC 0 on 312 of 1,560
+  windows, LVS, equivalence, gate simulation, the bench goals (20,879 cycles,
+  6.38 queries a cycle) and the die area goal.
+- Own checks, all passed on the same databases: scan shift simulation of both
+  levels, ``make targets-slice`` and ``make targets-top`` (hold buffers 8.26%,
+  8,622; SLVT 11.7%; chains 3,946 to 3,947), the top's clock targets in both
+  modes, and flat timing in all four sessions (below).
+- The top's stamp reads "tree modified (1 files)": the slice's sign-off had
+  written runs/signoff.csv (``--record``) before the top was finished.
+
+Cause of the miss. The latch captures ``scan_in[66]`` ahead of the APB chain
+(top scan, section lockup latches) and is placed with the first APB register
+in the west edge strip, 170 um from the spine. The tree builder hung it on
+the latest leaf of region 1's channel tap: the leaf's subtree starts with a
+61 ps stage (the wire from the channel tap) and ends in a leaf buffer loaded
+by a dummy load cell, and its registers come 40 to 60 ps after the region's
+others. The routed ECO's latency match moves whole regions only, and region
+1's spine mean (+22.8 ps at SS from its partition's middle) had no delay
+cells in front of its taps to remove. In top run 5 the same latch read 46.0
+ps.
+
+Fix (commit after ``a1d2db9``, flow/scripts/top_eco.tcl, section Port
+registers' clock): in the routed ECO, each register of ``clk`` on a port path
+that lies more than ``TOP_ECO_PORT_CLOCK_PS`` (35 ps) after the mean at SS or
+FF has its clock pin moved up its own clock path, past clock buffers only, to
+the net that brings it nearest the mean; the repairs and the re-route of the
+whole top follow.
+
+H-tree report
+^^^^^^^^^^^^^
+
+From build/rbb_top/reports/asap7/rbb_top/base/clock_6_final_func.txt of this
+run (``make top-clock-check``, functional mode, extracted, midway between
+early and late arrivals; the partitions' flops at their tap plus the slice's
+own flop arrivals)::
+
+    slow: taps 224.5 221.1 220.7 219.6 219.7 219.9 223.6 222.7 ps
+    slow: tap spread 5.0 ps, tap arrival 219.6 to 224.5 ps
+    slow: slice flops 134.5 to 157.4 ps behind the tap (slice's targets report); its Liberty clock tree path 141.2 to 198.7 ps
+    slow: region 1: tap 221.1 ps, 2818 spine registers 371.3 / 387.1 / 429.2 ps, partition registers 355.6 to 378.5 ps (spine earliest / mean / latest +4.3 / +20.1 / +62.2 ps from their middle)
+    slow: spine registers 354.9 to 429.2 ps, mean 380.0 ps, 15510 registers
+    slow: partition registers 354.1 to 381.9 ps
+    slow: insertion delay 429.2 ps, register skew across both levels 75.1 ps
+    fast: taps 146.4 143.3 143.5 142.4 141.9 142.2 145.2 144.1 ps
+    fast: tap spread 4.5 ps, tap arrival 141.9 to 146.4 ps
+    fast: spine registers 219.4 to 288.4 ps, mean 236.6 ps, 15510 registers
+    fast: partition registers 221.1 to 247.5 ps
+    fast: insertion delay 288.4 ps, register skew across both levels 69.0 ps
+    worst register clock-pin slew, slow corner: 41.2 ps at u_merge/row_lanes[18]$_SDFF_PN0_/CLK
+    CHECK tap_spread_slow PASS 5.0 ps (at most 25 ps)
+    CHECK insertion_slow PASS 429.2 ps (at most 600 ps)
+    CHECK skew_slow PASS 75.1 ps (at most 100 ps)
+    CHECK tap_spread_fast PASS 4.5 ps (at most 25 ps)
+    CHECK insertion_fast PASS 288.4 ps (at most 600 ps)
+    CHECK skew_fast PASS 69.0 ps (at most 100 ps)
+
+The other regions' spine means lie +8.2 to +15.7 ps (SS) and -0.3 to +3.2 ps
+(FF) from their partitions' middles; region 1's latest registers (the
+channel tap's far leaves, with the latch above) set the insertion and the
+skew. ``make targets-top`` reads the same tree from the clock pins: taps 5.3
+/ 4.9 ps apart, insertion 453.9 / 297.4 ps and skew 81.1 / 67.1 ps at SS /
+FF, ``pclk`` within 8.4 / 8.2 ps.
+
+Flat timing
+^^^^^^^^^^^
+
+build/flat/final/summary.txt of this run (both levels' final netlists, every
+instance's SPEF, times in ps)::
+
+    session     setup     setup_tns    viol    hold      hold_tns     viol    insertion  skew    ft_hold  ft_setup  time_s  result
+    func/slow   29.1      0.0          0       8.9       0.0          0       463.1      91.0    176.1    524.6     648     PASS
+    func/fast   195.8     0.0          0       1.0       0.0          0       302.2      69.8    74.8     741.7     688     PASS
+    shift/slow  2695.0    0.0          0       8.9       0.0          0       463.1      91.0    176.1    9524.6    627     PASS
+    shift/fast  2864.7    0.0          0       1.0       0.0          0       302.2      69.8    74.8     9741.7    628     PASS
+
+The worst boundary slack of the eight placements in the functional mode:
+setup in / out 100.0 / 70.6 ps at SS, hold in / out 12.9 / 11.3 ps at FF,
+every placement positive in every session (doc/port_slack.rst, regenerated
+from this run). The top alone, timed on the partition's views at sign-off,
+read setup +5.9 ps (SS) and hold +1.0 ps (FF); flat timing read +29.1 and
++1.0 ps on the same netlists, so the views hide no hold miss that the flat
+netlist shows. The top's worst setup path starts at the input port
+``rb_ready``; why flat timing reads 23 ps more there was not analysed.

@@ -53,6 +53,9 @@ rbb_top             tree, C9 figures        0 (+32.3) 0         +1.8            
 rbb_top             routed ECO, ee74abc     +10.8     0         +4.0             --        0 router  +2,689 cells      Tree trial and top run 5
 rbb_top             sign-off, ee74abc       +20.6     0         +1.1             --        0         59,517 / 10,617   Tree trial and top run 5
 both                make signoff 51fcd3d    --        --        --               --        --        slice PASS        make signoff, first half of the new schedule
+rbb_slice           sign-off, a1d2db9       +48.9     0         +3.6             --        0         27,069 / 3,583    Closure run, commit a1d2db9
+rbb_top             routed ECO, a1d2db9     +11.3     0         +4.0             --        0 router  +2,717 cells      Closure run, commit a1d2db9
+rbb_top             sign-off, a1d2db9       +5.9      0         +1.0             --        0         59,722 / 10,643   Closure run, commit a1d2db9
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -17,119 +17,122 @@ spine.
 
 ## Status
 
-Both levels pass sign-off, on databases of separate runs; neither the whole
-design from one `make signoff` of a clean clone nor release 1.0 exists yet.
+Release 1.0 does not exist yet. One `make signoff` from a clean clone of
+commit `a1d2db9` built both levels in 4 h 11 min: `rbb_slice` passes
+sign-off there, and `rbb_top` misses it on one item of one check. The top has
+passed sign-off only on databases of separate runs.
 
-- `rbb_slice` is **signed off**: `signoff run signoff/rbb_slice.toml` ends in
-  `SIGNOFF PASS` (commit `a173916`, on the databases of the `make signoff` run
-  at commit `74c489b`, also with `--release`: 29 checks pass, mutants counted
-  by the slice's own testbench alone, figures equal to the record).
-- `rbb_top` is **signed off** on the routed top of its second routed ECO:
-  `SIGNOFF PASS rbb_top: 29 passed` (commit `8ca3c42`, `--record`; record in
-  runs/rbb_top_route.rst, section Second routed ECO). That top was placed in
-  the `make signoff` run at `74c489b`, got its tree and first route in the top
-  run started at `d427e48` (whose sign-off failed on one scan input's hold,
-  -0.26 ps at FF, and one input port's slew, 320.8 ps), and went through the
-  routed ECO again with the scripts of `8ca3c42`: the ECO's shift-mode hold
-  class split the slow port net, its re-route closed the hold, and the
-  touch-up found nothing left. The scan shift simulation, every own target,
-  the clock targets in both modes and flat timing in all four sessions pass
-  on the same databases.
-- The scripts of commit `ee74abc`, with the slice's tap figures that the
-  top's tree now balances to (design review C9) and the new delay-chain rule,
-  also pass sign-off on the same placement: top run 5, `SIGNOFF PASS rbb_top:
-  30 passed` (setup +20.6 ps, hold +1.1 ps at FF, 17 latency-match cells
-  against 513; runs/rbb_top_route.rst, section Tree trial and top run 5).
-- `make signoff`'s new schedule (commit `de6942d`) ran on a clean clone of
-  `51fcd3d` as far as the top's route, beside other runs: the top placed
-  beside the slice's route and kept, the slice signed off from the clean clone
-  (`SIGNOFF PASS rbb_slice: 29 passed`), the top's tree after 1 h 53 min
-  (runs/make_signoff.rst). It was stopped there at the session's end.
+- `rbb_slice` is **signed off** in the `make signoff` run at `a1d2db9`:
+  `SIGNOFF PASS rbb_slice: 28 passed` (the same figures as the runs at
+  `74c489b` and `51fcd3d`).
+- `rbb_top` from the same run: `SIGNOFF FAIL` on `clocks`, item
+  `port_skew/func/FF/clk`: the lockup latch that captures `scan_in[66]` sees
+  the clock 51.9 ps after the mean arrival at FF, against 50 ps (1 of 318
+  port registers). Every other check passes, and so do the scan shift
+  simulations, every own target script, the clock targets in both modes and
+  flat timing in all four sessions (runs/make_signoff.rst, section Closure
+  run). The item stands in signoff/pending.
+- The cause is one late leaf of region 1's channel tap, in the west edge
+  strip; the routed ECO corrected whole regions only. From the commit after
+  `a1d2db9` the routed ECO also moves the clock pin of each port register
+  that lies more than 35 ps after the mean up its own clock path. On the
+  closure run's top it moved two (the latch, +41.1 / +51.9 ps at SS / FF,
+  and `u_apb_regs/snap_core[60]`, +46.8 / +41.3 ps); the result of that
+  second routed ECO is in runs/make_signoff.rst, section Port registers'
+  clock. A `make signoff` from a clean clone with the fix has not been run.
+- `rbb_top` **passed sign-off** on two earlier tops built from the placement
+  of the `make signoff` run at `74c489b`: the second routed ECO of the top run
+  started at `d427e48` (`SIGNOFF PASS rbb_top: 29 passed`, scripts of
+  `8ca3c42`) and top run 5 (`SIGNOFF PASS rbb_top: 30 passed`, scripts of
+  `ee74abc`, port skew 46.0 ps); runs/rbb_top_route.rst. The picture above is
+  the first of these.
 - The top's static IR drop meets its 1.5% share at sign-off with the bump plan
-  of commit `ea06032` (rows over the partitions' middles and the channels).
-  Each level's IR share is judged by sign-off's `ir` check alone; the
-  project's own IR script was retired, since the requirements allow no copy of
-  a sign-off check.
+  of commit `ea06032`. Each level's IR share is judged by sign-off's `ir`
+  check alone; the project's own IR script was retired, since the
+  requirements allow no copy of a sign-off check.
 - The tree builder leaves one crossbar slot's clock gate without a clock in
   every run; the tree step joins such a pin to its nearest neighbour's tree
   with a warning (FLW-849) and stops if one is left.
 
-Figures below name their run and commit. Every layout figure rests on the
-abstract fakeram SRAM models and is an estimate.
+Figures below come from the `make signoff` run at commit `a1d2db9` unless the
+row names another run. Every layout figure rests on the abstract fakeram SRAM
+models and is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile cycles, full lidar tile, 48% hits | at most 24,000 | 18,873 | bench `+test=workload`, commit `d5ac3f3` |
-| queries per cycle, lidar tile | at least 6.0 | 7.24 | bench `+test=workload` |
-| queries per cycle, low-hit full tile | at least 6.0 | 6.38 | bench `+test=lowhit` |
+| tile cycles, full lidar tile, 48% hits | at most 24,000 | 18,873 | bench `+test=workload`, sign-off of the top, `a1d2db9` |
+| queries per cycle, lidar tile | at least 6.0 | 7.24 | same |
+| tile cycles and queries per cycle, goals of the specification | at most 24,000, at least 6.0 | 20,879 (worst tile), 6.38 (low-hit tile) | same, `goals` |
 | line and branch coverage, top / slice | 90% | 100% / 100% lines, 99.5% branches | `signoff run`, commits `357e587` / `a173916` |
 | mutants caught, top / slice (own bench) | 26 of 30 | 29 of 30 / 28 of 30 | `signoff run`, commits `357e587` / `a173916` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off, commit `a173916`, make signoff build of `74c489b` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | make signoff, `a1d2db9` |
 | slice die area | at most 14,211 um2 | 14,210 um2 | same |
 | slice setup / hold | 0 | +48.9 ps at SS / +3.6 ps at FF | same |
-| slice slew | 320 ps | 256 ps at SS | same |
+| slice slew, clock slew | 320 ps, 60 ps | 255.5 ps at SS, 24.3 ps at TT | same |
+| slice port registers against the mean clock arrival | 50 ps (sign-off) | 12.0 ps | same |
 | slice IR drop, sign-off | 1.5% | 0.50% / 0.47% | same |
-| slice utilisation, aspect | 54%, about 2:1 | 55.0% at the floorplan, 57.6% routed, 2.0 | same |
-| slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.8% | `make targets-slice`, make signoff run `74c489b` |
+| slice utilisation, aspect | 54%, about 2:1 | 56.9% (targets), 57.6% routed (sign-off), 2.0 | same |
+| slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.80% | `make targets-slice`, same |
 | slice clock skew SS / FF | -- | 26.0 / 24.3 ps | same |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, DRC on 312 of 1,560 windows) | top sign-off, second routed ECO, commit `8ca3c42` |
-| top die area | at most 149,613 um2 | 149,613 um2 | same |
-| top H-tree tap spread, SS / FF | 25 ps | 6.1 / 5.9 ps routed (func and shift) | clock report of `make top-final`, second routed ECO, `8ca3c42` |
-| top insertion delay, SS / FF | 600 ps | 430.0 / 279.2 ps routed, func (shift 438.0 / 279.2) | same |
-| flop skew across both levels, SS / FF | 100 ps | 55.0 / 50.2 ps routed, func (shift 63.0 / 60.7); flat timing, midway arrivals: 91.6 / 67.7 ps (design review C9) | same; `make flat-timing` |
-| top setup / hold, sign-off | 0 | setup +15.5 ps at SS; hold +13.8 / +6.3 / +1.8 ps at SS / TT / FF, both modes | top sign-off, `8ca3c42` |
-| top slew, capacitance, clock slew | 320 ps, 23 fF, 60 ps | 263 ps at SS, 17.0 fF, 52.9 ps at TT | same |
-| top IR drop, sign-off | 1.5% | 1.23% / 1.32% (8.6 / 9.2 mV; 381.2 mW) | same (bump plan of commit `ea06032`; 1.73% / 1.83% with the first plan) |
-| top hold-buffer area | under 10% | 8.97% (9,492 buffers) | `make targets-top`, `8ca3c42` |
-| flat timing, both levels | 0 | setup +17.5 ps at SS; hold +13.8 ps at SS, +1.8 ps at FF, both modes; every placement's boundary holds; feature bus hold +73.7 ps at FF | `make flat-timing`, `8ca3c42` |
-| scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports |
-| scan shift simulation, final netlists | pass | slice 8 chains pass (make signoff run at `74c489b`); top 68 of 68 pass, 49,931 scan flops | second routed ECO, `8ca3c42` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` misses one item (port skew 51.9 ps at FF, limit 50) | make signoff, `a1d2db9` |
+| top sign-off, earlier tops | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks) | second routed ECO, `8ca3c42`; top run 5, `ee74abc` |
+| top die area | at most 149,613 um2 | 149,613 um2 | make signoff, `a1d2db9` |
+| top H-tree tap spread, SS / FF | 25 ps | 5.0 / 4.5 ps routed | `make top-clock-check`, same |
+| top insertion delay, SS / FF | 600 ps | 429.2 / 288.4 ps routed | same |
+| flop skew across both levels, SS / FF | 100 ps | 75.1 / 69.0 ps (clock report); flat timing 91.0 / 69.8 ps | same; `make flat-timing`, same |
+| top port registers against the mean clock arrival | 50 ps (sign-off) | 51.9 ps at FF, 48.1 at TT, 46.8 at SS | top sign-off, same |
+| top setup / hold, sign-off | 0 | setup +5.9 ps at SS; hold +8.9 / +5.4 / +1.0 ps at SS / TT / FF, both modes | same |
+| top slew, capacitance, clock slew | 320 ps, 23 fF, 60 ps | 308.9 ps at SS, 14.3 fF, 37.1 ps at TT | same |
+| top IR drop, sign-off | 1.5% | 1.23% / 1.32% (8.6 / 9.2 mV; 380.8 mW) | same (bump plan of commit `ea06032`) |
+| top DRC | 0 | 0 on 312 of 1,560 windows (the command's sample) | same |
+| top hold-buffer area | under 10% | 8.26% (8,622 buffers) | `make targets-top`, same |
+| top SLVT share | 35% | 11.7% | same |
+| flat timing, both levels | 0 | setup +29.1 ps at SS; hold +8.9 ps at SS, +1.0 ps at FF, both modes; every placement's boundary holds; feature bus hold +74.8 ps at FF | `make flat-timing`, same |
+| scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports, same |
+| scan shift simulation, final netlists | pass | slice 8 chains, 4,268 flops; top 68 chains, 49,931 flops | `make scan-sim-slice`, `scan-sim-top`, same |
+| `make signoff` time | about 4 hours | 4 h 11 min on 15 cores | same |
 
-Records: runs/make_signoff.rst (the run at `74c489b`, and the schedule from
-commit `de6942d`), runs/rbb_slice_route.rst (fourth run), runs/rbb_top_route.rst
-(hold by path class at global route, the routed ECO trials, the run at
-`8affc09` / `736c424`, the top's IR drop at sign-off, the bump plan at
-sign-off, the top run started at `d427e48`, its second routed ECO),
-runs/table.rst (every run).
+Records: runs/make_signoff.rst (the runs at `74c489b` and `a1d2db9`, the
+schedule from commit `de6942d`, the port-register clock fix),
+runs/rbb_slice_route.rst (fourth run), runs/rbb_top_route.rst (hold by path
+class at global route, the routed ECO trials, the run at `8affc09` /
+`736c424`, the top's IR drop at sign-off, the bump plan at sign-off, the top
+run started at `d427e48`, its second routed ECO, top run 5), runs/table.rst
+(every run).
 
 Closed: the specification and the review table (doc/design_review.rst names
 each finding's test or run), the reference and queueing models, the RTL of
 both levels, the testbenches of both levels, mutants of both levels, constraints
 by mode, the four-state reset simulation, coverage, scan chains and shift
-constraints, the slice from RTL to a signed-off GDS, the top from its tree to a
-signed-off GDS (on the slice and placement of the run at `74c489b`), the routed
-ECO stages of both levels, the partition's views (one corner a session), flat timing with its
-per-placement boundary table and per-port-group slack, the own target scripts
-(per-clock skew, chain trace through lockup latches, register count in both
-clock-report modes) and `make handoff`.
+constraints, the slice from RTL to a signed-off GDS in one `make signoff` from
+a clean clone, the routed ECO stages of both levels, the partition's views
+(one corner a session), flat timing with its per-placement boundary table and
+per-port-group slack, the own target scripts (per-clock skew, chain trace
+through lockup latches, register count in both clock-report modes), `make
+handoff` (run after the closure run: every view of both levels), and `make
+signoff` inside a session (4 h 11 min).
 
-Open (signoff/pending is empty: nothing that `signoff` judges is open on the
-signed-off databases):
+Open (signoff/pending lists what `signoff` judges and is open):
 
-- One `make signoff` from a clean clone that ends `SIGNOFF PASS` at both
-  levels, and release 1.0 after it. The signed-off top above is not the output
-  of one run.
-- `make signoff` in a session: the run at `74c489b` took about 6 hours with
-  every step in turn. From commit `de6942d` the top is placed beside the
-  slice's route, the slice's detailed route stops after pass 16, the top is
-  finished once, and sign-off takes 12 jobs. The first half ran in 1 h 53 min
-  to the top's tree; with the top's tree to finish (about 2 h 20 min) and its
-  sign-off (about 1 h) about 5 hours in all, against the 4 aimed at. Not yet
-  measured end to end.
+- `rbb_top` from one `make signoff` of a clean clone: the closure run at
+  `a1d2db9` missed one port register's clock skew by 1.9 ps at FF (above).
+  The fix is in the routed ECO; its own test and a clean-clone run with it
+  are recorded in runs/make_signoff.rst. Release 1.0 follows such a run.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
   command's sample; `--seed` draws others), and passes there.
-- Clock review: C9 is done in the scripts (commit `6015b54`) and run to a
-  signed-off top (run 5; the clock report's skew now reads 77.3 ps at SS
-  against flat timing's 93.1); C3 and C6 are met by measurement without the fix they
-  propose (tap spread 6.1 ps routed; hold buffers 8.97%); C11 (the shift
-  clock mux as an instantiated cell) is not done, since it changes the RTL
-  after the freeze. C1, C2, C4, C5, C7, C8 and C10 are done, and the
-  signed-off top covers them.
-- Flat timing puts the skew across both levels at 91.6 ps at SS, midway
-  between early and late arrivals, against the clock report's 55.0 ps: the
-  report counted the slice's flops behind a BUFx2 and late (C9). Both are
-  under the 100 ps target; the spine's latest registers (region 1, the
-  middle channel's units, +41 ps from their partitions' middle) set it.
+- Clock review: C11 (the shift clock mux as an instantiated cell) is not
+  done, since it changes the RTL after the freeze. C3 and C6 are met by
+  measurement without the fix they propose (tap spread 5.0 ps routed; hold
+  buffers 8.26%). C1, C2, C4, C5, C7, C8, C9 and C10 are done and covered by
+  the closure run.
+- Region 1's spine registers (the middle channel's units on the channel tap,
+  up to 170 um from the spine) come up to 62 ps after their partition's
+  flops at SS and set the top's insertion (429.2 ps) and skew (75.1 ps; flat
+  timing 91.0 ps). Both are under their targets; the port-register fix above
+  treats only the registers on port paths.
+- The top's worst setup path reads +5.9 ps at SS in the top's sign-off
+  (``rb_ready`` into ``u_merge/beat0[84]``) and +29.1 ps in flat timing; the
+  difference was not analysed.
 
 Known limits: a full tile meets 24,000 cycles only while its heaviest slice
 lists at most 632 voxels, and 6 queries a cycle up to 584 (interface
@@ -147,8 +150,8 @@ values of `dr_ready` and selects it in `rbb_drain_select`, to close the slice's
 setup miss from the `dr_ready` port at its cause (slice sign-off of the make
 signoff run, -24.2 ps), and the merge takes each beat's offset from the row's
 `dr_offset`. Bench, coverage, mutants and the four-state reset simulation were
-run again on it. It is the RTL of every figure above, except those of the make
-signoff run. The slice's floorplan takes the frozen core as given (55.0% full
+run again on it. It is the RTL of every figure above (the make signoff run
+at `2f187ef` predates it). The slice's floorplan takes the frozen core as given (55.0% full
 with the drain select).
 
 The outlines that the 54% utilisation gives, from the slice placement run
