@@ -373,3 +373,23 @@ read setup +5.9 ps (SS) and hold +1.0 ps (FF); flat timing read +29.1 and
 +1.0 ps on the same netlists, so the views hide no hold miss that the flat
 netlist shows. The top's worst setup path starts at the input port
 ``rb_ready``; why flat timing reads 23 ps more there was not analysed.
+
+Port registers' clock
+^^^^^^^^^^^^^^^^^^^^^
+
+The fix was run as a second routed ECO on the closure run's finished top (a
+copy of its build, scripts of the commit after ``a1d2db9``): ``make top-eco``,
+``make top-touchup`` and ``make top-final``, 8 threads. The ECO's new step
+read::
+
+    [INFO FLW-0942] ECO port clock: u_apb_regs/snap_core\[60\]$_DFF_P_ (from scan_in[65]) +46.8 / +41.3 ps from the mean at SS / FF; clock pin to clknet_0_u_apb_regs\/snap_core_clk, estimated -10.7 / +5.0 ps.
+    [INFO FLW-0942] ECO port clock: scan_lockup_in_66 (from scan_in[66]) +41.1 / +51.9 ps from the mean at SS / FF; clock pin to clknet_1_0_0_clock_spine_channel_1_regs, estimated -6.6 / +17.0 ps.
+    [INFO FLW-0943] ECO port clock: 2 register clock pins moved.
+
+Its first try stopped in the repair after the move (EST-0104, inconsistent
+parasitics state): a netlist change ahead of the repair needs the placement
+estimate and the extraction read again, which the step now does. The same
+holds for the latency match's delay-cell removal, which no run had used.
+After the repairs the ECO read setup +19.8 ps at SS and hold +4.0 ps at FF,
+and the whole top was routed again. Sign-off of the result: not finished when
+this was written.
