@@ -190,7 +190,7 @@ test-flat-timing:
 # SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command on each, and the project's own checks on
 # the final databases; build/make_signoff/summary.txt lists every step. SIGNOFF_RECORD=1
-# writes the sign-off figures to runs/signoff.csv.
+# writes the sign-off figures to runs/signoff.csv; SIGNOFF_RELEASE=1 applies the release bars.
 .PHONY: signoff
 signoff:
 	BUILD_DIR=$(BUILD_DIR) flow/scripts/make_signoff.sh

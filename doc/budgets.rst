@@ -145,6 +145,16 @@ fits inside the slice's own chain budgets, and the functional mode never shifts
 the chains. In shift mode every data port, resets and APB included, is
 sampled by the tester on ``clk`` with 2 ns of the 10 ns cycle.
 
+Measured at the block ports by the top's sign-off in the make signoff run at
+commit ``a1d2db9`` (functional mode; estimates, on the abstract SRAM
+models): the worst setup path of the whole top starts at an input port,
+``rb_ready`` into ``u_merge/beat0[84]``, +5.9 ps at SS against its 450 ps
+budget; the worst output setup is +150.8 ps at SS (``ft_out[307]``, 500 ps
+budget) and the worst output hold +65.0 ps at FF (``pslverr``, on ``pclk``).
+The sign-off report gives no worst input hold apart from the internal paths
+(+1.0 ps at FF for the whole top). In shift mode the worst output setup is
++7.54 ns at SS (``scan_out[51]``).
+
 Exceptions
 ----------
 

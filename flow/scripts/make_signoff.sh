@@ -6,6 +6,7 @@
 #
 #   BUILD_DIR         build folder (default build)
 #   SIGNOFF_RECORD=1  write the sign-off figures to runs/signoff.csv
+#   SIGNOFF_RELEASE=1 run sign-off with the release bars (--release): nothing may be open
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 BUILD_DIR=${BUILD_DIR:-$PWD/build}
@@ -14,8 +15,9 @@ mkdir -p "$OUT"
 SUMMARY=$OUT/summary.txt
 : > "$SUMMARY"
 rm -f "$OUT"/*.status
-record=()
-[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+signoff_flags=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && signoff_flags=(--record)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && signoff_flags+=(--release)
 
 # THREADS
 # 15 cores: the slice's route beside the top's placement, the top's tree and route beside the
@@ -94,7 +96,7 @@ if passed slice_views; then
   (
     step slice_picture make slice-route-picture "${slice[@]}"
     step signoff_slice signoff run signoff/rbb_slice.toml -j "$SLICE_SIGNOFF_JOBS" \
-      --out "$BUILD_DIR/signoff/rbb_slice" "${record[@]}"
+      --out "$BUILD_DIR/signoff/rbb_slice" "${signoff_flags[@]}"
     step scan_sim_slice make scan-sim-slice BUILD_DIR="$BUILD_DIR"
   ) &
   slice_checks_pid=$!
@@ -132,7 +134,7 @@ fi
 # TOP SIGN-OFF BESIDE THE TOP'S OWN CHECKS
 if passed top_final; then
   step signoff_top signoff run signoff/rbb_top.toml -j "$TOP_SIGNOFF_JOBS" \
-    --out "$BUILD_DIR/signoff/rbb_top" "${record[@]}" &
+    --out "$BUILD_DIR/signoff/rbb_top" "${signoff_flags[@]}" &
   signoff_pid=$!
   step scan_sim_top make scan-sim-top BUILD_DIR="$BUILD_DIR"
   step targets_top make targets-top BUILD_DIR="$BUILD_DIR" TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no

@@ -192,7 +192,7 @@ NumPy. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below, with independent steps side by side; build/make_signoff/summary.txt lists every step (not yet timed end to end in this schedule) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below, with independent steps side by side; build/make_signoff/summary.txt lists every step (4 h 11 min from a clean clone at `a1d2db9`); `SIGNOFF_RECORD=1` writes the figures to runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make handoff` | the hand-off views of both levels from one stamped build into build/handoff, with a manifest; fails on a missing or empty view or two commits |
 | `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's stages; `slice-eco` reroutes nets with router markers or open macro pins |
