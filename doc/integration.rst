@@ -309,8 +309,8 @@ Open items
 
 - The top of the closure run is not signed off: the lockup latch that
   captures ``scan_in[66]`` sees the clock 51.9 ps after the mean arrival at
-  FF, against 50. The routed ECO now moves such registers up their clock
-  path; no clean-clone run with that fix has been made.
+  FF, against 50. One attempt at a fix (moving it up its clock path) broke
+  the clock slew limit and was taken out.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows.
 
 Known limits

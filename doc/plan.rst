@@ -546,12 +546,11 @@ The last row is sign-off's: every register on a port path must see the clock
 within 5% of the period of the mean arrival at every corner. In the run at
 ``a1d2db9`` the lockup latch at the head of the APB chain, which captures
 ``scan_in[66]``, missed it by 1.9 ps at FF, on the latest leaf of region 1's
-channel tap (the west edge strip, 170 um from the spine). The routed ECO
-therefore also moves the clock pin of each ``clk`` register on a port path
-that lies more than ``TOP_ECO_PORT_CLOCK_PS`` (35 ps) after the mean at SS or
-FF up its own clock path, past clock buffers only (no clock gate, inverter or
-tap buffer), to the net that brings it nearest the mean at its worse corner;
-that net's buffer stands in the leaf's own subtree, near the register.
+channel tap (the west edge strip, 170 um from the spine). Moving such a
+register's clock pin up its own clock path in the routed ECO put it on a 67 um
+stub and broke the clock-pin slew limit (89.6 ps at TT), so the channel tap's
+far leaves remain to be treated at the tree: balanced against its near leaves,
+or given a tap of their own on the clock feed along the middle channel.
 
 Floorplan
 ---------

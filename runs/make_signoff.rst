@@ -311,12 +311,9 @@ others. The routed ECO's latency match moves whole regions only, and region
 cells in front of its taps to remove. In top run 5 the same latch read 46.0
 ps.
 
-Fix (commit after ``a1d2db9``, flow/scripts/top_eco.tcl, section Port
-registers' clock): in the routed ECO, each register of ``clk`` on a port path
-that lies more than ``TOP_ECO_PORT_CLOCK_PS`` (35 ps) after the mean at SS or
-FF has its clock pin moved up its own clock path, past clock buffers only, to
-the net that brings it nearest the mean; the repairs and the re-route of the
-whole top follow.
+First fix tried (next section): in the routed ECO, move the clock pin of each
+port register that lies more than 35 ps after the mean up its own clock path.
+It failed sign-off's clock slew and was taken out again.
 
 H-tree report
 ^^^^^^^^^^^^^
@@ -378,7 +375,7 @@ Port registers' clock
 ^^^^^^^^^^^^^^^^^^^^^
 
 The fix was run as a second routed ECO on the closure run's finished top (a
-copy of its build, scripts of the commit after ``a1d2db9``): ``make top-eco``,
+copy of its build, scripts of commit ``fc0410b``): ``make top-eco``,
 ``make top-touchup`` and ``make top-final``, 8 threads. The ECO's new step
 read::
 
@@ -388,8 +385,30 @@ read::
 
 Its first try stopped in the repair after the move (EST-0104, inconsistent
 parasitics state): a netlist change ahead of the repair needs the placement
-estimate and the extraction read again, which the step now does. The same
-holds for the latency match's delay-cell removal, which no run had used.
-After the repairs the ECO read setup +19.8 ps at SS and hold +4.0 ps at FF,
-and the whole top was routed again. Sign-off of the result: not finished when
-this was written.
+estimate and the extraction read again. The ECO now does that after any clock
+change (the latency match's delay-cell removal, which no run had used, needs
+it too). After the repairs the ECO read setup +19.8 ps at SS and hold +4.0 ps
+at FF; the whole top was routed again, the touch-up swapped three registers
+(setup +3.9 ps at SS, hold +1.2 ps at FF after it), and the clock report read
+insertion 421.2 / 275.4 ps and skew across both levels 68.1 / 55.4 ps at SS /
+FF (before: 429.2 / 288.4 and 75.1 / 69.0).
+
+Sign-off of that top (``signoff run signoff/rbb_top.toml -j 12``) failed
+``clocks`` on a new item: the latch's clock-pin slew read 89.6 ps at TT
+(limit 60), in both modes; the port skew items were no longer among the
+failures. The net one level up (``clknet_1_0_0_clock_spine_channel_1_regs``)
+is driven from (41.3, 188.7) um and already loads 13 pins across 63 um; the
+latch at (1.5, 161.5) um hangs 67 um from that buffer. Moving a far register
+up its tree brings it earlier only by hanging it on a long stub, and a buffer
+at the register would pay back most of the gain on the same stub. The step
+was taken out of the routed ECO; the re-estimate after clock changes stays.
+
+What limits the item: region 1's channel tap serves the middle channel's
+units and the APB core side up to 170 um west of the spine, and its far
+leaves come 40 to 60 ps after the region's other registers (the spine mean
+itself sits +20 ps from the partitions' middle there). A register on a port
+path at that far end lands near the 50 ps bound. Two ways remain that act at
+the cause: balance the channel tap's tree so that its near leaves are not
+early (the builder builds each listed net alone), or give the far west
+sinks a tap of their own on the H-tree's feed from the west edge, which
+passes 196 um along the middle channel.

@@ -56,6 +56,7 @@ both                make signoff 51fcd3d    --        --        --              
 rbb_slice           sign-off, a1d2db9       +48.9     0         +3.6             --        0         27,069 / 3,583    Closure run, commit a1d2db9
 rbb_top             routed ECO, a1d2db9     +11.3     0         +4.0             --        0 router  +2,717 cells      Closure run, commit a1d2db9
 rbb_top             sign-off, a1d2db9       +5.9      0         +1.0             --        0         59,722 / 10,643   Closure run, commit a1d2db9
+rbb_top             port-clock ECO, fc0410b +3.9      0         +1.2             --        0 router  clock slew 89.6   Port registers' clock
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -161,12 +161,6 @@ export TOP_ECO_PORT_HOLD_MARGIN = 8
 # and ran to its buffer 112 um away; the margin is the extraction's change over a re-route.
 export TOP_ECO_PORT_SLEW_PS ?= 300
 export TOP_ECO_PORT_BUFFER ?= BUFx4f_ASAP7_75t_R
-# The routed ECO moves the clock pin of a register on a port path that lies more than this
-# after clk's mean arrival at SS or FF up its own clock path (ps; sign-off allows 50, and the
-# rest is left for the re-route). The ports that both sign-off modes hold by case analysis
-# make no port path.
-export TOP_ECO_PORT_CLOCK_PS ?= 35
-export TOP_ECO_PORT_CLOCK_CONSTANT_PORTS ?= scan_en scan_mode
 # The touch-up after the finish (flow/scripts/top_touchup.tcl): hold endpoints under this at FF
 # get a slower flavour of their launching register (ps).
 export TOP_TOUCHUP_HOLD_PS ?= 1

@@ -179,162 +179,10 @@ if { [dict size $targets] > 0 } {
 }
 utl::info FLW 898 "ECO clock: $removed delay cells removed, $added added."
 
-# PORT REGISTERS' CLOCK
-# Sign-off holds every register on a port path to within 5% of the period (50 ps) of the
-# clock's mean arrival at its registers, at every corner: the port budgets count from that
-# mean. The match above moves whole regions, and one late leaf can still carry a port
-# register past it. Why: the make signoff run at a1d2db9 read the lockup latch at the head of
-# the APB chain (scan_lockup_in_66, which captures scan_in[66]) 51.9 ps after the mean at FF
-# and 49.2 ps after it at SS, on the latest leaf of region 1's channel tap, in the west edge
-# strip 170 um from the spine; the leaf's own subtree came 40 to 60 ps after the region's
-# other registers. Each register of clk that captures from an input port or launches to an
-# output port, and lies more than TOP_ECO_PORT_CLOCK_PS after the mean at SS or at FF, has its
-# clock pin moved up its own clock path, past clock buffers only (never past a clock gate, an
-# inverter or a tap buffer), to the net that brings it nearest the mean at its worse corner.
-# That net's buffer stands in the leaf's own subtree, near the register. The pin is routed
-# with the whole top below. Ports that both sign-off modes hold by case analysis
-# (TOP_ECO_PORT_CLOCK_CONSTANT_PORTS) make no port path. A register too early is reported.
-proc eco_port_path_register { inst constant_ports } {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    if { $name ni $constant_ports } {
-      lappend inputs $name
-    }
-  }
-  set cell_inputs [get_pins -quiet -of_objects $inst -filter "direction==input"]
-  if { [llength $inputs] > 0 && [llength $cell_inputs] > 0 } {
-    foreach object [get_fanin -to $cell_inputs -startpoints_only -flat] {
-      set name [get_full_name $object]
-      if { $name in $inputs } {
-        return "from $name"
-      }
-    }
-  }
-  set cell_outputs [get_pins -quiet -of_objects $inst -filter "direction==output"]
-  if { [llength $cell_outputs] > 0 } {
-    set outputs [lmap port [all_outputs] { get_full_name $port }]
-    foreach object [get_fanout -from $cell_outputs -endpoints_only -flat] {
-      set name [get_full_name $object]
-      if { $name in $outputs } {
-        return "to $name"
-      }
-    }
-  }
-  return ""
-}
-
-# The output pin that drives the net of a pin, or "".
-proc eco_clock_driver { pin } {
-  set net [get_nets -quiet -of_objects $pin]
-  if { [llength $net] != 1 } {
-    return ""
-  }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-  return [expr { [llength $drivers] == 1 ? [lindex $drivers 0] : "" }]
-}
-
-# Rising clk arrival at a pin at a corner, midway between early and late, in ps.
-proc eco_clock_arrival { pin corner } {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [sta::time_sta_ui [dict get $times clk $corner]]
-}
-
-proc eco_port_register_clocks { limit constant_ports } {
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  set sums {slow 0.0 fast 0.0}
-  dict for {pin corners} $latencies {
-    foreach corner {slow fast} {
-      dict set sums $corner [expr { [dict get $sums $corner] + [sta::time_sta_ui [dict get $corners $corner]] }]
-    }
-  }
-  set count [dict size $latencies]
-  set mean [dict map {corner sum} $sums { expr { $sum / $count } }]
-  set moved 0
-  dict for {pin corners} $latencies {
-    set off {}
-    foreach corner {slow fast} {
-      dict set off $corner [expr { [sta::time_sta_ui [dict get $corners $corner]] - [dict get $mean $corner] }]
-    }
-    set worst [tcl::mathfunc::max {*}[dict values $off]]
-    set least [tcl::mathfunc::min {*}[dict values $off]]
-    if { $worst <= $limit && $least >= -$limit } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    # Registers behind the clock mux (APB) are balanced by the tree step in shift mode.
-    if { [region_of $iterm] eq "mux" } {
-      continue
-    }
-    set reason [eco_port_path_register [$pin instance] $constant_ports]
-    if { $reason eq "" } {
-      continue
-    }
-    if { $worst <= $limit } {
-      utl::warn FLW 940 [format "ECO port clock: %s (%s) is %.1f / %.1f ps from the mean at SS / FF, early; left as it is." \
-        $name $reason [dict get $off slow] [dict get $off fast]]
-      continue
-    }
-    # The nets up the register's clock path, with the arrival at each net's driver output.
-    set driver [eco_clock_driver $pin]
-    if { $driver eq "" } {
-      continue
-    }
-    set base {}
-    foreach corner {slow fast} {
-      dict set base $corner [eco_clock_arrival $driver $corner]
-    }
-    set best ""
-    set best_error [tcl::mathfunc::max {*}[lmap corner {slow fast} { expr { abs([dict get $off $corner]) } }]]
-    while { 1 } {
-      set buffer [$driver instance]
-      if { ![regexp {^(BUF|HB)} [get_property $buffer ref_name]] ||
-        [regexp {^clock_(spine_tap|spine_channel|side|branch|root|feed|port)_buffer} [get_full_name $buffer]] } {
-        break
-      }
-      set buffer_inputs [get_pins -quiet -of_objects $buffer -filter "direction==input"]
-      if { [llength $buffer_inputs] != 1 } {
-        break
-      }
-      set driver [eco_clock_driver [lindex $buffer_inputs 0]]
-      if { $driver eq "" } {
-        break
-      }
-      set error 0.0
-      set estimate {}
-      foreach corner {slow fast} {
-        set new [expr { [dict get $off $corner] - ([dict get $base $corner] - [eco_clock_arrival $driver $corner]) }]
-        dict set estimate $corner $new
-        set error [expr { max($error, abs($new)) }]
-      }
-      if { $error < $best_error } {
-        set best [sta::sta_to_db_net [get_nets -of_objects $driver]]
-        set best_error $error
-        set best_estimate $estimate
-      }
-    }
-    if { $best eq "" } {
-      utl::warn FLW 941 [format "ECO port clock: %s (%s) is %+.1f / %+.1f ps from the mean at SS / FF, and no net up its clock path is nearer." \
-        $name $reason [dict get $off slow] [dict get $off fast]]
-      continue
-    }
-    utl::info FLW 942 [format "ECO port clock: %s (%s) %+.1f / %+.1f ps from the mean at SS / FF; clock pin to %s, estimated %+.1f / %+.1f ps." \
-      $name $reason [dict get $off slow] [dict get $off fast] [$best getName] \
-      [dict get $best_estimate slow] [dict get $best_estimate fast]]
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-  }
-  return $moved
-}
-set port_clocks [eco_port_register_clocks $::env(TOP_ECO_PORT_CLOCK_PS) $::env(TOP_ECO_PORT_CLOCK_CONSTANT_PORTS)]
-utl::info FLW 943 "ECO port clock: $port_clocks register clock pins moved."
-
-# The changes above leave the estimator's parasitics out of step with the netlist (EST-0104 in
-# the repair below): estimate and read the extraction again.
-if { $port_clocks > 0 || $removed > 0 || $added > 0 || [llength $joined] > 0 } {
+# Changes to the clock nets above leave the estimator's parasitics out of step with the
+# netlist (EST-0104 in the repair below, seen once a register's clock pin was moved here):
+# estimate and read the extraction again.
+if { $removed > 0 || $added > 0 || [llength $joined] > 0 } {
   eco_parasitics
 }
 
@@ -420,8 +268,8 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-utl::info FLW 891 "ECO: [llength $changed] new or resized cells ($port_buffers port buffers), $removed clock delay cells removed, $port_clocks register clock pins moved."
-if { [llength $changed] == 0 && $removed == 0 && [llength $joined] == 0 && $port_clocks == 0 } {
+utl::info FLW 891 "ECO: [llength $changed] new or resized cells ($port_buffers port buffers), $removed clock delay cells removed."
+if { [llength $changed] == 0 && $removed == 0 && [llength $joined] == 0 } {
   utl::info FLW 892 "ECO: nothing to change; 5_2_route.odb stays as it is."
   exit
 }

@@ -20,7 +20,7 @@ spine.
 Release 1.0 does not exist yet. One `make signoff` from a clean clone of
 commit `a1d2db9` built both levels in 4 h 11 min: `rbb_slice` passes
 sign-off there, and `rbb_top` misses it on one item of one check. The top has
-passed sign-off only on databases of separate runs.
+passed sign-off only on tops finished outside one `make signoff` run.
 
 - `rbb_slice` is **signed off** in the `make signoff` run at `a1d2db9`:
   `SIGNOFF PASS rbb_slice: 28 passed` (the same figures as the runs at
@@ -32,14 +32,13 @@ passed sign-off only on databases of separate runs.
   simulations, every own target script, the clock targets in both modes and
   flat timing in all four sessions (runs/make_signoff.rst, section Closure
   run). The item stands in signoff/pending.
-- The cause is one late leaf of region 1's channel tap, in the west edge
-  strip; the routed ECO corrected whole regions only. From the commit after
-  `a1d2db9` the routed ECO also moves the clock pin of each port register
-  that lies more than 35 ps after the mean up its own clock path. On the
-  closure run's top it moved two (the latch, +41.1 / +51.9 ps at SS / FF,
-  and `u_apb_regs/snap_core[60]`, +46.8 / +41.3 ps); the result of that
-  second routed ECO is in runs/make_signoff.rst, section Port registers'
-  clock. A `make signoff` from a clean clone with the fix has not been run.
+- The cause is region 1's channel tap, whose far leaves (the middle
+  channel's west end and the APB core side, up to 170 um from the spine)
+  come 40 to 60 ps after the region's other registers. A first fix, moving
+  such port registers up their own clock path in the routed ECO, took the
+  port skew out of the failures on the closure run's top but broke the clock
+  slew (89.6 ps at TT against 60) on the 67 um stub it made, and was taken
+  out again (runs/make_signoff.rst, section Port registers' clock).
 - `rbb_top` **passed sign-off** on two earlier tops built from the placement
   of the `make signoff` run at `74c489b`: the second routed ECO of the top run
   started at `d427e48` (`SIGNOFF PASS rbb_top: 29 passed`, scripts of
@@ -93,7 +92,7 @@ models and is an estimate.
 | `make signoff` time | about 4 hours | 4 h 11 min on 15 cores | same |
 
 Records: runs/make_signoff.rst (the runs at `74c489b` and `a1d2db9`, the
-schedule from commit `de6942d`, the port-register clock fix),
+schedule from commit `de6942d`, the port-register clock attempt),
 runs/rbb_slice_route.rst (fourth run), runs/rbb_top_route.rst (hold by path
 class at global route, the routed ECO trials, the run at `8affc09` /
 `736c424`, the top's IR drop at sign-off, the bump plan at sign-off, the top
@@ -115,9 +114,8 @@ signoff` inside a session (4 h 11 min).
 Open (signoff/pending lists what `signoff` judges and is open):
 
 - `rbb_top` from one `make signoff` of a clean clone: the closure run at
-  `a1d2db9` missed one port register's clock skew by 1.9 ps at FF (above).
-  The fix is in the routed ECO; its own test and a clean-clone run with it
-  are recorded in runs/make_signoff.rst. Release 1.0 follows such a run.
+  `a1d2db9` missed one port register's clock skew by 1.9 ps at FF (above);
+  one attempt at a fix failed. Release 1.0 follows a run that passes.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
   command's sample; `--seed` draws others), and passes there.
 - Clock review: C11 (the shift clock mux as an instantiated cell) is not
@@ -128,8 +126,8 @@ Open (signoff/pending lists what `signoff` judges and is open):
 - Region 1's spine registers (the middle channel's units on the channel tap,
   up to 170 um from the spine) come up to 62 ps after their partition's
   flops at SS and set the top's insertion (429.2 ps) and skew (75.1 ps; flat
-  timing 91.0 ps). Both are under their targets; the port-register fix above
-  treats only the registers on port paths.
+  timing 91.0 ps). Both are under their targets, but the same leaves set the
+  port-skew miss above.
 - The top's worst setup path reads +5.9 ps at SS in the top's sign-off
   (``rb_ready`` into ``u_merge/beat0[84]``) and +29.1 ps in flat timing; the
   difference was not analysed.
