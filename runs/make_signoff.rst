@@ -396,7 +396,8 @@ FF (before: 429.2 / 288.4 and 75.1 / 69.0).
 Sign-off of that top (``signoff run signoff/rbb_top.toml -j 12``) failed
 ``clocks`` on a new item: the latch's clock-pin slew read 89.6 ps at TT
 (limit 60), in both modes; the port skew items were no longer among the
-failures. The net one level up (``clknet_1_0_0_clock_spine_channel_1_regs``)
+failures. Every other check up to ``ir`` passed; the run was stopped during
+DRC at the session's end, so it printed no verdict line. The net one level up (``clknet_1_0_0_clock_spine_channel_1_regs``)
 is driven from (41.3, 188.7) um and already loads 13 pins across 63 um; the
 latch at (1.5, 161.5) um hangs 67 um from that buffer. Moving a far register
 up its tree brings it earlier only by hanging it on a long stub, and a buffer
