@@ -121,6 +121,22 @@ proc scan_port_buffer { name term input_net output_net } {
 # chains have the same length.
 set die [$block getDieArea]
 set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+
+# The spine lies between the west partitions (u_slice0 to u_slice3) and the east ones.
+set spine_west [$die xMin]
+set spine_east [$die xMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rbb_slice" && [regexp {u_slice(\d+)$} [$inst getName] -> slice] } {
+    if { $slice < 4 } {
+      set spine_west [expr { max($spine_west, [[$inst getBBox] xMax]) }]
+    } else {
+      set spine_east [expr { min($spine_east, [[$inst getBBox] xMin]) }]
+    }
+  }
+}
+if { $spine_west >= $spine_east } {
+  utl::error FLW 996 "No spine found between the partitions."
+}
 set ranked [lreverse [lsort -integer -index 2 $core_flops]]
 set apb_heights [lsort -integer [lmap entry $apb_flops { lindex $entry 2 }]]
 set apb_height [lindex $apb_heights [expr { [llength $apb_heights] / 2 }]]
@@ -177,12 +193,27 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     # clocked through the clock mux well after it in shift mode (130 ps at SS on the make
     # signoff run's top). A latch on clk, transparent while clk is low, holds the port's
     # value for half a shift cycle ahead of the first APB register.
-    lassign [lindex $apb_order 0] head x y
+    # The latch is a register on the scan port's path, so its clock must stay near the mean
+    # of the port registers (port skew at most 50 ps). Placed with the first APB register at
+    # the die's west edge, it hung on the far leaf of the west channel tap's tree: 288.4 ps
+    # at FF against a mean of 236.6 (make signoff run at a1d2db9). It stands at the spine's
+    # edge on the port's line instead, where the spine taps' trees clock the registers near
+    # the mean (234 to 239 ps at FF for the crossbar heads of chains 64 and 67 in that run).
+    # The wires out to the port and on to the first APB register carry only scan data, and
+    # the register has half a cycle and the clock mux's delay to capture it.
     set latch [odb::dbInst_create $block $lockup_master "scan_lockup_in_$bit"]
     [$latch findITerm CLK] connect $::scan_clk_net
     [$latch findITerm D] connect $previous
     set previous [odb::dbNet_create $block "scan_lockup_in_out_$bit"]
     [$latch findITerm Q] connect $previous
+    set port_box [[lindex [$in_term getBPins] 0] getBBox]
+    set die_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+    if { [$port_box xMin] < $die_x } {
+      set x [expr { $spine_west + $dbu }]
+    } else {
+      set x [expr { $spine_east - $dbu - [$lockup_master getWidth] }]
+    }
+    set y [expr { max([[$block getCoreArea] yMin], min([$port_box yMin], [[$block getCoreArea] yMax] - [$lockup_master getHeight])) }]
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     puts $report "$bit [$latch getName]"
