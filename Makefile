@@ -190,7 +190,8 @@ test-flat-timing:
 # SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command on each, and the project's own checks on
 # the final databases; build/make_signoff/summary.txt lists every step. SIGNOFF_RECORD=1
-# writes the sign-off figures to runs/signoff.csv; SIGNOFF_RELEASE=1 applies the release bars.
+# writes the sign-off figures to runs/signoff.csv; SIGNOFF_RELEASE=1 applies the release bars
+# (one or the other: a release run compares its figures with the record).
 .PHONY: signoff
 signoff:
 	BUILD_DIR=$(BUILD_DIR) flow/scripts/make_signoff.sh

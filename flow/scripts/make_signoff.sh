@@ -6,7 +6,8 @@
 #
 #   BUILD_DIR         build folder (default build)
 #   SIGNOFF_RECORD=1  write the sign-off figures to runs/signoff.csv
-#   SIGNOFF_RELEASE=1 run sign-off with the release bars (--release): nothing may be open
+#   SIGNOFF_RELEASE=1 run sign-off with the release bars (--release): nothing may be open, and
+#                     the figures must lie near runs/signoff.csv (not with SIGNOFF_RECORD=1)
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 BUILD_DIR=${BUILD_DIR:-$PWD/build}
@@ -18,6 +19,12 @@ rm -f "$OUT"/*.status
 signoff_flags=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && signoff_flags=(--record)
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && signoff_flags+=(--release)
+# A release run compares its figures with runs/signoff.csv, so the command refuses --record
+# with --release: the record is written in a run of its own.
+if [ "${#signoff_flags[@]}" = 2 ]; then
+  echo "make signoff: SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 can't be combined; record in a run of its own" >&2
+  exit 2
+fi
 
 # THREADS
 # 15 cores: the slice's route beside the top's placement, the top's tree and route beside the
