@@ -98,6 +98,10 @@ export TOP_CLOCK_DELAY_CELLS = BUFx4f_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_L 23.4 \
 	HB2xp67_ASAP7_75t_L 44.8 HB3xp67_ASAP7_75t_L 57.2 HB4xp67_ASAP7_75t_L 70.6
 # A leaf of the spine gets delay when it is this much earlier than its region's target (ps).
 export TOP_CLOCK_BALANCE_PS = 15
+# How far a register's clock pin on a tap's tree may lie from its leaf buffer (um) before it
+# joins its nearest neighbour's net. Every other register pin lay within 47 um of its leaf
+# buffer in the trees of the make signoff runs at a1d2db9 and 7341471.
+export TOP_LEAF_REACH_UM = 50
 # How far a unit's sink may lie from the spine tap of the region it is hung on
 # (flow/scripts/top_clock_tree.tcl, one region a unit).
 export TOP_UNIT_REACH_UM = 60

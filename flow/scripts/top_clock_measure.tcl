@@ -513,3 +513,70 @@ proc join_open_clock_pins { step } {
   }
   return $joined
 }
+
+# A register that the tree builder hung on a leaf buffer far from it. The builder's sink
+# clusters can take in a lone register across the channel: in the make signoff run at
+# 7341471 it hung u_offset_seq/pairs[12], at (109.7, 186.6) um, on a leaf buffer at the west
+# die edge 107 um away, with 112 ps of slew at its clock pin (FF, estimated wires; the limit
+# is 60 ps at TT) and an arrival 66 ps after the spine's mean. Each register pin on a tap's
+# tree more than reach_um from its net's driver joins the net of its nearest neighbour on a
+# tap's tree that lies within reach_um of its own driver, as an open pin does. Pins behind a
+# clock gate keep their net, since another gate's net would change what they see; they are
+# named in a warning. Returns the pins joined.
+proc join_far_clock_pins { step reach_um } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { $reach_um * $dbu }]
+  set tree {}
+  set near {}
+  set far {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    if { ![dict exists $tree [$net getName]] } {
+      dict set tree [$net getName] [tap_tree_net $net]
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $distance <= $reach } {
+      if { [dict get $tree [$net getName]] } {
+        lappend near [list $x $y $net]
+      }
+    } elseif { [dict get $tree [$net getName]] } {
+      lappend far [list $iterm $x $y $distance]
+    } else {
+      utl::warn FLW 857 [format "%s: %s/CLK lies %.1f um from the driver of its gated net %s." \
+        $step [$inst getName] [expr { $distance / double($dbu) }] [$net getName]]
+    }
+  }
+  set joined {}
+  foreach entry $far {
+    lassign $entry iterm x y distance
+    set best ""
+    foreach candidate $near {
+      lassign $candidate cx cy net
+      set gap [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $best == "" || $gap < $best_gap } {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 858 "$step: no clock net on a tap's tree near [[$iterm getInst] getName]/CLK."
+    }
+    set old [[$iterm getNet] getName]
+    $iterm connect $best
+    lappend joined "[[$iterm getInst] getName]/CLK"
+    utl::warn FLW 856 [format "%s: %s/CLK lay %.1f um from the driver of %s; joined %s, the net of its nearest neighbour (%.1f um away)." \
+      $step [[$iterm getInst] getName] [expr { $distance / double($dbu) }] $old [$best getName] [expr { $best_gap / double($dbu) }]]
+  }
+  return $joined
+}

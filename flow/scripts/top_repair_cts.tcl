@@ -11,6 +11,9 @@ source $::env(FLOW_DIR)/scripts/top_clock_measure.tcl
 # A clock pin that the tree builder left open joins its nearest neighbour's tap tree, with a
 # warning that names it (flow/scripts/top_clock_measure.tcl, open clock pins).
 join_open_clock_pins "After the tree builder"
+# A register pin hung on a leaf buffer far from it joins its nearest neighbour's net too
+# (flow/scripts/top_clock_measure.tcl, far clock pins).
+join_far_clock_pins "After the tree builder" $::env(TOP_LEAF_REACH_UM)
 estimate_parasitics -placement
 
 # LATENCY MATCH
