@@ -403,6 +403,21 @@ side net, a spine tap of the same BUFx12f drives the spine sinks of its region.
   the same crossbar slot gate (``g_output[7].g_queue[4].g_slot[2]``) open,
   0.4 um from another slot gate's clock pin; the cause inside the builder is
   not known.
+- A register's clock pin on a tap's tree that lies more than 50 um from its
+  leaf buffer (``TOP_LEAF_REACH_UM``) joins the net of its nearest neighbour
+  on a tap's tree, with a warning (FLW-856). The builder's sink clusters can
+  take in a lone register across the channel: at 7341471 it hung
+  ``u_offset_seq/pairs[12]`` on a leaf buffer at the west die edge, 128 um
+  away (112 ps of clock slew at FF on estimated wires, 66 ps after the
+  spine's mean). Every other register pin of that tree and of the tree at
+  a1d2db9 lay within 47 um of its leaf buffer. Pins behind a clock gate keep
+  their net and are only named (FLW-857).
+- The lockup latch that takes ``scan_in[66]`` ahead of the APB registers
+  stands at the spine's west edge on the scan port's line, among registers
+  that the spine taps clock near the mean. Placed with the first APB register
+  at the die's west edge, it hung on the far leaf of the west channel tap's
+  tree, 51.9 ps after the port registers' mean at FF in the run at a1d2db9
+  (sign-off allows 50 ps).
 
 The tree builder grows a local tree on each spine and channel tap and below each
 clock gate (``-clk_nets``, 412 nets), and nothing on the trunk. The regions

@@ -168,6 +168,10 @@ export TOP_ECO_PORT_BUFFER ?= BUFx4f_ASAP7_75t_R
 # The touch-up after the finish (flow/scripts/top_touchup.tcl): hold endpoints under this at FF
 # get a slower flavour of their launching register (ps).
 export TOP_TOUCHUP_HOLD_PS ?= 1
+# Setup endpoints under this at SS get faster flavours of their path's data cells (ps); the
+# margin covers the difference between the flow's and sign-off's timing of the same top
+# (up to 2 ps in the runs at a1d2db9 and bfbbd56).
+export TOP_TOUCHUP_SETUP_PS ?= 3
 # With no slew margin, the first routed top had 53 pins over the 320 ps limit at SS after
 # extraction, up to 407 ps on the long channel nets that global-route repair had buffered to
 # the limit on its own parasitics. The margin is the slice's: 30%.

@@ -117,10 +117,88 @@ foreach item $todo {
   incr swapped
 }
 
+# SETUP
+# Every endpoint under TOP_TOUCHUP_SETUP_PS at SS gets the data cells of its worst path
+# swapped to the next faster flavour (R to L, L to SL), one at a time, in the same layout. A
+# swap that leaves the endpoint's setup no better, or takes the worst hold through the cell
+# at FF under TOP_TOUCHUP_HOLD_PS, is undone. Registers and clock gates keep their flavour:
+# the hold swaps above chose the registers', and a gate's flavour moves its branch's clock.
+#
+# Why: in the make signoff run resumed at bfbbd56 the re-route after the routed ECO took the
+# top from setup +16.8 ps at SS (estimated after the ECO's repairs) to -2.2 ps (extracted),
+# and sign-off read -2.4 ps from rb_ready into the clock gate of u_merge's beat 1. The path
+# runs through a BUFx6f of the L flavour that drives 90 ps of wire.
+proc faster_flavour { name } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [string match *$from $name] } {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc worst_hold_through { cell } {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin slack_min]
+    if { $slack != "" && ($worst == "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set faster 0
+set setup_todo {}
+foreach path [find_timing_paths -path_delay max -scenes $slow -group_path_count 50 \
+  -slack_max $::env(TOP_TOUCHUP_SETUP_PS)] {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if { [lsearch -exact $cells $name] < 0 } {
+      lappend cells $name
+    }
+  }
+  lappend setup_todo [list [get_full_name [get_property $path endpoint]] $cells]
+}
+foreach item $setup_todo {
+  lassign $item end cells
+  foreach name $cells {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if { [$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock] } {
+      continue
+    }
+    set quicker [faster_flavour [$master getName]]
+    set new [expr { $quicker == "" ? "NULL" : [$db findMaster $quicker] }]
+    if { $new == "NULL" } {
+      continue
+    }
+    set setup_before [get_property [get_pins $end] slack_max]
+    $inst swapMaster $new
+    set setup_after [get_property [get_pins $end] slack_max]
+    set hold_after [worst_hold_through $cell]
+    if { $setup_after <= $setup_before || ($hold_after != "" && $hold_after < $hold_ps) } {
+      $inst swapMaster $master
+      utl::warn FLW 905 [format "Touch-up: %s to %s undone (setup to %s %.2f -> %.2f ps, hold at FF %s ps)." \
+        $name $quicker $end $setup_before $setup_after $hold_after]
+      continue
+    }
+    utl::info FLW 906 [format "Touch-up: %s %s -> %s; setup to %s %.2f -> %.2f ps, its worst hold at FF %s ps." \
+      $name [$master getName] $quicker $end $setup_before $setup_after $hold_after]
+    incr faster
+  }
+}
+
 touchup_parasitics
 touchup_slack after
-utl::info FLW 910 "Touch-up: $swapped registers swapped."
-if { $swapped > 0 } {
+utl::info FLW 910 "Touch-up: $swapped registers swapped, $faster cells made faster."
+if { $swapped > 0 || $faster > 0 } {
   file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_pre_touchup.odb
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
