@@ -307,10 +307,15 @@ early-launch table) hide no hold miss there.
 Open items
 ----------
 
-- The top of the closure run is not signed off: the lockup latch that
-  captures ``scan_in[66]`` sees the clock 51.9 ps after the mean arrival at
-  FF, against 50. One attempt at a fix (moving it up its clock path) broke
-  the clock slew limit and was taken out.
+- The top is not signed off in a single clean-clone run yet. In the closure
+  run at ``a1d2db9`` the lockup latch that captures ``scan_in[66]`` saw the
+  clock 51.9 ps after the port registers' mean at FF, against 50; with the
+  latch moved among the spine's registers, the release attempt at
+  ``7341471`` (top from its tree on at ``bfbbd56``) read at most 47.8 ps and
+  passed that item, and missed setup by 2.4 ps at SS on the input
+  ``rb_ready`` instead (make signoff run record, section Release attempt).
+  Release 1.0, and the hand-off views of one commit, follow a clean-clone
+  run that passes at both levels.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows.
 
 Known limits

@@ -563,9 +563,15 @@ within 5% of the period of the mean arrival at every corner. In the run at
 ``scan_in[66]``, missed it by 1.9 ps at FF, on the latest leaf of region 1's
 channel tap (the west edge strip, 170 um from the spine). Moving such a
 register's clock pin up its own clock path in the routed ECO put it on a 67 um
-stub and broke the clock-pin slew limit (89.6 ps at TT), so the channel tap's
-far leaves remain to be treated at the tree: balanced against its near leaves,
-or given a tap of their own on the clock feed along the middle channel.
+stub and broke the clock-pin slew limit (89.6 ps at TT). The latch now stands
+at the spine's west edge, where the spine taps clock it near the mean (section
+Clocking): in the release attempt at ``7341471`` (top from its tree on at
+``bfbbd56``) the port registers read at most 47.8 / 44.0 / 42.1 ps from the
+mean at SS / TT / FF, the worst being ``u_apb_regs/snap_core[60]``, the head of
+chain 65, on the same channel tap's far leaves. The margin there is 2.2 ps; the
+channel tap's far leaves still come 40 to 60 ps after the region's other
+registers, and balancing them (or a tap of their own on the clock feed along
+the middle channel) would widen it.
 
 Floorplan
 ---------

@@ -413,3 +413,129 @@ the cause: balance the channel tap's tree so that its near leaves are not
 early (the builder builds each listed net alone), or give the far west
 sinks a tap of their own on the H-tree's feed from the west edge, which
 passes 196 um along the middle channel.
+
+Release attempt, commit 7341471
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started on a clean clone of commit ``7341471`` (the
+lockup latch on ``scan_in[66]`` at the spine's edge, the pending list empty)
+at 13:37 UTC, alone on the machine (15 cores), with an empty HOME, the locked
+limits in signoff/, ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1``, and ``make
+handoff`` after it. It is not the release: its top was built again from its
+tree on at a later commit (below), and it did not end in ``SIGNOFF PASS`` at
+the top.
+
+- Both sign-off steps stopped at once with ``SIGNOFF ERROR: CI and releases
+  compare figures with the record; write it in a run of your own``: the
+  command refuses ``--record`` with ``--release``. ``make signoff`` now stops
+  on that pair itself (commit ``369a7e5``). The slice's sign-off was run again
+  by hand with the step's own command less ``--record`` (``-j 4``, the same
+  ``--out``): ``SIGNOFF PASS rbb_slice: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults``, the ``record`` check among the passes
+  (figures equal to runs/signoff.csv: setup +48.9 ps at SS, hold +3.6 ps at
+  FF, 45.9 mW).
+- The latch's clock after the tree (placement estimates, FF libraries, read
+  with the same script on both trees): 259.3 ps against the spine's mean of
+  260.3 ps; in the tree of the run at ``a1d2db9`` it read 288.4 ps against
+  260.3.
+- The same tree hung ``u_offset_seq/pairs[12]`` (at 109.7, 186.6 um) on a
+  leaf buffer at the west die edge, 128 um away: 112 ps of slew at its clock
+  pin and 326.5 ps of arrival at FF, estimated, where no register of the tree
+  at ``a1d2db9`` came later than 302.5 ps. The top's global route was stopped
+  at 15:12, and commit ``bfbbd56`` joins a register pin on a tap's tree that
+  lies more than 50 um from its leaf buffer to its nearest neighbour's net
+  (plan, section Clocking). The top was built again from its tree on in the
+  same build, with make signoff's own commands and thread counts
+  (``TOP_CORES=11``, sign-off ``-j 12`` with ``--release``), the placement
+  of ``7341471`` kept: the commits between change no input of the placement.
+  The new step joined that one pin (FLW-856); the tree's clock report then
+  read tap spread 2.5 / 2.1 ps, insertion 440.0 / 282.8 ps and skew across
+  both levels 67.0 / 52.6 ps at SS / FF.
+
+The summary of the resumed part::
+
+    resumed at commit bfbbd56, 2026-12-26 15:13 UTC: the top from its tree on; sign-off with --release
+    top_cts                exit 0     18 min  ended 15:31
+    top_route              exit 0     54 min  ended 16:24
+    top_eco                exit 0     49 min  ended 17:13
+    top_touchup            exit 0      6 min  ended 17:19
+    top_final              exit 0     14 min  ended 17:33
+    scan_sim_top           exit 0     11 min  ended 17:44  SCAN PASS: 68 chains, 49931 scan flops, longest chain 3947, 75008 shift cycles, 17 state checks
+    targets_top            exit 0      2 min  ended 17:45  TARGETS PASSED
+    clock_targets_top      exit 0      8 min  ended 17:53
+    flat_timing            exit 0     21 min  ended 18:14  flat timing: 1267 s for 4 sessions
+    signoff_top            exit 1     64 min  ended 18:37  SIGNOFF FAIL rbb_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults
+    handoff exit 2
+
+- ``rbb_top`` with ``--release``: ``SIGNOFF FAIL`` on one item of ``slack``:
+  ``setup/func/SS`` -2.4 ps, from ``rb_ready`` to
+  ``u_merge/u_beat1_gate/u_icg/ENA``, 2 of 34,848 endpoints, -2.9 ps in all.
+  The routed ECO had left +16.8 ps at SS on its estimates, and its re-route
+  of the whole top read -2.2 ps after extraction; the touch-up mends hold
+  only. The path runs from the port's buffer through a BUFx6f of the L
+  flavour that drives about 90 ps of wire, into the gate's enable (setup
+  70.6 ps at a 52 ps slew).
+- Every other check passes, ``record`` included (every figure within its
+  bound of runs/signoff.csv). ``clocks``: the port registers' clock at most
+  47.8 / 44.0 / 42.1 ps from the mean at SS / TT / FF
+  (``u_apb_regs/snap_core[60]``, head of chain 65, in the west channel; the
+  latch is no longer the worst), clock slew 34.5 ps at TT. Hold +9.5 / +5.9 /
+  +1.2 ps at SS / TT / FF in both modes; slew 299.9 ps at SS; capacitance
+  13.6 fF; IR drop 1.23% (VDD) and 1.32% (VSS); power 380.8 mW; DRC 0 on
+  the command's sample of windows; bench goals 20,879 cycles and 6.38
+  queries a cycle.
+- Own checks on the same databases, all passed: scan shift simulation of the
+  top (68 chains, 49,931 flops), ``make targets-top`` (hold buffers 8.23%,
+  8,585; SLVT 11.6%; 4 chains of 3,946 to 3,947 flops and 2 lockup latches),
+  the clock targets in both modes (functional: tap spread 3.6 / 2.9 ps,
+  insertion 428.8 / 281.0 ps, skew across both levels 76.0 / 63.6 ps at SS /
+  FF; shift: insertion 438.6 ps and skew 85.8 ps at SS), and flat timing
+  (below).
+- ``make handoff`` stopped: ``HANDOFF FAIL: rbb_slice comes from commit
+  7341471, rbb_top from bfbbd56``. The check does what it is for: the slice's
+  databases of this build were stamped at ``7341471``.
+
+Flat timing of this run (build/flat/final/summary.txt)::
+
+    session     setup     setup_tns    viol    hold      hold_tns     viol    insertion  skew    ft_hold  ft_setup  time_s  result
+    func/slow   20.3      0.0          0       9.5       0.0          0       462.7      91.8    176.1    525.7     600     PASS
+    func/fast   171.6     0.0          0       1.2       0.0          0       301.7      70.6    75.0     742.0     559     PASS
+    shift/slow  2790.0    0.0          0       9.5       0.0          0       462.7      91.8    176.1    9525.7    634     PASS
+    shift/fast  2858.4    0.0          0       1.2       0.0          0       301.7      70.6    75.0     9742.0    667     PASS
+
+The same netlists read setup +20.3 ps at SS flat and -2.4 ps in the top's
+sign-off on the partition's views; the worst path of the top alone starts at
+an input port, whose budget is counted from a crossbar register's clock, and
+why the two differ by 23 ps there (25 ps in the closure run) was not
+analysed.
+
+Setup touch-up
+^^^^^^^^^^^^^^
+
+Commit ``04c61dc`` gives the touch-up a setup step: every endpoint under
+``TOP_TOUCHUP_SETUP_PS`` (3 ps) at SS gets the data cells of its worst path
+swapped to the next faster flavour (R to L, L to SL) in the same layout, one
+at a time, undone when the endpoint gains nothing or hold at FF through the
+cell falls under 1 ps; registers and clock gates keep their flavour. It was
+run on a copy of this build's top (``make top-touchup`` and ``make
+top-final``, then ``signoff run signoff/rbb_top.toml -j 8``, without
+``--release``)::
+
+    [INFO FLW-0906] Touch-up: u_merge/wire17781 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL; setup to u_merge/u_beat1_gate/u_icg/ENA -2.21 -> 3.26 ps, its worst hold at FF 88.128326 ps.
+    [INFO FLW-0906] Touch-up: u_merge/_2986_ OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_L; setup to u_merge/beat0[84]$_SDFF_PN0_/D 4.89 -> 19.50 ps, its worst hold at FF 35.716290 ps.
+    [INFO FLW-0906] Touch-up: u_merge/_3509_ AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L; setup to u_merge/u_beat0_gate/u_icg/ENA 6.19 -> 15.50 ps, its worst hold at FF 125.284897 ps.
+    [INFO FLW-0906] Touch-up: u_merge/_3510_ OA21x2_ASAP7_75t_R -> OA21x2_ASAP7_75t_L; setup to u_merge/u_beat0_gate/u_icg/ENA 15.50 -> 22.31 ps, its worst hold at FF 123.300400 ps.
+    [INFO FLW-0900] Touch-up after, slow: setup WNS 3.2 ps; hold WNS 9.5 ps
+    [INFO FLW-0900] Touch-up after, fast: setup WNS 171.0 ps; hold WNS 1.2 ps
+
+(The hold swap of the release attempt's own touch-up was already in the copy,
+so this run swapped no register.) Sign-off of that top::
+
+    SIGNOFF PASS rbb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +3.1 ps at SS, hold +1.2 ps at FF, the port registers within
+47.8 / 44.0 / 42.1 ps of the mean at SS / TT / FF, clock slew 34.5 ps at TT,
+IR drop 1.32% (VSS), 380.8 mW, DRC 0 on 312 of 1,560 windows, and every
+figure within its bound of runs/signoff.csv. It was run without
+``--release`` and is not part of one ``make signoff``; the release needs a
+clean-clone run of the current scripts.

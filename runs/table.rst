@@ -57,6 +57,11 @@ rbb_slice           sign-off, a1d2db9       +48.9     0         +3.6            
 rbb_top             routed ECO, a1d2db9     +11.3     0         +4.0             --        0 router  +2,717 cells      Closure run, commit a1d2db9
 rbb_top             sign-off, a1d2db9       +5.9      0         +1.0             --        0         59,722 / 10,643   Closure run, commit a1d2db9
 rbb_top             port-clock ECO, fc0410b +3.9      0         +1.2             --        0 router  clock slew 89.6   Port registers' clock
+rbb_slice           sign-off, 7341471       +48.9     0         +3.6             --        0         27,069 / 3,583    Release attempt, commit 7341471
+rbb_top             tree, 7341471           --        --        --               --        --        1 pin 128 um out  Release attempt, commit 7341471
+rbb_top             routed ECO, bfbbd56     +16.8     0         +4.0             --        0 router  +2,771 cells      Release attempt, commit 7341471
+rbb_top             sign-off, bfbbd56       -2.4      -2.9      +1.2             --        0         59,678 / 10,641   Release attempt, commit 7341471
+rbb_top             setup touch-up, 04c61dc +3.2      0         +1.2             --        --        4 cells faster    Setup touch-up
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

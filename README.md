@@ -10,51 +10,58 @@ top logic in a vertical spine between them.
 
 <img src="runs/rbb_top_route.png" alt="routed top" width="420">
 
-The routed `rbb_top` (393.6 x 380.2 um) that passed sign-off (second routed
-ECO, scripts of commit `8ca3c42`): eight `rbb_slice` partitions in two
-columns, the east column mirrored, the top logic and the H-tree in the 48 um
-spine.
+The routed `rbb_top` (393.6 x 380.2 um) that passed sign-off last: the
+release attempt's top (make signoff at `7341471`, its tree on at `bfbbd56`)
+with the setup touch-up of commit `04c61dc` run again on a copy. Eight
+`rbb_slice` partitions in two columns, the east column mirrored, the top logic
+and the H-tree in the 48 um spine.
 
 ## Status
 
-Release 1.0 does not exist yet. One `make signoff` from a clean clone of
-commit `a1d2db9` built both levels in 4 h 11 min: `rbb_slice` passes
-sign-off there, and `rbb_top` misses it on one item of one check. The top has
-passed sign-off only on tops finished outside one `make signoff` run.
+Release 1.0 does not exist yet. No `make signoff` run has yet ended in
+`SIGNOFF PASS` at both levels.
 
-- `rbb_slice` is **signed off** in the `make signoff` run at `a1d2db9`:
-  `SIGNOFF PASS rbb_slice: 28 passed` (the same figures as the runs at
-  `74c489b` and `51fcd3d`).
-- `rbb_top` from the same run: `SIGNOFF FAIL` on `clocks`, item
-  `port_skew/func/FF/clk`: the lockup latch that captures `scan_in[66]` sees
-  the clock 51.9 ps after the mean arrival at FF, against 50 ps (1 of 318
-  port registers). Every other check passes, and so do the scan shift
-  simulations, every own target script, the clock targets in both modes and
-  flat timing in all four sessions (runs/make_signoff.rst, section Closure
-  run). The item stands in signoff/pending.
-- The cause is region 1's channel tap, whose far leaves (the middle
-  channel's west end and the APB core side, up to 170 um from the spine)
-  come 40 to 60 ps after the region's other registers. A first fix, moving
-  such port registers up their own clock path in the routed ECO, took the
-  port skew out of the failures on the closure run's top but broke the clock
-  slew (89.6 ps at TT against 60) on the 67 um stub it made, and was taken
-  out again (runs/make_signoff.rst, section Port registers' clock).
+- `rbb_slice` is **signed off**: `SIGNOFF PASS rbb_slice: 29 passed` with the
+  release bars (`--release`, the record check among them) in the release
+  attempt at `7341471`, and `28 passed` in the closure run at `a1d2db9`, with
+  the same figures.
+- `rbb_top`, release attempt (make signoff on a clean clone of `7341471`, the
+  top built again from its tree on at `bfbbd56` in the same build, sign-off
+  with `--release`): `SIGNOFF FAIL rbb_top (not signed off): 29 passed; failed: slack`. The one miss is setup at SS,
+  -2.4 ps on 2 endpoints, from the input `rb_ready` into the clock gate of
+  `u_merge`'s beat 1, after the re-route of the routed ECO took the top from
+  +16.8 ps (estimated) to -2.2 ps (extracted). The port-register clock skew
+  that failed the closure run now passes (the lockup latch on `scan_in[66]`
+  stands among the spine's registers instead of at the die's edge), and so do
+  every clock target, the scan shift simulations, every own target script and
+  flat timing in all four sessions (runs/make_signoff.rst, section Release
+  attempt).
+- The touch-up after the routed ECO now also gives setup endpoints under
+  3 ps at SS faster flavours of their path's data cells in the same layout
+  (commit `04c61dc`). Run again on a copy of the release attempt's build, it
+  swapped four cells (setup +3.2 ps at SS, hold +1.2 ps at FF in the flow's
+  timing), and sign-off of that top read **`SIGNOFF PASS rbb_top: 30
+  passed`** (setup +3.1 ps at SS, hold +1.2 ps at FF, port registers within
+  47.8 ps of the mean). It was run without `--release` and outside one
+  `make signoff`, so it is not the release; a clean-clone `make signoff` of
+  the current scripts is the next run.
 - `rbb_top` **passed sign-off** on two earlier tops built from the placement
-  of the `make signoff` run at `74c489b`: the second routed ECO of the top run
-  started at `d427e48` (`SIGNOFF PASS rbb_top: 29 passed`, scripts of
-  `8ca3c42`) and top run 5 (`SIGNOFF PASS rbb_top: 30 passed`, scripts of
-  `ee74abc`, port skew 46.0 ps); runs/rbb_top_route.rst. The picture above is
-  the first of these.
+  of the `make signoff` run at `74c489b` (runs/rbb_top_route.rst): the second
+  routed ECO of the top run started at `d427e48` (scripts of `8ca3c42`) and
+  top run 5 (scripts of `ee74abc`).
 - The top's static IR drop meets its 1.5% share at sign-off with the bump plan
   of commit `ea06032`. Each level's IR share is judged by sign-off's `ir`
   check alone; the project's own IR script was retired, since the
   requirements allow no copy of a sign-off check.
 - The tree builder leaves one crossbar slot's clock gate without a clock in
-  every run; the tree step joins such a pin to its nearest neighbour's tree
-  with a warning (FLW-849) and stops if one is left.
+  every run, and in the tree at `7341471` it hung one register on a leaf
+  128 um away; the tree step joins such pins to their nearest neighbour's
+  tree with a warning (FLW-849, FLW-856).
 
-Figures below come from the `make signoff` run at commit `a1d2db9` unless the
-row names another run. Every layout figure rests on the abstract fakeram SRAM
+Figures below name their run: the release attempt (make signoff on a clean
+clone of `7341471`, its top built again from the tree on at `bfbbd56`) or the
+closure run (make signoff on a clean clone of `a1d2db9`); "same" repeats the
+row above. Every layout figure rests on the abstract fakeram SRAM
 models and is an estimate.
 
 | target | required | measured | run |
@@ -64,7 +71,7 @@ models and is an estimate.
 | tile cycles and queries per cycle, goals of the specification | at most 24,000, at least 6.0 | 20,879 (worst tile), 6.38 (low-hit tile) | same, `goals` |
 | line and branch coverage, top / slice | 90% | 100% / 100% lines, 99.5% branches | `signoff run`, commits `357e587` / `a173916` |
 | mutants caught, top / slice (own bench) | 26 of 30 | 29 of 30 / 28 of 30 | `signoff run`, commits `357e587` / `a173916` |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | make signoff, `a1d2db9` |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `--release`; 28 in the closure run) | release attempt, `7341471`; every slice figure below is the same in the closure run at `a1d2db9` |
 | slice die area | at most 14,211 um2 | 14,210 um2 | same |
 | slice setup / hold | 0 | +48.9 ps at SS / +3.6 ps at FF | same |
 | slice slew, clock slew | 320 ps, 60 ps | 255.5 ps at SS, 24.3 ps at TT | same |
@@ -73,26 +80,29 @@ models and is an estimate.
 | slice utilisation, aspect | 54%, about 2:1 | 56.9% (targets), 57.6% routed (sign-off), 2.0 | same |
 | slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.80% | `make targets-slice`, same |
 | slice clock skew SS / FF | -- | 26.0 / 24.3 ps | same |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` misses one item (port skew 51.9 ps at FF, limit 50) | make signoff, `a1d2db9` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks pass, `slack` misses one item (setup -2.4 ps at SS) | release attempt: make signoff on a clean clone of `7341471`, the top from its tree on at `bfbbd56`, `--release` |
+| top sign-off, closure run | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` misses one item (port skew 51.9 ps at FF, limit 50) | make signoff, `a1d2db9` |
+| top sign-off, setup touch-up on a copy of the release attempt's top | SIGNOFF PASS | SIGNOFF PASS (30 checks; setup +3.1 ps at SS, hold +1.2 ps at FF) | touch-up of `04c61dc`, without `--release` |
 | top sign-off, earlier tops | SIGNOFF PASS | SIGNOFF PASS (29 and 30 checks) | second routed ECO, `8ca3c42`; top run 5, `ee74abc` |
-| top die area | at most 149,613 um2 | 149,613 um2 | make signoff, `a1d2db9` |
-| top H-tree tap spread, SS / FF | 25 ps | 5.0 / 4.5 ps routed | `make top-clock-check`, same |
-| top insertion delay, SS / FF | 600 ps | 429.2 / 288.4 ps routed | same |
-| flop skew across both levels, SS / FF | 100 ps | 75.1 / 69.0 ps (clock report); flat timing 91.0 / 69.8 ps | same; `make flat-timing`, same |
-| top port registers against the mean clock arrival | 50 ps (sign-off) | 51.9 ps at FF, 48.1 at TT, 46.8 at SS | top sign-off, same |
-| top setup / hold, sign-off | 0 | setup +5.9 ps at SS; hold +8.9 / +5.4 / +1.0 ps at SS / TT / FF, both modes | same |
-| top slew, capacitance, clock slew | 320 ps, 23 fF, 60 ps | 308.9 ps at SS, 14.3 fF, 37.1 ps at TT | same |
+| top die area | at most 149,613 um2 | 149,613 um2 | release attempt |
+| top H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps routed | `make top-clock-check`, release attempt |
+| top insertion delay, SS / FF | 600 ps | 428.8 / 281.0 ps routed (shift mode 438.6 ps at SS) | same |
+| flop skew across both levels, SS / FF | 100 ps | 76.0 / 63.6 ps (clock report; shift mode 85.8 ps at SS); flat timing 91.8 / 70.6 ps | same; `make flat-timing`, release attempt |
+| top port registers against the mean clock arrival | 50 ps (sign-off) | 47.8 ps at SS, 44.0 at TT, 42.1 at FF (51.9 at FF in the closure run) | top sign-off, release attempt |
+| top setup / hold, sign-off | 0 | setup -2.4 ps at SS (2 endpoints); hold +9.5 / +5.9 / +1.2 ps at SS / TT / FF, both modes | same |
+| top slew, capacitance, clock slew | 320 ps, 23 fF, 60 ps | 299.9 ps at SS, 13.6 fF, 34.5 ps at TT | same |
 | top IR drop, sign-off | 1.5% | 1.23% / 1.32% (8.6 / 9.2 mV; 380.8 mW) | same (bump plan of commit `ea06032`) |
 | top DRC | 0 | 0 on 312 of 1,560 windows (the command's sample) | same |
-| top hold-buffer area | under 10% | 8.26% (8,622 buffers) | `make targets-top`, same |
-| top SLVT share | 35% | 11.7% | same |
-| flat timing, both levels | 0 | setup +29.1 ps at SS; hold +8.9 ps at SS, +1.0 ps at FF, both modes; every placement's boundary holds; feature bus hold +74.8 ps at FF | `make flat-timing`, same |
-| scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports, same |
-| scan shift simulation, final netlists | pass | slice 8 chains, 4,268 flops; top 68 chains, 49,931 flops | `make scan-sim-slice`, `scan-sim-top`, same |
-| `make signoff` time | about 4 hours | 4 h 11 min on 15 cores | same |
+| top hold-buffer area | under 10% | 8.23% (8,585 buffers) | `make targets-top`, release attempt |
+| top SLVT share | 35% | 11.6% | same |
+| flat timing, both levels | 0 | setup +20.3 ps at SS; hold +9.5 ps at SS, +1.2 ps at FF, both modes; feature bus hold +75.0 ps at FF | `make flat-timing`, release attempt |
+| scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports, release attempt |
+| scan shift simulation, final netlists | pass | slice 8 chains, 4,268 flops; top 68 chains, 49,931 flops | `make scan-sim-slice`, `scan-sim-top`, release attempt |
+| `make signoff` time | about 4 hours | 4 h 11 min on 15 cores | make signoff, `a1d2db9` |
 
 Records: runs/make_signoff.rst (the runs at `74c489b` and `a1d2db9`, the
-schedule from commit `de6942d`, the port-register clock attempt),
+schedule from commit `de6942d`, the port-register clock attempt, the release
+attempt at `7341471` and the setup touch-up),
 runs/rbb_slice_route.rst (fourth run), runs/rbb_top_route.rst (hold by path
 class at global route, the routed ECO trials, the run at `8affc09` /
 `736c424`, the top's IR drop at sign-off, the bump plan at sign-off, the top
@@ -114,23 +124,28 @@ signoff` inside a session (4 h 11 min).
 Open (signoff/pending lists what `signoff` judges and is open):
 
 - `rbb_top` from one `make signoff` of a clean clone: the closure run at
-  `a1d2db9` missed one port register's clock skew by 1.9 ps at FF (above);
-  one attempt at a fix failed. Release 1.0 follows a run that passes.
+  `a1d2db9` missed one port register's clock skew by 1.9 ps at FF; the fix
+  (the latch's place, attempt 2 after the routed-ECO move of attempt 1) holds
+  in the release attempt, which missed setup by 2.4 ps at SS instead (above).
+  Release 1.0 follows a clean-clone run of the current scripts that passes.
+- `make handoff` needs both levels' final databases from one commit; in the
+  release attempt the slice's came from `7341471` and the top's from
+  `bfbbd56`, so it stopped there (`HANDOFF FAIL: rbb_slice comes from commit 7341471, rbb_top from bfbbd56`).
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
   command's sample; `--seed` draws others), and passes there.
 - Clock review: C11 (the shift clock mux as an instantiated cell) is not
   done, since it changes the RTL after the freeze. C3 and C6 are met by
-  measurement without the fix they propose (tap spread 5.0 ps routed; hold
-  buffers 8.26%). C1, C2, C4, C5, C7, C8, C9 and C10 are done and covered by
-  the closure run.
+  measurement without the fix they propose (tap spread 3.6 ps routed in the
+  release attempt; hold buffers 8.23%). C1, C2, C4, C5, C7, C8, C9 and C10
+  are done and covered by the closure run.
 - Region 1's spine registers (the middle channel's units on the channel tap,
-  up to 170 um from the spine) come up to 62 ps after their partition's
-  flops at SS and set the top's insertion (429.2 ps) and skew (75.1 ps; flat
-  timing 91.0 ps). Both are under their targets, but the same leaves set the
-  port-skew miss above.
-- The top's worst setup path reads +5.9 ps at SS in the top's sign-off
-  (``rb_ready`` into ``u_merge/beat0[84]``) and +29.1 ps in flat timing; the
-  difference was not analysed.
+  up to 170 um from the spine) come up to 63 ps after their partition's
+  flops at SS and set the top's insertion (428.8 ps in the release attempt)
+  and skew (76.0 ps; flat timing 91.8 ps). Both are under their targets.
+- The top's worst setup path reads -2.4 ps at SS in the top's sign-off of
+  the release attempt and +20.3 ps in flat timing of the same netlists (+5.9
+  and +29.1 ps in the closure run); the top alone times the partition from
+  its Liberty view, and the difference was not analysed.
 
 Known limits: a full tile meets 24,000 cycles only while its heaviest slice
 lists at most 632 voxels, and 6 queries a cycle up to 584 (interface
@@ -190,7 +205,7 @@ NumPy. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below, with independent steps side by side; build/make_signoff/summary.txt lists every step (4 h 11 min from a clean clone at `a1d2db9`); `SIGNOFF_RECORD=1` writes the figures to runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below, with independent steps side by side; build/make_signoff/summary.txt lists every step (4 h 11 min from a clean clone at `a1d2db9`); `SIGNOFF_RECORD=1` writes the figures to runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars (one or the other: the command refuses both in one run) |
 | `make handoff` | the hand-off views of both levels from one stamped build into build/handoff, with a manifest; fails on a missing or empty view or two commits |
 | `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's stages; `slice-eco` reroutes nets with router markers or open macro pins |
