@@ -145,15 +145,15 @@ fits inside the slice's own chain budgets, and the functional mode never shifts
 the chains. In shift mode every data port, resets and APB included, is
 sampled by the tester on ``clk`` with 2 ns of the 10 ns cycle.
 
-Measured at the block ports by the top's sign-off in the make signoff run at
-commit ``a1d2db9`` (functional mode; estimates, on the abstract SRAM
-models): the worst setup path of the whole top starts at an input port,
-``rb_ready`` into ``u_merge/beat0[84]``, +5.9 ps at SS against its 450 ps
-budget; the worst output setup is +150.8 ps at SS (``ft_out[307]``, 500 ps
-budget) and the worst output hold +65.0 ps at FF (``pslverr``, on ``pclk``).
-The sign-off report gives no worst input hold apart from the internal paths
-(+1.0 ps at FF for the whole top). In shift mode the worst output setup is
-+7.54 ns at SS (``scan_out[51]``).
+Measured at the block ports by the top's sign-off in release 1.0, the make
+signoff run at commit ``64ed41d`` (functional mode; estimates, on the
+abstract SRAM models): the worst setup path of the whole top starts at an
+input port, ``rb_ready`` into ``u_merge/u_beat1_gate/u_icg/ENA``, +3.1 ps at
+SS against its 450 ps budget; the worst output setup is +149.7 ps at SS
+(``ft_out[307]``, 500 ps budget) and the worst output hold +65.9 ps at FF
+(``pslverr``, on ``pclk``). The sign-off report gives no worst input hold
+apart from the internal paths (+1.2 ps at FF for the whole top). In shift
+mode the worst output setup is +7.54 ns at SS (``scan_out[46]``).
 
 Exceptions
 ----------
@@ -179,14 +179,13 @@ Measured slack at the ports
 ---------------------------
 
 The worst slack of the paths through each group of the partition's ports, in
-all eight placements, from ``make flat-timing`` on the final netlists of the
-make signoff run at commit ``a1d2db9`` (both levels from one clean clone, with
-every instance's SPEF), written by ``make port-slack-table``. In that run the
-slice is signed off and the top's sign-off failed on one item only (a port
-register's clock 51.9 ps from the mean at FF, against 50; make signoff run
-record); flat timing passed in all four sessions. Every group with a timed path
-has positive slack in every placement (``scan_en``, ``scan_mode`` and ``clk``
-have none: constants in each mode, and the clock). The figures rest on the
-abstract SRAM models and are estimates.
+all eight placements, from ``make flat-timing`` on the final netlists of
+release 1.0, the make signoff run at commit ``64ed41d`` (both levels from one
+clean clone, with every instance's SPEF), written by ``make
+port-slack-table``. In that run both levels are signed off (``SIGNOFF
+PASS``) and flat timing passed in all four sessions. Every group with a timed
+path has positive slack in every placement (``scan_en``, ``scan_mode`` and
+``clk`` have none: constants in each mode, and the clock). The figures rest
+on the abstract SRAM models and are estimates.
 
 .. include:: port_slack.rst

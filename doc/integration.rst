@@ -12,7 +12,7 @@ builders, each an instance of this block.
 These notes give what the chip needs beyond the interface specification, which
 fixes the ports, the register map and the resets. Figures name the run that
 made them. The layout figures come from the make signoff run at commit
-``a1d2db9`` (make signoff run record, section Closure run) unless noted, and
+``64ed41d``, release 1.0 (make signoff run record, section Release 1.0) unless noted, and
 every figure that rests on the fakeram SRAM models is an estimate.
 
 Outline and pins
@@ -74,27 +74,28 @@ section Clock tree).
 =================================== ===================================== ==============================
 figure                              target                                measured (SS / FF, routed)
 =================================== ===================================== ==============================
-``clk``, functional mode            1.0 GHz at SS (0.63 V, 100 C), 5%     setup +5.9 ps, hold +1.0 ps
+``clk``, functional mode            1.0 GHz at SS (0.63 V, 100 C), 5%     setup +3.1 ps, hold +1.2 ps
                                     OCV, hold also at FF                  (top sign-off)
-``clk``, shift mode                 100 MHz                               hold +1.0 ps (top sign-off)
-``pclk``                            100 MHz, asynchronous to ``clk``      registers within 8.4 / 8.2 ps
+``clk``, shift mode                 100 MHz                               hold +1.2 ps (top sign-off)
+``pclk``                            100 MHz, asynchronous to ``clk``      registers within 9.0 / 5.4 ps
 clock uncertainty, setup / hold     30 ps / 10 ps                         --
-insertion, ``clk`` pin to register  at most 600 ps                        429.2 / 288.4 ps
-flop skew across both levels        within 100 ps                         75.1 / 69.0 ps; flat timing
-                                                                          91.0 / 69.8 ps
-tap arrivals at the partitions      within 25 ps at SS and FF             5.0 / 4.5 ps apart
-mean register arrival               --                                    380.0 / 236.6 ps
+insertion, ``clk`` pin to register  at most 600 ps                        428.8 / 281.0 ps
+flop skew across both levels        within 100 ps                         76.0 / 63.6 ps; flat timing
+                                                                          91.8 / 70.6 ps
+tap arrivals at the partitions      within 25 ps at SS and FF             3.6 / 2.9 ps apart
+mean register arrival               --                                    378.2 / 234.9 ps
 =================================== ===================================== ==============================
 
 The clock figures come from ``make top-clock-check`` on the extracted top
 (midway between early and late arrivals), flat timing from ``make
-flat-timing``, and the mean arrival from the top's sign-off (functional mode;
-288.2 ps at TT).
+flat-timing``, the ``pclk`` spread from ``make targets-top``, and the mean
+arrival from the clock report (the top's sign-off reads 378.2 / 286.3 /
+234.9 ps at SS / TT / FF for the port registers).
 
 The port budgets below count from the mean clock arrival at the block's own
 registers, not from the ``clk`` pin. The chip's tree must therefore allow for
-the block's insertion (up to 600 ps; 380.0 ps at SS to the mean in the
-closure run) and balance its own registers at the block boundary to that mean
+the block's insertion (up to 600 ps; 378.2 ps at SS to the mean in
+release 1.0) and balance its own registers at the block boundary to that mean
 arrival. Any skew between them comes out of the outside
 share of the budget on setup, and must be covered by the chip's own minimum
 path delay on hold, because every minimum delay at the ports is 0.
@@ -153,8 +154,8 @@ or reset. The hold it needs at the neighbours:
   less the figure of ``rbb_top_hold.txt`` (section Hand-off views).
 
 Inside the block, the feature-bus hold between neighbouring partitions is
-+74.8 ps at FF with OCV, and its setup +524.6 ps at SS (flat timing of the
-closure run, estimate).
++75.0 ps at FF with OCV, and its setup +525.7 ps at SS (flat timing of
+release 1.0, estimate).
 
 APB
 ---
@@ -229,14 +230,15 @@ outside it.
 ==================================== ============ ================================================
 figure                               limit        measured
 ==================================== ============ ================================================
-power, bench workload at TT          --           380.8 mW, 367.4 mW of it in the SRAM
-                                                  models (top sign-off, closure run, estimate)
+power, bench workload at TT          --           380.8 mW (top sign-off, release 1.0;
+                                                  367.4 mW of it in the SRAM models in the
+                                                  closure run at a1d2db9, same total; estimate)
 current per rail at 0.70 V           --           about 0.55 A, about 12 mA per bump
                                                   (from the power above, estimate)
 static drop, partitions              1.5%         0.50% VDD, 0.47% VSS (slice sign-off,
-                                                  closure run, estimate)
-static drop, top level               1.5%         1.23% VDD, 1.32% VSS (top sign-off, closure
-                                                  run, bump plan of commit ea06032, estimate)
+                                                  release 1.0, estimate)
+static drop, top level               1.5%         1.23% VDD, 1.32% VSS (top sign-off, release
+                                                  1.0, bump plan of commit ea06032, estimate)
 ==================================== ============ ================================================
 
 The top's drop is set by each partition's current entering at the middle of its
@@ -295,28 +297,25 @@ the block):
 - The netlists instantiate the fakeram macros by name. The LEF abstracts hold
   no SRAM detail.
 
-``make handoff`` ran on the databases of the closure run and wrote every view
-of both levels, in 4 minutes (manifest of that run: both levels of commit
-``a1d2db9``). In that run the partition is signed off (``SIGNOFF PASS``) and
-the top is not: sign-off read one port register's clock 51.9 ps from the
-mean at FF, against 50 (below). The top's own timing on the partition's views
-read hold +1.0 ps at FF, and flat timing of the same netlists with every
-instance's SPEF read +1.0 ps too, so the partition's views (late arcs and the
+``make handoff`` ran on the databases of release 1.0 and wrote every view of
+both levels, in 4 minutes (manifest of that run: both levels of commit
+``64ed41d``, trees clean; ``HANDOFF PASS``). Both levels are signed off in
+that run (``SIGNOFF PASS``). The top's own timing on the partition's views
+read hold +1.2 ps at FF, and flat timing of the same netlists with every
+instance's SPEF read +1.2 ps too, so the partition's views (late arcs and the
 early-launch table) hide no hold miss there.
 
 Open items
 ----------
 
-- The top is not signed off in a single clean-clone run yet. In the closure
-  run at ``a1d2db9`` the lockup latch that captures ``scan_in[66]`` saw the
-  clock 51.9 ps after the port registers' mean at FF, against 50; with the
-  latch moved among the spine's registers, the release attempt at
-  ``7341471`` (top from its tree on at ``bfbbd56``) read at most 47.8 ps and
-  passed that item, and missed setup by 2.4 ps at SS on the input
-  ``rb_ready`` instead (make signoff run record, section Release attempt).
-  Release 1.0, and the hand-off views of one commit, follow a clean-clone
-  run that passes at both levels.
-- The top's DRC is read by sign-off on 312 of its 1,560 windows.
+- Margins at the top are thin in release 1.0: setup +3.1 ps at SS (input
+  ``rb_ready``), hold +1.2 ps at FF, and the port registers' clock 47.8 ps
+  from the mean against sign-off's 50 (``u_apb_regs/snap_core[60]``, on the
+  far leaves of the west channel tap). A chip-level change of the clock's
+  arrival at the block, or of the ``rb_ready`` driver's timing, eats into
+  them first.
+- The top's DRC is read by sign-off on 312 of its 1,560 windows; the other
+  windows were not run.
 
 Known limits
 ------------

@@ -540,22 +540,23 @@ Budget
   u_offset_seq that read 94.3 ps at TT at sign-off), and each region's
   earliest and latest spine register against its partition's middle.
 
-The table gives the routed, extracted figures of the make signoff run at
-``a1d2db9`` (``make top-clock-check``, functional mode; make signoff run
-record, section Closure run), beside those of the first routed top of the
-make signoff run at ``2f187ef``, which still hung the spine on one tree below
-the root.
+The table gives the routed, extracted figures of release 1.0, the make
+signoff run at ``64ed41d`` (``make top-clock-check``, functional mode; make
+signoff run record, section Release 1.0, which holds the H-tree report's
+excerpt), beside those of the closure run at ``a1d2db9`` and of the first
+routed top of the make signoff run at ``2f187ef``, which still hung the spine
+on one tree below the root.
 
-====================================== ======== ================ ======================
-figure                                 target   ``2f187ef``      ``a1d2db9``
-====================================== ======== ================ ======================
-tap spread, SS / FF                    25 ps    32.9 / 27.5 ps   5.0 / 4.5 ps
-insertion delay, SS / FF               600 ps   607.5 ps (SS)    429.2 / 288.4 ps
-flop skew across both levels, SS / FF  100 ps   155.3 / 119.8 ps 75.1 / 69.0 ps
-spine mean from its partition's middle 30 ps    not measured     +8.2 to +20.1 ps (SS),
-                                                                 -0.3 to +10.1 ps (FF)
-port register from the mean, SS / FF   50 ps    not measured     46.8 / 51.9 ps
-====================================== ======== ================ ======================
+====================================== ======== ================ ====================== ======================
+figure                                 target   ``2f187ef``      ``a1d2db9``            ``64ed41d`` (1.0)
+====================================== ======== ================ ====================== ======================
+tap spread, SS / FF                    25 ps    32.9 / 27.5 ps   5.0 / 4.5 ps           3.6 / 2.9 ps
+insertion delay, SS / FF               600 ps   607.5 ps (SS)    429.2 / 288.4 ps       428.8 / 281.0 ps
+flop skew across both levels, SS / FF  100 ps   155.3 / 119.8 ps 75.1 / 69.0 ps         76.0 / 63.6 ps
+spine mean from its partition's middle 30 ps    not measured     +8.2 to +20.1 ps (SS), +7.6 to +20.0 ps (SS),
+                                                                 -0.3 to +10.1 ps (FF)  -0.5 to +10.0 ps (FF)
+port register from the mean, SS / FF   50 ps    not measured     46.8 / 51.9 ps         47.8 / 42.1 ps
+====================================== ======== ================ ====================== ======================
 
 The last row is sign-off's: every register on a port path must see the clock
 within 5% of the period of the mean arrival at every corner. In the run at
@@ -565,8 +566,8 @@ channel tap (the west edge strip, 170 um from the spine). Moving such a
 register's clock pin up its own clock path in the routed ECO put it on a 67 um
 stub and broke the clock-pin slew limit (89.6 ps at TT). The latch now stands
 at the spine's west edge, where the spine taps clock it near the mean (section
-Clocking): in the release attempt at ``7341471`` (top from its tree on at
-``bfbbd56``) the port registers read at most 47.8 / 44.0 / 42.1 ps from the
+Clocking): in release 1.0 (and before it in the release attempt at
+``7341471``) the port registers read at most 47.8 / 44.0 / 42.1 ps from the
 mean at SS / TT / FF, the worst being ``u_apb_regs/snap_core[60]``, the head of
 chain 65, on the same channel tap's far leaves. The margin there is 2.2 ps; the
 channel tap's far leaves still come 40 to 60 ps after the region's other

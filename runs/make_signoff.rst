@@ -539,3 +539,137 @@ IR drop 1.32% (VSS), 380.8 mW, DRC 0 on 312 of 1,560 windows, and every
 figure within its bound of runs/signoff.csv. It was run without
 ``--release`` and is not part of one ``make signoff``; the release needs a
 clean-clone run of the current scripts.
+
+Release 1.0, commit 64ed41d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started on a clean clone of commit ``64ed41d`` at 20:12
+UTC on 2026-12-26, at the start of a session, alone on the machine (15
+cores), with an empty HOME, the locked limits in signoff/, an empty pending
+list and ``SIGNOFF_RELEASE=1`` (each level's sign-off with ``--release``,
+without ``--record``), followed by ``make handoff``. It is release 1.0.
+
+The run's summary (build/make_signoff/summary.txt)::
+
+    make signoff at commit 64ed41d, 2026-12-26 20:12 UTC
+    slice_place            exit 0     11 min  ended 20:23
+    slice_cts              exit 0      3 min  ended 20:26
+    slice_route            exit 0     27 min  ended 20:53
+    top_place_early        exit 0     28 min  ended 20:53
+    slice_eco              exit 0     15 min  ended 21:08
+    slice_final            exit 0      5 min  ended 21:13
+    slice_views            exit 0      3 min  ended 21:16
+    targets_slice          exit 0      1 min  ended 21:16  TARGETS PASSED
+    top_place              exit 0      0 min  ended 21:16
+    slice_picture          exit 0      0 min  ended 21:17
+    top_cts                exit 0     15 min  ended 21:31
+    signoff_slice          exit 0     15 min  ended 21:31  SIGNOFF PASS rbb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scan_sim_slice         exit 0      1 min  ended 21:32  SCAN PASS: 8 chains, 4268 scan flops, longest chain 534, 8559 shift cycles, 14 state checks
+    top_route              exit 0     47 min  ended 22:18
+    top_eco                exit 0     42 min  ended 23:01
+    top_touchup            exit 0      6 min  ended 23:06
+    top_final              exit 0     13 min  ended 23:19
+    scan_sim_top           exit 0      9 min  ended 23:29  SCAN PASS: 68 chains, 49931 scan flops, longest chain 3947, 75008 shift cycles, 17 state checks
+    targets_top            exit 0      1 min  ended 23:30  TARGETS PASSED
+    clock_targets_top      exit 0      6 min  ended 23:36
+    flat_timing            exit 0     19 min  ended 23:55  flat timing: 1130 s for 4 sessions
+    signoff_top            exit 0     54 min  ended 00:13  SIGNOFF PASS rbb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff: every step passed
+
+Both levels are signed off in one run: 4 h 1 min from the clean clone.
+
+- ``rbb_slice``, ``--release``: ``SIGNOFF PASS rbb_slice: 29 passed``, the
+  ``record`` check among them (14 of 14 figures within their bounds of
+  runs/signoff.csv). Setup +48.9 ps at SS (``qi_valid`` into ``u_probe``),
+  hold +26.6 / +14.7 ps at SS / TT and +3.6 ps at FF, port registers within
+  12.0 ps of the mean, clock slew 24.3 ps at TT, slew 255.5 ps at SS, IR
+  drop 0.50% (VDD) and 0.47% (VSS), 45.9 mW, DRC 0 on 36 of 153 windows,
+  die area 14,210 um2 against the goal of 14,211; coverage 100% of lines
+  and 99.5% of branches; mutants 28 of 30, control 16 of 20. Every figure
+  equals the slice of the closure run and the release attempt.
+- ``rbb_top``, ``--release``: ``SIGNOFF PASS rbb_top: 30 passed``, the
+  ``record`` check among them (22 of 22). Setup +3.1 ps at SS (``rb_ready``
+  into ``u_merge/u_beat1_gate/u_icg/ENA``), +115.6 ps at TT, +171.0 ps at
+  FF; hold +9.5 / +5.9 / +1.2 ps at SS / TT / FF in both modes; the port
+  registers' clock within 47.8 / 44.0 / 42.1 ps of the mean at SS / TT / FF
+  (``u_apb_regs/snap_core[60]``, limit 50), clock slew 34.5 ps at TT; slew
+  299.9 ps at SS, capacitance 13.6 fF; IR drop 1.23% (VDD) and 1.32% (VSS),
+  380.8 mW; DRC 0 on 312 of the die's 1,560 windows (the command's sample);
+  goals 20,879 cycles (worst tile) and 6.38 queries a cycle, die area
+  149,613 um2 against the goal; coverage 100% of lines and branches; mutants
+  29 of 30, control 19 of 20.
+- The top's tree, routed ECO and touch-up repeated the release attempt's top
+  (built from its tree on at ``bfbbd56``) line for line: the far-pin join of
+  ``u_offset_seq/pairs[12]`` (FLW-856), 14 latency delay cells, 2,771 new or
+  resized cells in the routed ECO (setup +16.8 ps at SS on its estimates),
+  then -2.2 ps after the re-route and extraction, which the touch-up's setup
+  step (commit ``04c61dc``) mended with the same four faster cells as on the
+  copy (FLW-906; +3.2 ps at SS, hold +1.2 ps at FF) and one register swap
+  for hold (FLW-904).
+- ``make handoff`` after it: ``HANDOFF PASS: build/handoff (commit
+  64ed41d)`` in 4 minutes, both levels' databases of commit ``64ed41d`` with
+  clean trees (the slice stamped at 21:13, the top at 23:15), every view of
+  the manifest present.
+- Own checks on the same databases, all passed: scan shift simulation of both
+  levels; ``make targets-slice`` and ``make targets-top`` (hold buffers
+  8.23%, 8,585; SLVT 11.6%; 4 chains of 3,946 to 3,947 flops, 2 lockup
+  latches); the clock targets in both modes (below); flat timing in all four
+  sessions (below).
+
+H-tree report
+^^^^^^^^^^^^^
+
+From build/rbb_top/reports/asap7/rbb_top/base/clock_6_final_func.txt of this
+run (``make top-clock-check``, functional mode, extracted, midway between
+early and late arrivals)::
+
+    slow: taps 220.2 219.4 220.0 219.1 218.6 218.3 221.9 221.2 ps
+    slow: tap spread 3.6 ps, tap arrival 218.3 to 221.9 ps
+    slow: slice flops 134.5 to 157.4 ps behind the tap (slice's targets report); its Liberty clock tree path 141.2 to 198.7 ps
+    slow: region 1: tap 219.4 ps, 2819 spine registers 369.9 / 385.4 / 428.8 ps, partition registers 353.9 to 376.8 ps (spine earliest / mean / latest +4.5 / +20.0 / +63.4 ps from their middle)
+    slow: spine registers 353.5 to 428.8 ps, mean 378.2 ps, 15510 registers
+    slow: partition registers 352.8 to 379.3 ps
+    slow: insertion delay 428.8 ps, register skew across both levels 76.0 ps
+    fast: taps 142.6 142.0 142.3 141.5 140.9 140.6 143.6 142.6 ps
+    fast: tap spread 2.9 ps, tap arrival 140.6 to 143.6 ps
+    fast: spine registers 217.4 to 281.0 ps, mean 234.9 ps, 15510 registers
+    fast: partition registers 219.8 to 244.7 ps
+    fast: insertion delay 281.0 ps, register skew across both levels 63.6 ps
+    worst register clock-pin slew, slow corner: 37.7 ps at u_apb_regs/snap_core[18]$_DFF_P_/CLK
+    CHECK tap_spread_slow PASS 3.6 ps (at most 25 ps)
+    CHECK insertion_slow PASS 428.8 ps (at most 600 ps)
+    CHECK skew_slow PASS 76.0 ps (at most 100 ps)
+    CHECK tap_spread_fast PASS 2.9 ps (at most 25 ps)
+    CHECK insertion_fast PASS 281.0 ps (at most 600 ps)
+    CHECK skew_fast PASS 63.6 ps (at most 100 ps)
+
+In shift mode (clock_6_final_shift.txt) the same checks read insertion
+438.6 ps and skew 85.8 ps at SS, tap spread 3.6 / 2.9 ps, and insertion
+281.0 ps and skew 63.6 ps at FF. The other regions' spine means lie +7.6 to
++14.2 ps (SS) and -0.5 to +3.1 ps (FF) from their partition's middle; region
+1 (+20.0 / +10.0 ps), whose channel tap reaches the west edge strip, sets
+insertion and skew.
+
+Flat timing of this run (build/flat/final/summary.txt)::
+
+    session     setup     setup_tns    viol    hold      hold_tns     viol    insertion  skew    ft_hold  ft_setup  time_s  result
+    func/slow   25.7      0.0          0       9.5       0.0          0       462.7      91.8    176.1    525.7     540     PASS
+    func/fast   181.1     0.0          0       1.2       0.0          0       301.7      70.6    75.0     742.0     563     PASS
+    shift/slow  2790.0    0.0          0       9.5       0.0          0       462.7      91.8    176.1    9525.7    544     PASS
+    shift/fast  2858.4    0.0          0       1.2       0.0          0       301.7      70.6    75.0     9742.0    566     PASS
+
+Worst slack of the paths into and out of each placement, functional mode::
+
+    session     check      u_slice0  u_slice1  u_slice2  u_slice3  u_slice4  u_slice5  u_slice6  u_slice7  worst
+    func/slow   setup_in   99.7      325.5     334.3     261.2     98.8      341.3     331.9     236.6     98.8
+    func/slow   setup_out  112.8     88.1      157.9     131.5     146.9     175.2     120.5     42.6      42.6
+    func/fast   hold_in    19.2      19.0      18.5      17.0      21.0      19.4      16.3      17.1      16.3
+    func/fast   hold_out   38.0      26.4      29.5      39.3      42.6      19.6      30.2      41.3      19.6
+
+One partition configuration closes in all eight placements; the table of each
+port group is doc/port_slack.rst (budgets, section Measured slack at the
+ports). The top's own sign-off reads +3.1 ps at SS on the worst path, from
+the input ``rb_ready``; flat timing of the same netlists reads +25.7 ps. The
+top alone times that input from its budget against the mean clock arrival,
+and the flat session from the clocks at both ends; the 22 ps between them was
+not analysed further.

@@ -8,6 +8,10 @@ session, from an SDC without driving cells.
 
 .. image:: rbb_slice_route.png
 
+The picture shows the routed slice of release 1.0 (make signoff at ``64ed41d``;
+make signoff run record, section Release 1.0), made by ``make
+slice-route-picture`` in that run.
+
 Scan and clock tree
 -------------------
 

@@ -62,6 +62,11 @@ rbb_top             tree, 7341471           --        --        --              
 rbb_top             routed ECO, bfbbd56     +16.8     0         +4.0             --        0 router  +2,771 cells      Release attempt, commit 7341471
 rbb_top             sign-off, bfbbd56       -2.4      -2.9      +1.2             --        0         59,678 / 10,641   Release attempt, commit 7341471
 rbb_top             setup touch-up, 04c61dc +3.2      0         +1.2             --        --        4 cells faster    Setup touch-up
+rbb_slice           sign-off, 64ed41d       +48.9     0         +3.6             --        0         27,069 / 3,583    Release 1.0, commit 64ed41d
+rbb_top             routed ECO, 64ed41d     +16.8     0         +4.0             --        0 router  +2,771 cells      Release 1.0, commit 64ed41d
+rbb_top             touch-up, 64ed41d       +3.2      0         +1.2             --        --        4 cells faster    Release 1.0, commit 64ed41d
+rbb_top             sign-off, 64ed41d       +3.1      0         +1.2             --        0         59,678 / 10,641   Release 1.0, commit 64ed41d
+both                make signoff 64ed41d    --        --        --               --        --        both PASS         Release 1.0, commit 64ed41d
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:
@@ -76,4 +81,6 @@ mutants, top              28 of 30, control 19 of 20                            
 mutants, slice            25 of 30 (26 needed), control 15 of 20                ``signoff run`` of the commit
 mutants, slice, with its  30 of 30, control 17 of 20                            ``signoff run`` of commit
 own testbench                                                                   ``357e587``
+mutants, release 1.0      top 29 of 30, control 19 of 20; slice 28 of 30,       Release 1.0, commit 64ed41d
+                          control 16 of 20 (survivors listed in the README)
 ========================= ===================================================== ===============================
