@@ -314,8 +314,9 @@ Open items
   far leaves of the west channel tap). A chip-level change of the clock's
   arrival at the block, or of the ``rb_ready`` driver's timing, eats into
   them first.
-- The top's DRC is read by sign-off on 312 of its 1,560 windows; the other
-  windows were not run.
+- The top's DRC is read by sign-off on 312 of its 1,560 windows, and on a
+  second draw of 312 (``--seed 2``) on the release top; both pass with 0
+  violations, and the remaining windows were not run.
 
 Known limits
 ------------

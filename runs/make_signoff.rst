@@ -616,6 +616,17 @@ Both levels are signed off in one run: 4 h 1 min from the clean clone.
   latches); the clock targets in both modes (below); flat timing in all four
   sessions (below).
 
+- A second DRC draw on the release top after the run, ``signoff run
+  signoff/rbb_top.toml --only drc --seed 2 -j 8`` with its own ``--out``
+  (71 minutes)::
+
+      PASS  drc          3 of 3 items passed, 4275 s
+              note: the deck ran on 312 of the die's 1560 windows; --seed draws others
+              note: 147562 markers lie in 17 rules that stock blocks break too, and are not judged
+
+  0 violations there too. The overlap between the two draws was not
+  computed; the remaining windows were not run.
+
 H-tree report
 ^^^^^^^^^^^^^
 

@@ -67,6 +67,7 @@ rbb_top             routed ECO, 64ed41d     +16.8     0         +4.0            
 rbb_top             touch-up, 64ed41d       +3.2      0         +1.2             --        --        4 cells faster    Release 1.0, commit 64ed41d
 rbb_top             sign-off, 64ed41d       +3.1      0         +1.2             --        0         59,678 / 10,641   Release 1.0, commit 64ed41d
 both                make signoff 64ed41d    --        --        --               --        --        both PASS         Release 1.0, commit 64ed41d
+rbb_top             DRC draw, seed 2        --        --        --               --        0         312 windows       Release 1.0, commit 64ed41d
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -112,8 +112,10 @@ Open, and weak points found by measurement or reasoning:
   from its Liberty view) and +25.7 ps in flat timing of the same netlists;
   the difference was not analysed.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
-  command's sample; `--seed` draws others), and passes there. The other
-  windows were not run.
+  command's sample), and passes there; a second draw on the release top
+  (`signoff run --only drc --seed 2`, another 312 windows) passed too, 0
+  violations. How far the two draws overlap was not computed, and the
+  remaining windows were not run.
 - Clock review: C11 (the shift clock mux as an instantiated cell) is not
   done, since it changes the RTL after the freeze. C3 and C6 are met by
   measurement without the fix they propose (tap spread 3.6 ps, hold buffers
