@@ -38,7 +38,9 @@
     ],
     "plusargs": [
       "+test=traffic",
-      "+test=windows"
+      "+test=windows",
+      "+test=table",
+      "+test=walk"
     ]
   },
   "spec": "doc/slice_interface.rst",

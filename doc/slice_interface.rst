@@ -155,6 +155,8 @@ one window read of a query to its    2 cycles when no other query is in the
 next                                 probe engine
 ``qo_credit`` to a query that        2 cycles
 uses the credit
+back-to-back inserts to different    one list entry every 2 cycles (one table read
+windows                              and one write each)
 ==================================== ==============================================
 
 After reset the slice clears its table on its own, as if ``seq_clear`` had come

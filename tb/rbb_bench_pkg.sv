@@ -149,6 +149,7 @@ package rbb_bench_pkg;
     longint first_cycle;
     longint last_cycle;
     longint done_cycle;
+    longint offset_cycle[OFFSET_COUNT];         // cycle of each offset's last beat
     int ingest_stalls;                          // cycles with vox_ready low inside the tile
 
     function new(tile_case tc, int epoch, bit long_tile);
@@ -517,6 +518,7 @@ package rbb_bench_pkg;
       end
 
       if (offset_last) begin
+        check_run.offset_cycle[check_offset] = cycle;
         if (offset_count != check_run.tc.offset_pairs[check_offset]) begin
           report_error($sformatf("tile %s offset %0d: %0d of the model's %0d pairs before offset-last",
                                  check_run.tc.name, check_offset, offset_count, check_run.tc.offset_pairs[check_offset]));

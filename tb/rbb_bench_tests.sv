@@ -32,6 +32,49 @@ package rbb_bench_tests;
       print_figures(run, tile_cycles, queries_per_cycle, in_target);
     endtask
 
+    // WINDOW TWINS
+    // The second tile is the first moved by a coordinate step that no neighbour step carries into
+    // and that the hash turns into 128 windows. Each voxel keeps its slice and index, each window its
+    // slots under another number, and each query the windows that it reads. Each tile follows a core
+    // reset, so the two must match cycle for cycle. An overflow bit that reads as set on a full
+    // window that no insert passed lets the misses homed on or below it read on in one of the two.
+    task compare_twins(string first, string second);
+      string names[2];
+      tile_run run[2];
+      logic [31:0] query_cycles[2];
+      longint first_offset[2];
+
+      names = '{first, second};
+      for (int i = 0; i < 2; i++) begin
+        off_clk_edge();
+        assert_core_reset();
+        #(min_core_reset_ns() * 1ns);
+        run[i] = queue_tile(names[i]);
+        off_clk_edge();
+        bus.rst_n = 1'b1;
+        after_core_reset({"before tile ", names[i]});
+        wait_done(run[i]);
+        settle();
+        check_registers({"after tile ", names[i]});
+        read_register(REG_QUERY_CYCLES, query_cycles[i]);
+      end
+
+      $display("INFO tiles %s and %s: %0d and %0d cycles, QUERY_CYCLES %0d and %0d", first, second,
+               run[0].cycles(), run[1].cycles(), query_cycles[0], query_cycles[1]);
+      if (run[0].cycles() != run[1].cycles() || query_cycles[0] != query_cycles[1]) begin
+        report_error($sformatf("tiles %s and %s read the same windows but take %0d and %0d cycles (QUERY_CYCLES %0d and %0d)",
+                               first, second, run[0].cycles(), run[1].cycles(), query_cycles[0], query_cycles[1]));
+      end
+      for (int k = 0; k < OFFSET_COUNT; k++) begin
+        for (int i = 0; i < 2; i++) first_offset[i] = run[i].offset_cycle[k] - run[i].first_cycle;
+        if (first_offset[0] != first_offset[1]) begin
+          report_error($sformatf("offset %0d of tiles %s and %s ends %0d and %0d cycles after the first voxel",
+                                 k, first, second, first_offset[0], first_offset[1]));
+          break;
+        end
+      end
+    endtask
+
     task test_lowhit();
       tile_run run;
       longint tile_cycles;
@@ -48,6 +91,8 @@ package rbb_bench_tests;
       measure_tile(run, tile_cycles, queries_per_cycle, in_target);
       if (in_target) report_error("the heavy tile is within the stated load");
       print_figures(run, tile_cycles, queries_per_cycle, in_target);
+
+      compare_twins("full_windows_a", "full_windows_b");
     endtask
 
     task test_planar();

@@ -245,6 +245,21 @@ module rbb_slice_tb;
     ft_in <= next;
   endfunction
 
+  // LIST COUNT
+  logic [10:0] count_before = '0;
+  longint first_entry_edge = 0;                 // edge at which st_count showed the first entry
+  longint last_entry_edge = 0;                  // and the case's last
+
+  function void track_count();
+    if (!rst_n) begin
+      count_before = '0;
+      return;
+    end
+    if (st_count != count_before && st_count == 11'd1) first_entry_edge = cycle;
+    if (st_count != count_before && st_count == 11'(case_entries)) last_entry_edge = cycle;
+    count_before = st_count;
+  endfunction
+
   // INSERT BUS
   int insert_next = 0;
   int insert_sent = 0;
@@ -278,28 +293,54 @@ module rbb_slice_tb;
   // Credits come back after a random delay, or not at all while the generator is held.
   int generator_next = 0;
   bit generator_credits = 1'b1;
+  int credit_limit = 0;                         // outputs whose credits come back, 0 for all
+  int credit_delay = 6;                         // longest wait before a credit comes back
+  int credit_hold = 0;                          // cycles for which each owner in turn gets none back
   longint credit_due[$];
   int credit_dest[$];
+  int owner_credits[SLICES];                    // credits that the generator holds, by the bench's count
 
   function void return_credit(int dest);
-    credit_due.push_back(cycle + longint'($urandom_range(6, 1)));
+    credit_due.push_back(cycle + longint'($urandom_range(credit_delay, 1)));
     credit_dest.push_back(dest);
   endfunction
 
-  // At most one pulse per owner a cycle; a later return waits its turn.
+  // A query takes a credit of its owner and a marker one of every owner, and none may be sent without.
+  function void take_credits();
+    string kind;
+    kind = "query";
+    if (qo_marker) kind = "marker";
+    for (int d = 0; d < SLICES; d++) begin
+      if (qo_marker || qo_dest == 3'(d)) begin
+        if (owner_credits[d] == 0) begin
+          report_error($sformatf("case %s: the generator sends a %s with no credit of owner %0d left", case_name, kind, d));
+        end else begin
+          owner_credits[d]--;
+        end
+      end
+    end
+  endfunction
+
+  // At most one pulse per owner a cycle; a later return waits its turn, as do the returns of an
+  // owner that is held, the way a full queue of one owner holds its credits in the crossbar.
   function void drive_credits();
     logic [7:0] pulses;
+    int held;
     int i;
     pulses = '0;
+    held = credit_hold == 0 ? SLICES : int'((cycle / credit_hold) % SLICES);
     i = 0;
     while (i < credit_due.size()) begin
-      if (credit_due[i] <= cycle && !pulses[credit_dest[i]]) begin
+      if (credit_due[i] <= cycle && !pulses[credit_dest[i]] && credit_dest[i] != held) begin
         pulses[credit_dest[i]] = 1'b1;
         credit_due.delete(i);
         credit_dest.delete(i);
       end else begin
         i++;
       end
+    end
+    for (int d = 0; d < SLICES; d++) begin
+      if (pulses[d]) owner_credits[d]++;
     end
     qo_credit <= pulses;
   endfunction
@@ -310,10 +351,12 @@ module rbb_slice_tb;
     if (!rst_n) begin
       credit_due.delete();
       credit_dest.delete();
+      foreach (owner_credits[d]) owner_credits[d] = VOQ_DEPTH;
       qo_credit <= '0;
       return;
     end
     if (judging && qo_valid) begin
+      take_credits();
       if (generator_next >= generator_offset.size()) begin
         report_error($sformatf("case %s: the generator sends more than the model's %0d queries and markers",
                                case_name, generator_offset.size()));
@@ -334,7 +377,7 @@ module rbb_slice_tb;
         end
         generator_next++;
       end
-      if (generator_credits) begin
+      if (generator_credits && (credit_limit == 0 || generator_next <= credit_limit)) begin
         if (qo_marker) begin
           for (int d = 0; d < SLICES; d++) return_credit(d);
         end else begin
@@ -496,12 +539,56 @@ module rbb_slice_tb;
   localparam int PULSE_QUERY_START = 3;
 
   int pulse_request = PULSE_NONE;
+  int clear_age = 0;                            // edges since seq_clear, or since the reset
+  int ingest_end_age = -1;                      // edges since seq_ingest_end, -1 if none since the clear
+  int query_start_age = -1;
 
   function void drive_pulses();
     seq_clear <= pulse_request == PULSE_CLEAR;
     seq_ingest_end <= pulse_request == PULSE_INGEST_END;
     seq_query_start <= pulse_request == PULSE_QUERY_START;
+    if (!rst_n || pulse_request == PULSE_CLEAR) begin
+      clear_age = 0;
+      ingest_end_age = -1;
+      query_start_age = -1;
+    end else begin
+      clear_age++;
+      if (ingest_end_age >= 0) ingest_end_age++;
+      if (query_start_age >= 0) query_start_age++;
+    end
+    if (pulse_request == PULSE_INGEST_END) ingest_end_age = 0;
+    if (pulse_request == PULSE_QUERY_START) query_start_age = 0;
     pulse_request = PULSE_NONE;
+  endfunction
+
+  // STATUS LEVELS
+  // A level holds from its rise until a pulse that clears it, which the bench sees three edges
+  // after it drives the pulse, since the slice registers the pulse once before use. st_insert_done
+  // also needs a seq_ingest_end since the last clear, and a reset counts as a clear.
+  localparam int LEVEL_DELAY = 3;
+
+  logic [2:0] levels_before = '0;              // {probe, insert, clear} done at the edge before
+
+  function void check_levels();
+    logic [2:0] levels;
+    bit cleared;
+    bit restarted;
+    levels = {st_probe_done === 1'b1, st_insert_done === 1'b1, st_clear_done === 1'b1};
+    if (!rst_n || !judging) begin
+      levels_before = '0;
+      return;
+    end
+    cleared = clear_age <= LEVEL_DELAY;
+    restarted = cleared || (query_start_age >= 0 && query_start_age <= LEVEL_DELAY);
+    if (levels[1] && !cleared && ingest_end_age < 0) begin
+      report_error($sformatf("case %s: st_insert_done is 1 with no seq_ingest_end since the last clear", case_name));
+    end
+    if (levels_before[0] && !levels[0] && !cleared) report_error($sformatf("case %s: st_clear_done falls without seq_clear", case_name));
+    if (levels_before[1] && !levels[1] && !cleared) report_error($sformatf("case %s: st_insert_done falls without seq_clear", case_name));
+    if (levels_before[2] && !levels[2] && !restarted) begin
+      report_error($sformatf("case %s: st_probe_done falls without seq_clear or seq_query_start", case_name));
+    end
+    levels_before = levels;
   endfunction
 
   // CORE CLOCK EDGE
@@ -509,6 +596,8 @@ module rbb_slice_tb;
     cycle++;
     track_reset();
     check_known();
+    check_levels();
+    track_count();
     drive_features();
     drive_inserts();
     check_generator();
@@ -720,6 +809,7 @@ module rbb_slice_tb;
       finish_bench();
     end
     generator_next = 0;
+    credit_limit = generator_complete ? 0 : generator_offset.size() - SLICES * VOQ_DEPTH;
     expected_pair.delete();
     expected_offset.delete();
     ingest();
@@ -761,6 +851,20 @@ module rbb_slice_tb;
              name, insert_coord.size(), received_offset.size(), rounds, generator_next);
   endtask
 
+  // INSERT RATE
+  // Only inserts that meet in one window are serialised. Inserts to different windows, none of
+  // them full, each take one read and one write of the table, so the list grows by an entry
+  // every two cycles.
+  task check_insert_rate();
+    longint span;
+    span = last_entry_edge - first_entry_edge;
+    $display("INFO case %s: %0d entries listed in %0d cycles after the first", case_name, case_entries, span);
+    if (span > 2 * longint'(case_entries - 1)) begin
+      report_error($sformatf("case %s: %0d inserts to different windows take %0d cycles after the first, over %0d",
+                             case_name, case_entries, span, 2 * (case_entries - 1)));
+    end
+  endtask
+
   // TESTS
   task test_traffic();
     core_reset();
@@ -775,10 +879,11 @@ module rbb_slice_tb;
     drain_percent = 100;
     run_case("slice_edges", 1'b0);
 
-    // after a core reset, and under heavy back-pressure
+    // after a core reset, under heavy back-pressure and with each owner's credits held in turn
     core_reset();
     query_gap = 5;
     drain_percent = 15;
+    credit_hold = 40;
     run_case("slice_random_1", 1'b0);
   endtask
 
@@ -792,6 +897,53 @@ module rbb_slice_tb;
     core_reset();
     run_case("windows_odd", 1'b1);
     check_lone_queries();
+  endtask
+
+  // A burst of inserts, one to each window, then a slice whose windows fill up to four slots,
+  // with a query that hits each listed voxel.
+  task test_table();
+    core_reset();
+    insert_gap = 0;
+    query_gap = 0;
+    drain_percent = 100;
+    run_case("slice_stream", 1'b0);
+    check_insert_rate();
+
+    clear_table();
+    insert_gap = 10;
+    query_gap = 10;
+    drain_percent = 60;
+    run_case("slice_dense", 1'b0);
+  endtask
+
+  // The generator walks a full list, which spans all four banks of the coordinate list, through
+  // offset 0. Credits come back slowly, so the generator also waits on them.
+  task test_walk();
+    int waited;
+    int last;
+    core_reset();
+    credit_delay = 30;
+    if (!read_case("windows_odd")) begin
+      report_error("cannot read tests/cases/windows_odd.slice");
+      finish_bench();
+    end
+    generator_next = 0;
+    credit_limit = generator_offset.size() - SLICES * VOQ_DEPTH;
+    ingest();
+    start_queries();
+    waited = 0;
+    last = 0;
+    while (generator_next < credit_limit && waited <= ROW_LIMIT) begin
+      @(posedge clk);
+      waited = generator_next == last ? waited + 1 : 0;
+      last = generator_next;
+    end
+    wait_clk(2 * credit_delay);
+    if (generator_next < credit_limit) begin
+      report_error($sformatf("case %s: the generator stops after %0d of the %0d outputs that its credits allow",
+                             case_name, generator_next, credit_limit));
+    end
+    $display("INFO case %s: %0d generator outputs checked over a list of %0d entries", case_name, generator_next, case_entries);
   endtask
 
   task finish_bench();
@@ -815,6 +967,8 @@ module rbb_slice_tb;
     case (test)
       "traffic": test_traffic();
       "windows": test_windows();
+      "table":   test_table();
+      "walk":    test_walk();
       default:   report_error($sformatf("unknown test %s", test));
     endcase
     finish_bench();

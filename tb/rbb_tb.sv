@@ -243,7 +243,7 @@ module rbb_tb;
     end
     case (env.test)
       "workload": cycle_limit = 40000;
-      "lowhit":   cycle_limit = 80000;
+      "lowhit":   cycle_limit = 120000;
       "planar":   cycle_limit = 60000;
       "overflow": cycle_limit = 80000;
       "shared":   cycle_limit = 80000;

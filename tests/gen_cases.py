@@ -140,6 +140,64 @@ def address_bit_tile(seed=41):
     return coords + [c + 1 for c in coords]
 
 
+TWIN_MOVE = 0xC90
+
+
+def window_twins(seed=61, sources=3000):
+    """Slice 0 with windows 0 to 127 full, the odd ones passed, and many misses homed on the odd ones; and
+    the same tile moved by a coordinate step that turns the table by 128 windows.
+
+    Even windows take three homes and odd windows five, so the fifth voxel of each odd
+    window fills the even window above it (window 0 takes four, and the fifth of
+    window 127 lands in window 128). A miss homed on an odd window reads it and the
+    even window above, so the probe engine of slice 0 is the busiest unit of the
+    block. TWIN_MOVE sets x bits 4 and 7 and y bits 2 and 3, whose hash is window
+    0x80 alone. The voxels keep x mod 16 within 1 to 14 and y mod 4 within 1 to 2,
+    so no neighbour step carries into a moved bit and none leaves the coordinate
+    range. The second tile therefore has the same slices, lists, rulebook and reads
+    per query, with the windows of slice 0 turned by 128. The sources sit in slices
+    1 to 7, each with at least two neighbours homed on an odd window of slice 0, and
+    no window takes more than four of them.
+    """
+    rng = np.random.default_rng(seed)
+    everything = np.arange(1 << 21, dtype=np.int64)
+    x, y = everything & 0xF, (everything >> 8) & 0x3
+    box = everything[(x >= 1) & (x <= 14) & (y >= 1) & (y <= 2)]
+    hashes = rbb.hash11_array(box)
+    fillers = []
+    for window in range(rbb.WINDOWS // 2):
+        count = 4 if window == 0 else (5 if window % 2 else 3)
+        fillers += [int(c) for c in rng.choice(box[hashes == window], count, replace=False)]
+
+    target = np.zeros(1 << 11, dtype=bool)
+    target[1:rbb.WINDOWS // 2:2] = True
+    candidates = box[(hashes >> 8) != 0]
+    x, y, z = candidates & 0xFF, (candidates >> 8) & 0xFF, candidates >> 16
+    hot = np.zeros(len(candidates), dtype=np.int64)
+    for dx, dy, dz in rbb.OFFSETS:
+        nz = z + dz
+        made = (nz >= 0) & (nz <= 31)
+        neighbour = np.where(made, (nz << 16) | ((y + dy) << 8) | (x + dx), 0)
+        hot += made & target[rbb.hash11_array(neighbour)]
+
+    homes = {}
+    per_slice = [0] * rbb.SLICES
+    cap = -(-sources // (rbb.SLICES - 1))
+    taken = set(fillers)
+    chosen = []
+    for coord in rng.permutation(candidates[hot >= 2]).tolist():
+        h = rbb.hash11(coord)
+        if homes.get(h, 0) == rbb.SLOTS or per_slice[h >> 8] == cap or coord in taken:
+            continue
+        homes[h] = homes.get(h, 0) + 1
+        per_slice[h >> 8] += 1
+        chosen.append(coord)
+        if len(chosen) == sources:
+            break
+    first = rng.permutation(fillers + chosen).tolist()
+    return first, [c ^ TWIN_MOVE for c in first]
+
+
 def half_walls():
     """64 x 1 x 32 and 1 x 64 x 32 walls, each of which puts exactly 256 voxels in each slice."""
     return (workloads.raster([rbb.pack(x, 128, z) for x in range(96, 160) for z in range(32)]),
@@ -185,6 +243,7 @@ def random_tiles(count=6):
 def catalogue():
     first, second = back_to_back_tiles()
     wall_xz, wall_yz = half_walls()
+    twin_a, twin_b = window_twins()
     return random_tiles() | {
         "workload": workloads.coords("lidar_a"),
         "lowhit": workloads.coords("scattered_580_54"),
@@ -204,6 +263,8 @@ def catalogue():
         "middle": middle_tile(),
         "shared_first": first,
         "shared_second": second,
+        "full_windows_a": twin_a,
+        "full_windows_b": twin_b,
     }
 
 
@@ -247,6 +308,24 @@ def overflow_bits_decide(tile):
             and without_bits.queries_per_cycle < 0.97 * queue_model.REQUIRED_QPC)
 
 
+def twins_match(a, b):
+    """The twin tiles: one rulebook and the same reads per query, the windows of slice 0 turned by 128, and
+    that probe engine reading more windows than any generator walks entries."""
+    if len(a.voxels) != len(b.voxels):
+        return False
+    same_queries = all((qa.out_index == qb.out_index).all() and (qa.made == qb.made).all()
+                       and (qa.owner == qb.owner).all() and (qa.hit == qb.hit).all()
+                       and (qa.windows == qb.windows).all() for qa, qb in zip(a.queries, b.queries))
+    turned = all(a.table[s][w] == [(c ^ TWIN_MOVE, i) for c, i in b.table[s][w ^ 0x80]]
+                 for s in range(rbb.SLICES) for w in range(rbb.WINDOWS))
+    layout = (all(len(a.table[0][w]) == rbb.SLOTS for w in range(rbb.WINDOWS // 2))
+              and [w for w in range(rbb.WINDOWS) if a.overflow_bits[0][w]] == list(range(1, rbb.WINDOWS // 2, 2))
+              and not any(any(bits) for bits in a.overflow_bits[1:]))
+    reads = a.windows["reads"]
+    busiest = reads.index(max(reads)) == 0 and max(reads) > rbb.OFFSET_COUNT * max(len(l) for l in a.lists)
+    return a.pairs == b.pairs and same_queries and turned and layout and busiest
+
+
 def check_plan(tiles):
     """Each tile must show what the test plan uses it for."""
     rules = {
@@ -268,6 +347,7 @@ def check_plan(tiles):
                                and owner_offset_peak(t) > 800 and not any(t.overflow_bits[0])),
         "shared_first": lambda t: half_peak(t) > 512,
         "shared_second": lambda t: half_peak(t) > 512,
+        "full_windows_a": lambda t: twins_match(t, tiles["full_windows_b"]),
     }
     failures = [name for name, rule in rules.items() if not rule(tiles[name])]
 
@@ -300,7 +380,9 @@ SLICE_CASES = {
 }
 
 WINDOW_SLICE = 0
+DENSE_SLICE = 0
 PREFIX_QUERIES = 64
+WALK_OFFSETS = 4
 
 
 def window_table(passed, slice_number=WINDOW_SLICE):
@@ -357,13 +439,15 @@ def slice_case(tile, slice_number):
 def window_case(passed):
     """The window table of one parity, with its misses sent one an offset, offsets 0 to 25 in turn.
 
-    Only the start of the generator stream is listed, because the testbench holds the
-    generator by its credits in this run.
+    The generator stream is listed through offset 3 and a little beyond, which takes the
+    walk over all 1,024 entries of the list at offset 0. The window run holds the
+    generator by its credits, and the walk run lets it run that far.
     """
     voxels, misses = window_table(passed)
     tile = rbb.build_tile(voxels)
     case = slice_case(tile, WINDOW_SLICE)
-    case["generator"] = case["generator"][:PREFIX_QUERIES]
+    walk = [entry for entry in case["generator"] if entry[0] < WALK_OFFSETS]
+    case["generator"] = case["generator"][:len(walk) + PREFIX_QUERIES]
     case["complete"] = False
     case["received"] = []
     for window, coord in enumerate(misses):
@@ -373,13 +457,78 @@ def window_case(passed):
     return tile, case
 
 
+def pair_tile(seed=47, pairs=2016, repeats=64):
+    """Random voxels over the whole coordinate range, each with its +x neighbour, and some repeats.
+
+    A slice lists about 500 of them, so windows fill up to all four slots, and every
+    listed voxel is the neighbour of another at offset 0 or 17.
+    """
+    rng = np.random.default_rng(seed)
+    left = set()
+    while len(left) < pairs:
+        coord = rbb.pack(*(int(v) for v in rng.integers(0, [255, 256, 32])))
+        if not {coord - 1, coord, coord + 1} & left:
+            left.add(coord)
+    coords = rng.permutation(sorted(left) + [c + 1 for c in sorted(left)]).tolist()
+    for position in sorted(rng.choice(len(coords), repeats, replace=False).tolist(), reverse=True):
+        coords.insert(position + 1, coords[int(rng.integers(0, position + 1))])
+    return coords
+
+
+def dense_case(slice_number=DENSE_SLICE):
+    """One slice of the pair tile with one query for each listed voxel, the first that hits it."""
+    tile = rbb.build_tile(pair_tile())
+    case = slice_case(tile, slice_number)
+    case["generator"] = case["generator"][:PREFIX_QUERIES]
+    case["complete"] = False
+    hit = set()
+    received = []
+    for entry in case["received"]:
+        if entry[4] and entry[5] not in hit:
+            hit.add(entry[5])
+            received.append(entry)
+    case["received"] = received
+    return tile, case
+
+
+def stream_case(slice_number=DENSE_SLICE, seed=53):
+    """One voxel homed on each window of one slice, in window order, so that no two inserts meet."""
+    rng = np.random.default_rng(seed)
+    everything = np.arange(1 << 21, dtype=np.int64)
+    hashes = rbb.hash11_array(everything)
+    voxels = [int(rng.choice(everything[hashes == (slice_number << 8 | w)])) for w in range(rbb.WINDOWS)]
+    tile = rbb.build_tile(voxels)
+    case = slice_case(tile, slice_number)
+    case["generator"] = case["generator"][:PREFIX_QUERIES]
+    case["complete"] = False
+    return tile, case
+
+
 def slice_cases(tiles):
     cases = {name: slice_case(tiles[tile_name], slice_number)
              for name, (tile_name, slice_number) in SLICE_CASES.items()}
     window_tiles = {}
     for name, passed in (("windows_even", 0), ("windows_odd", 1)):
         window_tiles[name], cases[name] = window_case(passed)
+    window_tiles["slice_dense"], cases["slice_dense"] = dense_case()
+    window_tiles["slice_stream"], cases["slice_stream"] = stream_case()
     return cases, window_tiles
+
+
+def slot_bits(tile, case, slice_number=DENSE_SLICE):
+    """For each slot, the key and index bits that hit entries in it show both as 0 and as 1."""
+    hit = {entry[5] for entry in case["received"] if entry[4]}
+    seen = []
+    for slot in range(rbb.SLOTS):
+        ones = zeros = 0
+        for window in range(rbb.WINDOWS):
+            slots = tile.table[slice_number][window]
+            if len(slots) > slot and slots[slot][1] in hit:
+                word = slots[slot][0] << 12 | slots[slot][1]
+                ones |= word
+                zeros |= ~word
+        seen.append(ones & zeros & ((1 << 33) - 1))
+    return seen
 
 
 def check_slice_plan(cases, window_tiles):
@@ -409,6 +558,23 @@ def check_slice_plan(cases, window_tiles):
         misses = not any(entry[4] for entry in case["received"])
         if not (layout and misses and reads == [2 if w % 2 == passed else 1 for w in range(rbb.WINDOWS)]):
             failures.append(name)
+        walked = [entry for entry in case["generator"] if entry[0] == 0 and entry[1] != rbb.SLICES]
+        if len(walked) <= 3 * rbb.LIST_ENTRIES // 4 or case["complete"]:
+            failures.append(f"{name} walk")
+
+    # dense: every bit of every slot's key and index met at 0 and at 1 by a hit, and repeats
+    case = cases["slice_dense"]
+    listed = sorted(index for _, index in window_tiles["slice_dense"].lists[DENSE_SLICE])
+    if not (all(bits == (1 << 33) - 1 for bits in slot_bits(window_tiles["slice_dense"], case))
+            and case["duplicates"] > 0 and sorted(entry[5] for entry in case["received"]) == listed):
+        failures.append("slice_dense")
+
+    # stream: one insert per window, each reading one window, no two in a row to one window
+    tile = window_tiles["slice_stream"]
+    windows = [window for _, _, window in cases["slice_stream"]["inserts"]]
+    if not (sorted(windows) == list(range(rbb.WINDOWS)) and max(tile.insert_windows) == 1
+            and all(a != b for a, b in zip(windows, windows[1:]))):
+        failures.append("slice_stream")
     return failures
 
 

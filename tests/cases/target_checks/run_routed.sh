@@ -57,7 +57,7 @@ run() {
 }
 
 slice_clock=(TARGET_SPEF=$slice_results/6_final.spef TARGET_SDC=$PWD/constraints/rbb_slice/func.sdc
-  TARGET_CORNER=slow)
+  TARGET_CORNER=slow TARGET_TAP_CELL=BUFx12f_ASAP7_75t_L)
 
 # The routed top's clock targets take the partition's clock figures from the slice's own
 # clock run (clock_good).
@@ -78,6 +78,12 @@ run lockup_cut rbb_top check_targets.tcl TARGET_ODB=$case_dir/lockup_cut.odb
 wait "$slice_clock_job" 2> /dev/null
 run top_clock_good rbb_top check_clock_targets.tcl TARGET_ODB=$top_final/6_final.odb "${top_clock[@]}"
 run pclk_spread rbb_top check_clock_targets.tcl TARGET_ODB=$case_dir/pclk_spread.odb "${top_clock[@]}"
+
+# The partition's flops 500 ps behind the top's tap buffer in the slice's report.
+sed "s/^FIGURE clock_tap_latest_slow .*/FIGURE clock_tap_latest_slow 500.0/" "$case_dir/clock_good.log" \
+  > "$case_dir/slice_late.txt"
+run slice_late rbb_top check_clock_targets.tcl TARGET_ODB=$top_final/6_final.odb \
+  "${top_clock[@]/clock_good.log/slice_late.txt}"
 wait
 
 # VERDICTS
@@ -160,6 +166,7 @@ fi
 expect top_clock_good none baseline
 passes top_clock_good clock_skew_pclk_slow
 expect pclk_spread top_clock_good clock_skew_pclk_slow
+expect slice_late top_clock_good "clock_insertion_clk_slow clock_skew_clk_slow"
 good=$(figure top_clock_good clock_skew_clk_slow)
 bad=$(figure pclk_spread clock_skew_clk_slow)
 if [ -n "$good" ] && [ "$good" = "$bad" ]; then
