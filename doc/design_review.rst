@@ -397,6 +397,101 @@ model's tile set.
        simulation to run again. Until then a mapping other than the one the
        search expects stops the tree step (FLW-823) rather than passing
        unseen.
+   * - E1
+     - Interrupt plan. ``presetn`` for its minimum 4 cycles in mid-traffic,
+       with a tile-last beat during it. The snapshot handshake stalls in
+       the reset, the first snapshot after the release holds the core's
+       values from before it, and the second one shows TILES advanced, so
+       TILE_DONE is set although the first draft of the specification said
+       such an event is lost.
+     - high
+     - The specification now says that an event from 16 ``pclk`` cycles
+       before ``presetn`` falls until its release may or may not set its
+       bit, and that an event after the release always does (sections
+       Resets and Contention).
+     - ``+test=irq_apb_reset_events`` (the beat stepped through the reset
+       window) and ``+test=irq_apb_reset``.
+   * - E2
+     - Interrupt plan. Software clears the last enabled IRQ_STATUS bit. The
+       registers take a write on the edge that raises ``pready``, so ``irq``
+       falls on the edge that completes the access, one cycle before the
+       first draft said.
+     - medium
+     - The specification gives the edge at which a write to IRQ_STATUS or
+       IRQ_ENABLE takes effect and the one at which ``irq`` follows
+       (section Interrupt).
+     - ``+test=irq_registers`` and ``+test=irq_race``, which check ``irq``
+       at the completing edge and the next.
+   * - E3
+     - Interrupt plan. A tile-last beat less than two ``pclk`` cycles before
+       ``rst_n`` falls. The core reset cuts the snapshot in flight, and no
+       later snapshot shows the old TILES, so TILE_DONE is never set, against
+       the latency of 17 ``pclk`` cycles that the first draft promised.
+     - medium
+     - The specification says that an event in the 16 ``pclk`` cycles before
+       ``rst_n`` falls may be lost with the core's state (section Resets).
+     - ``+test=irq_core_reset``.
+   * - E4
+     - Interrupt plan. Software clears STATUS.SPLIT by CLEAR and the next
+       tile splits before the following snapshot. The snapshots show 1, 0
+       unseen, then 1, so no rise is seen, the sticky bit stays set, and no
+       later split raises an interrupt either.
+     - medium
+     - The sources stay rise-detected as the plan fixes them. The
+       specification states the case and the software rule: read STATUS
+       again 24 ``pclk`` cycles after a CLEAR and treat a bit found set as a
+       new event (section Interrupt).
+     - ``+test=irq_race``. A core-side count of rises, carried in the
+       snapshot, would close the case in hardware; it is not built.
+   * - E5
+     - Interrupt plan. The four-state reset simulation builds ``rtl/`` and
+       its bench connects the top with ``.*``, so it never sees ``irq``, and
+       on the patched top it does not elaborate.
+     - medium
+     - The ECO's patch extends the four-state simulation to the patched
+       copy, with ``irq`` among the outputs that must be known after reset.
+     - The four-state simulation of the patched copy, with its self test.
+   * - E6
+     - Interrupt plan. Chain 66 grows by 45 flops and the project's own
+       checks read release 1.0's chain list and databases, so the shift
+       simulation and the other own checks would judge the wrong top.
+     - medium
+     - The ECO writes its own chain list, and the own checks take the ECO
+       top as a variant (eco/irq/checks.mk).
+     - ``make irq-scan-sim``, ``make irq-targets``, ``make
+       irq-clock-check`` and ``make irq-flat-timing`` in make signoff.
+   * - E7
+     - Interrupt plan. ``irq`` has no output delay in the top's
+       constraints, and adding it to the shared APB file breaks release
+       1.0's sign-off, which has no such port.
+     - medium
+     - constraints/rbb_top_irq holds the functional and flow constraints of
+       the ECO top: release 1.0's, with ``irq`` at 5 ns on ``pclk``.
+     - The ECO top's sign-off (``sdc``, ``constrained``, ``slack``).
+   * - E8
+     - Interrupt plan. The frozen table names only the new pin as an
+       exception, but the ECO takes out the fill cells under its new cells.
+     - medium
+     - The run record lists the fill cells taken out and put back, and the
+       sign-off's ``frozen`` check reads what it counts.
+     - The ECO top's sign-off (``frozen`` and its goals).
+   * - E9
+     - Interrupt plan. The budget paragraph names the port-register margin
+       at ``u_apb_regs/snap_core[60]``, a ``clk`` register, as the one the
+       new ``pclk`` registers could take. The margin that the ECO can really
+       touch is hold on the snapshot's gated clock (+5.9 ps at FF on the
+       ``snap_apb`` scan hops), which the new ``snap_prev`` flops share.
+     - medium
+     - The before-and-after table of the run record gives the port-register
+       clock of both clocks and hold at FF on the new flops.
+     - The ECO top's sign-off and timing report (``make irq-timing``).
+   * - E10
+     - Interrupt plan. CI checks only release 1.0's RTL, so a patch that no
+       longer applies or a broken interrupt bench would land unseen.
+     - medium
+     - CI lays the patched copy and runs the lock, design, bench, coverage
+       and mutant checks of ``rbb_top_irq``.
+     - .ci/run.
 
 R10, R12 and R13 are fixed in the interface specification (sections Offsets,
 Tile sequence and throughput, and Rulebook stream) and R11 in the slice
@@ -414,3 +509,11 @@ at SS is 53.3 ps, sign-off passes clocks and reads hold +11.3 ps at SS in
 both modes with no miss from the resets or the APB ports, and its one hold
 miss is a scan input between neighbouring crossbar registers at FF
 (-0.26 ps), which the touch-up stage mends.
+
+E1 to E10 come from a review of the interrupt plan of release 1.1 (plan,
+section Release 1.1: interrupt ECO, and the interface specification's
+additions) against the requirements, by working its reset, snapshot, pin,
+scan, clock and placement cases through the draft RTL in a bench of
+``rbb_apb_regs`` alone and through release 1.0's routed top. The placement
+room (398 free slots of a scan flop's width beside ``u_apb_regs``), the pin
+track above ``pslverr``, the clock leaves and the chain balance passed.

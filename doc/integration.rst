@@ -103,6 +103,80 @@ path delay on hold, because every minimum delay at the ports is 0.
 ``pclk`` clocks only the APB registers. With ``scan_mode`` = 1 the block
 replaces it with ``clk`` through its clock mux, so ``pclk`` need not run in test.
 
+Setup at ``rb_ready`` in sign-off and in flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup path of the block runs from ``rb_ready`` through ``u_merge``
+to the enable of the beat-1 clock gate (``u_merge/u_beat1_gate/u_icg/ENA``).
+In release 1.0 the top's sign-off, which times each partition by its Liberty
+view, reads +3.1 ps at SS, and flat timing of the same netlists (``make
+flat-timing``) reads +25.7 ps. We timed the path again in three sessions of
+our own on the release 1.0 databases:
+
+- The top with the partition's slow Liberty view, sign-off's parasitics and
+  its analysis settings (OpenROAD) reads +3.1 ps.
+- Both levels from their netlists, each partition with the slice's SPEF, as
+  flat timing reads them (OpenSTA), read +25.7 ps.
+- The same flat session with the mean clock arrival taken over the spine's
+  registers alone reads +3.1 ps.
+
+================================================ ============= =============
+SS, functional mode (ps)                         top sign-off  flat timing
+================================================ ============= =============
+registers in the mean clock arrival              15,510        49,750
+mean clock arrival, midway early and late        378.2         357.8
+reference register, late clock arrival           410.2         387.5
+``rb_ready`` input delay                         450.0         450.0
+launch at ``rb_ready``                           860.2         837.5
+port, ``input587`` and two ``u_merge`` buffers   69.3          69.4
+``u_merge`` logic, the gate's INV and NAND2      217.9         217.9
+arrival at ``ENA``                               1,147.4       1,124.8
+gate clock at ``CLK``, early, next edge          1,251.2       1,251.2
+clock uncertainty                                -30.0         -30.0
+clock reconvergence credit                       0.0           0.0
+``ICGx1`` library setup                          -70.6         -70.6
+required time                                    1,150.5       1,150.5
+slack                                            +3.1          +25.7
+================================================ ============= =============
+
+Every cell, wire and clock stage of the path agrees between the two timings
+to 0.1 ps, and so do the derates (0.95 and 1.05 on cells and nets), the
+uncertainty and the gate's setup. The whole difference lies in the launch
+reference of the input delay. The SDC counts each port budget from the
+register whose clock arrival lies nearest the mean arrival of all the
+registers that the session sees, and a setup check launches at that
+register's late arrival. In sign-off the partitions are Liberty cells, so the
+mean covers the spine's registers only, and the reference is
+``u_xbar/g_output[6].g_queue[1].g_slot[0].stored[19]``. Flat timing also sees
+the partitions' 34,144 flops and 96 SRAM clock pins. Their flops are clocked
+earlier (348.5 ps on average), so the mean falls by 20.4 ps and the reference
+becomes ``u_slice3/u_rb_store/half_rd[0][0]``, whose late arrival is 22.7 ps
+earlier.
+
+The partition's Liberty view enters no stage of the path, which stays in the
+spine. Neither its arcs nor its clock-tree figures (139.6 and 196.7 ps at SS)
+nor the derate on its instance reach it. The view matters here only because
+the flops behind it are not counted in sign-off's mean. Neither timing gives
+reconvergence credit for the trunk that the reference register and the gate
+share up to ``clock_branch_buffer_south``, counted late for the one and early
+for the other (167.3 and 144.2 ps).
+
+For the chip this means:
+
+- The port budgets count from the mean arrival at the spine's registers,
+  378.2 / 286.3 / 234.9 ps at SS / TT / FF (top sign-off), which is the
+  arrival that the chip's registers at the boundary should match. The mean
+  over all of the block's registers, partitions included, is 357.8 ps at SS
+  and 225.7 ps at FF (flat timing) and is not the reference of the budgets.
+- The setup margin at ``rb_ready`` is sign-off's +3.1 ps. The +25.7 ps of flat
+  timing comes from its earlier reference and is no extra margin.
+- Flat timing shifts every path from or to a port timed on ``clk`` by the
+  move of its reference (22.7 ps on late arrivals and 18.2 ps on early ones
+  at SS), so its port figures cannot be compared one to one with sign-off's.
+  The ``pclk`` ports and the paths between registers carry no such shift.
+
+We compared this path at SS in the functional mode only.
+
 Resets
 ------
 
@@ -230,9 +304,8 @@ outside it.
 ==================================== ============ ================================================
 figure                               limit        measured
 ==================================== ============ ================================================
-power, bench workload at TT          --           380.8 mW (top sign-off, release 1.0;
-                                                  367.4 mW of it in the SRAM models in the
-                                                  closure run at a1d2db9, same total; estimate)
+power at TT, functional mode         --           380.8 mW (top sign-off, release 1.0,
+                                                  estimate; split below)
 current per rail at 0.70 V           --           about 0.55 A, about 12 mA per bump
                                                   (from the power above, estimate)
 static drop, partitions              1.5%         0.50% VDD, 0.47% VSS (slice sign-off,
@@ -244,6 +317,43 @@ static drop, top level               1.5%         1.23% VDD, 1.32% VSS (top sign
 The top's drop is set by each partition's current entering at the middle of its
 0.12 um M5 strap pins, and by the way from there to the nearest bumps; the bump
 rows over the partitions' middles shorten the second.
+
+The 380.8 mW is not one simulation. The top's power check computes its own
+cells on the bench workload (``+test=workload``, one lidar tile of 4,096
+voxels, 19,730 cycles) and counts each of the eight partitions as a macro with
+the total of the slice's own sign-off, 45.93 mW, which comes from the slice
+bench (``+test=traffic``, 3,896 cycles). Both are at TT in the functional
+mode, on the final netlists with extracted parasitics. The split below takes
+each part from a figure of the two sign-off reports of release 1.0 (make
+signoff on a clean clone of ``64ed41d``).
+
+============================== ======= =================================================
+part                           mW      report figures
+============================== ======= =================================================
+SRAMs, 96 fakeram macros       271.3   8 x 33.91, the slice's ``macro_power_mw``
+                                       (estimate)
+partition logic, 8 copies      96.1    8 x 12.02, the slice's ``power_mw`` less its
+                                       ``macro_power_mw`` (clock tree 8 x 3.54,
+                                       registers 8 x 5.55, combinational 8 x 2.93)
+top logic                      8.5     the top's ``sequential_power_mw`` (4.07) and
+                                       ``combinational_power_mw`` (4.46)
+top clock                      4.9     the top's ``clock_power_mw`` (H-tree, the
+                                       spine's clock trees and clock gates)
+total                          380.8   the top's ``power_mw``, whose
+                                       ``macro_power_mw`` of 367.4 is the eight
+                                       partitions (8 x 45.93)
+============================== ======= =================================================
+
+- The two partition rows are derived, eight times the slice's figures on the
+  slice bench, whose activity is not the top's workload. The partitions' power
+  on the top's workload was not measured.
+- The SRAM row hardly depends on the workload. The fakeram Liberty views charge
+  1.345 pJ on each clock edge whatever ``ce_in`` does, and the SRAM clocks are
+  not gated, so every macro reads 2.82 mW, idle banks included. That is more
+  than the 2 mW per active macro of the IR budget. The power of the real
+  macros is not known until their views replace the fakeram models.
+- Activity comes from simulations without cell delays, so glitch power is left
+  out at both levels.
 
 Hand-off views
 --------------

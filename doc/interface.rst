@@ -37,6 +37,7 @@ port               dir   clock   use
 ``prdata[31:0]``   out   pclk    APB read data
 ``pready``         out   pclk    APB ready
 ``pslverr``        out   pclk    APB error
+``irq``            out   pclk    interrupt request, a level (added in release 1.1)
 ``scan_en``        in    clk     scan shift enable, 0 in functional mode
 ``scan_mode``      in    --      test mode, 0 in functional mode
 ``scan_in[67:0]``  in    clk     scan chain inputs
@@ -250,6 +251,11 @@ address name         type reset        content
                                        list, [14:12] its slice (lowest on a tie)
 0x024   PAIRS        RO   0            pairs sent for the last tile
 0x028   SCRATCH      RW   0            free for software
+0x02C   IRQ_STATUS   W1C  0            [0] SPLIT, [1] OVERFLOW, [2] LONG,
+                                       [3] TILE_DONE; write 1 to clear
+                                       (added in release 1.1)
+0x030   IRQ_ENABLE   RW   0            the same bits; 1 lets the source drive
+                                       ``irq`` (added in release 1.1)
 ======= ============ ==== ============ ==============================================
 
 Core values (STATUS bits other than VALID and CORE_RESET, and 0x00C to 0x024)
@@ -264,6 +270,44 @@ voxel until its tile-last beat has been transferred.
 
 A CLEAR write is passed to the core by a handshake and acts there within 8
 ``pclk`` cycles. An event in the same cycle as its clear sets the bit again.
+
+Interrupt
+---------
+
+The interrupt was added in release 1.1. Its sources are found by comparing each
+core snapshot with the one before it, in the ``pclk`` domain:
+
+=========== ==== ==============================================================
+source      bit  set when a snapshot shows
+=========== ==== ==============================================================
+SPLIT       0    STATUS.SPLIT at 1 where the snapshot before showed 0
+OVERFLOW    1    STATUS.OVERFLOW at 1 where the snapshot before showed 0
+LONG        2    STATUS.LONG at 1 where the snapshot before showed 0
+TILE_DONE   3    TILES different from the snapshot before
+=========== ==== ==============================================================
+
+A source sets its IRQ_STATUS bit on the rising ``pclk`` edge after the one
+that takes the snapshot, whether or not it is enabled. The bit stays set until
+software writes 1 to it at 0x02C, and a 0 written leaves it as it is. ``irq`` is
+a register on ``pclk``, the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is
+1, one ``pclk`` cycle after IRQ_STATUS and IRQ_ENABLE have those values. A core
+event that a snapshot can see (a tile-last beat, a sticky bit rising) therefore
+reaches IRQ_STATUS within 17 ``pclk`` cycles and ``irq`` within 18, unless a
+reset intervenes (section Resets).
+
+A write to IRQ_STATUS or IRQ_ENABLE takes effect on the rising ``pclk`` edge
+that raises ``pready``, at the end of the setup phase, and ``irq`` follows on
+the next edge, the one that completes the access. Clearing the last enabled bit
+therefore takes ``irq`` to 0 on the edge that completes the write.
+
+Several tiles completed between two snapshots set TILE_DONE once. A sticky bit
+that software clears by CLEAR and that the core sets again before the next
+snapshot shows no rise, so it raises nothing, and the bit then stays 1 in
+STATUS, so later events of that source raise nothing either. Software that
+clears a sticky bit by CLEAR therefore reads STATUS again 24 ``pclk`` cycles
+after the CLEAR completes, and treats the bit found set as a new event. Bits
+[31:4] of both registers read 0 and ignore writes. Both registers and ``irq`` work as usual while
+STATUS.CORE_RESET reads 1 or VALID reads 0.
 
 Resets
 ------
@@ -282,12 +326,16 @@ reset            minimum length  effect
                                  cycles. The next voxel starts a tile at index 0.
                                  The APB side sees STATUS.CORE_RESET = 1 and VALID
                                  = 0 until the first snapshot after the release.
+                                 IRQ_STATUS, IRQ_ENABLE and ``irq`` keep their
+                                 values (release 1.1).
 ``presetn``      4 ``pclk``      The APB registers return to their reset values.
                  cycles          ``pready`` is 0 from the third rising ``pclk`` edge
                                  after ``presetn`` falls, and no access completes,
                                  until the release. The core is not affected. VALID
                                  is 0 until the first snapshot, at most 16 ``pclk``
-                                 cycles after the release.
+                                 cycles after the release. IRQ_STATUS and
+                                 IRQ_ENABLE are 0, and ``irq`` is 0 from the same
+                                 edge as ``pready`` (release 1.1).
 ================ =============== ======================================================
 
 STATUS.CORE_RESET rises within 4 ``pclk`` cycles after ``rst_n`` falls, since the
@@ -295,7 +343,19 @@ core's reset crosses to ``pclk`` through a synchroniser. While it reads 1, or
 before the first snapshot, the core registers read 0, STATUS reads
 {CORE_RESET, VALID = 0, 0...}, and a CLEAR write completes with ``pslverr`` = 1
 and no effect. A CLEAR that completes before CORE_RESET rises is lost with the
-core's state. ID and SCRATCH work normally.
+core's state. ID, SCRATCH, IRQ_STATUS and IRQ_ENABLE work normally.
+
+No interrupt source is set while STATUS.CORE_RESET reads 1, nor by the first
+snapshot after either reset, since that snapshot has no valid one before it
+(release 1.1). A core event in the 16 ``pclk`` cycles before ``rst_n`` falls may
+be lost with the core's state. Across ``presetn`` the snapshot handshake stalls,
+and the first snapshot after the release may hold the core's values from up to
+16 ``pclk`` cycles before ``presetn`` fell: a core event from then until the
+release may or may not set its bit, once the second snapshot after the release
+arrives. An event after the release sets its bit as in normal operation. The first access after either
+release, even in the first ``pclk`` cycle that ``pready`` may rise, reads and
+writes IRQ_STATUS and IRQ_ENABLE as in normal operation: after ``presetn`` both
+read 0, after ``rst_n`` they hold what they held before the core reset.
 
 Snapshots and CLEAR writes cross by four-phase request and acknowledge
 handshakes. A reset of either side during a handshake leaves no lasting
@@ -324,4 +384,15 @@ a slow ``rb_ready``              every stage stalls in turn; nothing is lost
 an APB access in core reset      see Resets
 a CLEAR write during a CLEAR     ``pready`` stays 0 until the first is taken
 a handshake cut by a reset       see Resets
+an IRQ_STATUS clear and a new    the bit stays set, and ``irq`` stays 1 if it is
+event of the same source in one  enabled (release 1.1)
+cycle
+an IRQ_STATUS clear and an event the cleared bit falls and the other is set
+of another source in one cycle   (release 1.1)
+an interrupt event during a core lost, and the first snapshot after the release
+reset                            raises nothing (release 1.1)
+an interrupt event during        may or may not be raised after the release, see
+``presetn``                      Resets (release 1.1)
+an IRQ_ENABLE write and an event ``irq`` rises one cycle after both have taken
+in one cycle                     effect (release 1.1)
 ================================ ==================================================

@@ -399,10 +399,7 @@ side net, a spine tap of the same BUFx12f drives the spine sinks of its region.
 - A clock pin that the tree builder leaves open joins the net of its nearest
   neighbour of the same kind (clock gate or register) on a tap's tree, with a
   warning (FLW-849) that names it, and the tree step and global route stop if
-  one is still open. In the runs at 74c489b and 1248c5b the tree builder left
-  the same crossbar slot gate (``g_output[7].g_queue[4].g_slot[2]``) open,
-  0.4 um from another slot gate's clock pin; the cause inside the builder is
-  not known.
+  one is still open. Its cause is given below the table.
 - A register's clock pin on a tap's tree that lies more than 50 um from its
   leaf buffer (``TOP_LEAF_REACH_UM``) joins the net of its nearest neighbour
   on a tap's tree, with a warning (FLW-856). The builder's sink clusters can
@@ -440,6 +437,26 @@ The tree builder builds each listed net alone, so it does not balance a
 region's gated registers against its ungated ones. On the placed top the gated
 registers came 391 to 401 ps after the clock edge at SS and the ungated ones
 311 to 360 ps, against 412 ps for the middle of the partitions' flops.
+
+The open clock gate of FLW-849 comes from what the builder does with the gates
+it is given. It moves the driver of every listed net, so every clock gate, to
+the centre of the bounding box of that net's clock pins, and it keys a net's
+sinks by position when it clusters them. Of two gates on one tap's net that
+land on the same point, only one is clustered, and the other keeps no clock.
+The slots of a crossbar queue interleave their registers in one column, so
+their boxes can share a centre while their centroids differ. On the placement
+of the make signoff run at 74c489b, which the tree runs up to d427e48 reused,
+the registers of ``g_output[7].g_queue[4].g_slot[2]`` and
+``g_output[7].g_queue[5].g_slot[2]`` have different boxes centred on one
+point, (209.17, 51.97) um. The builder moved both gates there from centroids
+3 um apart, both clock pins came to (209.654, 52.082) um, and the gate of
+queue 4 came out open. Release 1.0's placement has no such pair (after the
+builder the nearest two gate clock pins are 0.135 um apart), and its tree step
+logged no FLW-849. The fix changes the tree, so it waits for a base release:
+the tree step legalises the gates at their centroids and holds them FIRM
+through the builder, and the step after the builder releases them. In a trial
+on both placements, up to the builder and the legalisation after it, no gate
+moved, no clock pin was left open, and the placement stayed legal.
 
 Matching the spine to the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,6 +590,38 @@ chain 65, on the same channel tap's far leaves. The margin there is 2.2 ps; the
 channel tap's far leaves still come 40 to 60 ps after the region's other
 registers, and balancing them (or a tap of their own on the clock feed along
 the middle channel) would widen it.
+
+Insertion, skew and tap spread have one measure, which ``make
+top-clock-check`` and ``make targets-top`` both apply. Each register's rising
+arrival is taken midway between its early and late arrival and counted from
+the clock edge at the ``clk`` port, driving cell included. A partition's flops
+lie at its tap's arrival plus the slice's own flop arrivals behind the top's
+tap buffer (``clock_tap_earliest`` and ``clock_tap_latest``). The late and
+early arrivals carry the SDC's 5% derates, which are timing margins and no
+part of the tree. The targets of release 1.0 took late arrivals, counted from the port
+net's first load, and the slice's flops behind its own SDC's BUFx2. They read
+453.5 ps and 82.2 ps at SS (296.8 ps and 68.9 ps at FF) against the clock
+report's 428.8 ps and 76.0 ps (281.0 ps and 63.6 ps). Both read the same
+SPEF, and a session with one corner loaded gives the same arrivals as one
+with both, so the measure alone makes the difference:
+
+============================================== ========== ======= ==========
+targets at SS on release 1.0, ``func``         insertion  skew    tap spread
+============================================== ========== ======= ==========
+late arrivals from the first load (as run)     453.5 ps   82.2 ps 4.1 ps
+late arrivals from the clock edge at the port  462.7 ps   82.2 ps 4.1 ps
+midway between early and late                  428.8 ps   75.3 ps 3.6 ps
+slice flops behind the tap buffer              428.8 ps   76.0 ps 3.6 ps
+============================================== ========== ======= ==========
+
+The last row is the clock report's, and the targets give it now. The targets
+count flops only, while the report also counts the lockup latch ahead of the
+core's registers (``scan_lockup_in_66``, 370.0 ps), which moves neither
+figure. The targets judge the functional mode and the clock report both
+modes (438.6 ps and 85.8 ps in ``shift`` at SS). Flat timing reads every
+slice flop itself, midway too, and puts the partitions' flops about 16 ps
+earlier than tap and slice figures do (336.9 against 352.8 ps at SS), so its
+skew is 91.8 ps at SS.
 
 Floorplan
 ---------
@@ -804,6 +853,76 @@ figure                              planned    measured               source
 ``ROB_DEPTH``                       32         48                     First synthesis, section Slice
 =================================== ========== ====================== ==============================
 
+Release 1.1: interrupt ECO
+--------------------------
+
+Release 1.0 is frozen: its RTL stays as it is, and ``make`` still rebuilds its
+databases. Release 1.1 adds the ``irq`` output and the IRQ_STATUS and
+IRQ_ENABLE registers of the interface specification (sections Ports, APB
+registers, Interrupt) as a functional ECO on release 1.0's routed top. No
+partition changes, so ``rbb_slice`` keeps its GDS, views and sign-off.
+
+RTL change. The change is a patch in eco/irq/ that make applies to a copy of
+the RTL and the bench under build/. Only ``rbb_apb_regs`` and the port list of
+``rbb_top`` change. The snapshot register gains a second word, ``snap_prev``
+(TILES and the three sticky bits, 35 flops), on the same gated clock, so that
+after each capture the new snapshot and the one before stand side by side in
+the ``pclk`` domain. A flag taken at the capture (``snap_compare``, set only when
+the snapshot before was valid and the core is not in reset) lets the next
+cycle compare them and set IRQ_STATUS. IRQ_ENABLE is written like SCRATCH, and
+``irq`` is registered from the two. The ECO adds no clock-domain crossing: the
+new registers read only ``pclk`` flops and the APB inputs, and ``snap_prev``
+reads ``snap_apb``.
+
+In the release 1.0 netlist the only existing registers whose next state
+changes are ``prdata[3:0]`` (the two registers read back) and ``pslverr``
+(0x02C and 0x030 no longer answer with an error). The ECO therefore keeps
+every start cell and adds logic in front of those five D pins: a mux that
+takes the interrupt registers' value when a read of 0x02C or 0x030 completes,
+and a gate that clears the error for those addresses. In every other case the
+old D net passes unchanged. The new registers are 45 flops (35 of
+``snap_prev``, ``snap_compare``, four of IRQ_STATUS, four of IRQ_ENABLE, and
+``irq``) with about 80 gates for the compare, the decode and the muxes, and
+an output buffer for the pin.
+
+ECO flow. The patched top is synthesised with the base's synthesis script,
+and that netlist is the reference for sign-off's equivalence check. The ECO's
+logic is mapped on its own from a small module that names the existing nets it
+joins, and a scripted stage of make then works on release 1.0's routed and
+extracted top (``6_final.odb``):
+
+- adds the ``irq`` pin on the west edge on M4, on the first free track above
+  ``pslverr``, and its output buffer;
+- creates the new cells, joins them to the existing nets and moves the five D
+  pins to the new logic;
+- places only the new cells, in free sites beside ``u_apb_regs`` (the APB
+  logic lies within 1 to 117 um of the west edge and 159 to 203 um up), with
+  every start cell locked, taking out only the filler cells in the way;
+- hangs the new ``pclk`` flops on the nearest leaf nets of the APB clock's
+  tree (``pclk`` through ``rbb_clock_mux`` in ``func``, ``clk`` in ``shift``) and
+  ``snap_prev`` on the leaves of the snapshot's gated clock, with no new clock
+  buffer;
+- stitches the new flops into chain 66 between the last APB register and the
+  lockup latch that leads to the core's registers, so they shift on the same
+  clock as their neighbours. Chain 66 grows from 3,947 to 3,992 flops, 1.2%
+  longer than the shortest top chain;
+- routes only the new and changed nets, extracts, repairs hold and slew on the
+  new paths with the start cells fixed, and writes GDS and views.
+
+Budget. ``irq`` has the APB outputs' budget, 5 ns on ``pclk`` in ``func``,
+and 2 ns of the 10 ns shift cycle like every port in ``shift``. Its register
+hangs on the same leaves as ``prdata``, whose port registers are within 50 ps
+of the mean clock arrival with the least margin of 2.2 ps at
+``u_apb_regs/snap_core[60]`` (release 1.0). The ECO may not take that margin,
+nor release 1.0's setup margin at SS (+3.1 ps) or hold margin at FF (+1.2 ps).
+
+Sign-off. signoff/rbb_top_irq.toml includes the top's locked limits and power
+settings, adds the ``irq`` budget, and freezes placement, outline and pins
+against release 1.0's routed top, with the new pin as the one exception. The
+bench of the patched copy adds the interrupt tests, and ``make signoff`` runs
+the ECO after the base top's final step so that ``rbb_slice``, ``rbb_top`` and
+``rbb_top_irq`` are signed off in one run.
+
 Fixed names
 -----------
 
@@ -829,6 +948,9 @@ Fixed names
      - ``ins_`` insert, ``qo_`` query out, ``qi_`` query in, ``dr_`` drain,
        ``seq_`` sequencer, ``st_`` status, and ``ft_in``, ``ft_out``,
        ``scan_``, ``clk``, ``rst_n``
+   * - release 1.1
+     - ``irq``, ``IRQ_STATUS``, ``IRQ_ENABLE``; patch and scripts in eco/irq/,
+       sign-off configuration signoff/rbb_top_irq.toml
    * - bench figures
      - ``FIGURE tile_cycles`` (first voxel accepted to tile-last beat),
        ``FIGURE queries_per_cycle`` (26 x voxels over the cycles from the first

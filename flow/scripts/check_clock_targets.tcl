@@ -16,11 +16,14 @@ set block [ord::get_db_block]
 set level [$block getName]
 
 # CLOCK ARRIVALS
-# Latest rising arrivals with the SDC's derates, counted from each clock's net at its port,
-# so that the driving cell outside the block is left out and a partition's latency adds to
-# the top's arrival at its clock pin.
+# Rising arrivals midway between early and late, as sign-off reads the mean arrival and as the
+# top's clock report and tree step read every register. The late and early arrivals carry the
+# SDC's 5% derates, which are timing margins and no part of the tree: on the release 1.0 top
+# the latest register's late arrival lay 34 ps after its midway one. The top counts from the
+# clock edge at its port, driving cell included. A partition counts from its clk net's loads,
+# since the top's arrival at the partition's clk pin already holds the rest.
 proc arrival { pin } {
-  return [get_property $pin arrival_max_rise]
+  return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
 }
 
 # REGISTERS OF EACH CLOCK
@@ -52,7 +55,8 @@ foreach clock [all_clocks] {
     target_fail clock_skew_${name}_$corner "the clock's source $port is not a port that drives a pin"
     continue
   }
-  dict set clocks $name [dict create port $port origin [tcl::mathfunc::min {*}$loads]]
+  set origin [expr { $level == "rbb_top" ? 0.0 : [tcl::mathfunc::min {*}$loads] }]
+  dict set clocks $name [dict create port $port origin $origin]
 }
 
 set owners [dict create]
@@ -125,14 +129,15 @@ if { $level == "rbb_top" || $tap_master != "rbb_slice" } {
 }
 
 # PARTITION FIGURES
-# A partition's flops arrive at its tap plus its own tree's earliest to latest arrival, as its
-# own targets report them (TARGET_SLICE_REPORT) for the clock on its clk pin.
+# A partition's flops arrive at its tap plus its own flops' earliest to latest arrival behind
+# the top's tap buffer, as its own targets report them (TARGET_SLICE_REPORT, FIGURE
+# clock_tap_earliest and clock_tap_latest; design review C9).
 proc slice_figures { corner } {
   set figures [dict create]
   if { [info exists ::env(TARGET_SLICE_REPORT)] && [file exists $::env(TARGET_SLICE_REPORT)] } {
     set report [open $::env(TARGET_SLICE_REPORT)]
     foreach line [split [read $report] "\n"] {
-      if { [regexp "^FIGURE clock_(earliest|latest)_$corner (\\S+)\$" $line match name value] } {
+      if { [regexp "^FIGURE clock_tap_(earliest|latest)_$corner (\\S+)\$" $line match name value] } {
         dict set figures $name $value
       }
     }
@@ -183,7 +188,11 @@ dict for { clock settings } $clocks {
     set earliest ""
     set latest ""
   }
-  append detail [format " after the %s port's loads at %.1f ps" [dict get $settings port] $origin]
+  if { $level == "rbb_top" } {
+    append detail " from the clock edge at the [dict get $settings port] port"
+  } else {
+    append detail [format " after the %s port's loads at %.1f ps" [dict get $settings port] $origin]
+  }
   if { [llength $macro_pins] > 0 } {
     append detail [format ", %d macro clock pins from %.1f to %.1f ps" [llength $macro_pins] \
       [tcl::mathfunc::min {*}$macro_pins] [tcl::mathfunc::max {*}$macro_pins]]
@@ -236,16 +245,15 @@ dict for { clock settings } $clocks {
 }
 
 # FROM THE TOP'S TAP (design review C9)
-# The top's clock report and its tree's latency match place each partition's flops at the
-# arrival at its clk pin plus these two figures, and read the top's own registers midway
-# between their early and late arrivals. The figures are therefore the slice's earliest and
-# latest flop midway between early and late, counted from the clk net's loads (midway too),
-# with the top's tap buffer (TARGET_TAP_CELL) driving the pin. Counted as above instead
-# (late arrivals, behind the SDC's BUFx2), the routed slice of the make signoff run at
-# 74c489b gave 155.2 to 181.2 ps at SS, where flat timing of the top run started at d427e48
-# put its flops 126.0 to 148.9 ps behind the arrival at the slice's first clock buffer; with
-# the tap buffer and midway arrivals it gives about 134 to 157 ps. The driving cell is set
-# last, since it changes every arrival above.
+# The top's targets above, its clock report and its tree's latency match place each
+# partition's flops at the arrival at its clk pin plus these two figures. They are the
+# slice's earliest and latest flop counted as above, but with the top's tap buffer
+# (TARGET_TAP_CELL) driving the pin instead of the SDC's BUFx2. Behind the BUFx2 and with
+# late arrivals, the routed slice of the make signoff run at 74c489b gave 155.2 to 181.2 ps
+# at SS, where flat timing of the top run started at d427e48 put its flops 126.0 to 148.9 ps
+# behind the arrival at the slice's first clock buffer; with the tap buffer and midway
+# arrivals it gives about 134 to 157 ps. The driving cell is set last, since it changes every
+# arrival above.
 if { $level == "rbb_slice" } {
   if { ![info exists ::env(TARGET_TAP_CELL)] || $::env(TARGET_TAP_CELL) == "" } {
     target_fail clock_tap_figures_$corner "TARGET_TAP_CELL names no tap buffer"
@@ -253,13 +261,10 @@ if { $level == "rbb_slice" } {
     target_fail clock_tap_figures_$corner "clk reaches no register"
   } else {
     set_driving_cell -lib_cell $::env(TARGET_TAP_CELL) -pin Y [get_ports clk]
-    proc middle { pin } {
-      return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
-    }
     set loads {}
     foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend loads [middle [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        lappend loads [arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
       }
     }
     set origin [tcl::mathfunc::min {*}$loads]
@@ -269,7 +274,7 @@ if { $level == "rbb_slice" } {
       if { $master != "NULL" && [$master getType] == "BLOCK" } {
         continue
       }
-      lappend times [expr { [middle $pin] - $origin }]
+      lappend times [expr { [arrival $pin] - $origin }]
     }
     if { [llength $times] == 0 } {
       target_fail clock_tap_figures_$corner "clk reaches no flop"
