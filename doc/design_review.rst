@@ -402,15 +402,17 @@ model's tile set.
        with a tile-last beat during it. The snapshot handshake stalls in
        the reset, the first snapshot after the release holds the core's
        values from before it, and the second one shows TILES advanced, so
-       TILE_DONE is set although the first draft of the specification said
-       such an event is lost.
+       TILE_DONE is set, where the specification says that an event during
+       ``presetn`` raises no interrupt.
      - high
-     - The specification now says that an event from 16 ``pclk`` cycles
-       before ``presetn`` falls until its release may or may not set its
-       bit, and that an event after the release always does (sections
-       Resets and Contention).
-     - ``+test=irq_apb_reset_events`` (the beat stepped through the reset
-       window) and ``+test=irq_apb_reset``.
+     - Keep the specification and correct the RTL in a second patch: after
+       ``presetn`` the APB side acknowledges the request that waited through
+       the reset without taking it, so that the first snapshot is one the
+       core took after the release. The same patch closes E11. Not built
+       yet: release 1.1's first patch raises such events.
+     - ``+test=irq_apb_reset_events``, which fails on the first patch and is
+       listed in signoff/pending until the second patch lands;
+       ``+test=irq_apb_reset``.
    * - E2
      - Interrupt plan. Software clears the last enabled IRQ_STATUS bit. The
        registers take a write on the edge that raises ``pready``, so ``irq``
@@ -420,8 +422,9 @@ model's tile set.
      - The specification gives the edge at which a write to IRQ_STATUS or
        IRQ_ENABLE takes effect and the one at which ``irq`` follows
        (section Interrupt).
-     - ``+test=irq_registers`` and ``+test=irq_race``, which check ``irq``
-       at the completing edge and the next.
+     - ``+test=irq_registers`` and ``+test=irq_race``. The bench accepts
+       ``irq`` at either edge of the access, so the exact edge is not yet
+       checked, and a second register stage on ``irq`` would pass.
    * - E3
      - Interrupt plan. A tile-last beat less than two ``pclk`` cycles before
        ``rst_n`` falls. The core reset cuts the snapshot in flight, and no
@@ -492,6 +495,18 @@ model's tile set.
      - CI lays the patched copy and runs the lock, design, bench, coverage
        and mutant checks of ``rbb_top_irq``.
      - .ci/run.
+   * - E11
+     - Release 1.0, found while the interrupt tests were written. A
+       ``presetn`` longer than one snapshot handshake while the core runs.
+       The request that waited through the reset carries values from before
+       it, and reads of STATUS and the counters in the cycles until the next
+       snapshot return values older than the 16 ``pclk`` cycles that the
+       specification allows (section APB registers).
+     - medium
+     - The second patch of E1. Until it lands, the case stands as a known
+       deviation of release 1.0.
+     - No test yet: a test reads TILES in the first cycles after a long
+       ``presetn`` while tiles complete. Found by reasoning on the RTL.
 
 R10, R12 and R13 are fixed in the interface specification (sections Offsets,
 Tile sequence and throughput, and Rulebook stream) and R11 in the slice
@@ -516,4 +531,5 @@ additions) against the requirements, by working its reset, snapshot, pin,
 scan, clock and placement cases through the draft RTL in a bench of
 ``rbb_apb_regs`` alone and through release 1.0's routed top. The placement
 room (398 free slots of a scan flop's width beside ``u_apb_regs``), the pin
-track above ``pslverr``, the clock leaves and the chain balance passed.
+track above ``pslverr``, the clock leaves and the chain balance passed. E11 came
+up while the interrupt tests were written from the specification.

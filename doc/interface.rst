@@ -347,12 +347,9 @@ core's state. ID, SCRATCH, IRQ_STATUS and IRQ_ENABLE work normally.
 
 No interrupt source is set while STATUS.CORE_RESET reads 1, nor by the first
 snapshot after either reset, since that snapshot has no valid one before it
-(release 1.1). A core event in the 16 ``pclk`` cycles before ``rst_n`` falls may
-be lost with the core's state. Across ``presetn`` the snapshot handshake stalls,
-and the first snapshot after the release may hold the core's values from up to
-16 ``pclk`` cycles before ``presetn`` fell: a core event from then until the
-release may or may not set its bit, once the second snapshot after the release
-arrives. An event after the release sets its bit as in normal operation. The first access after either
+(release 1.1). A core event during ``presetn``, or before the first snapshot
+after its release, raises no interrupt, and one in the 16 ``pclk`` cycles before
+either reset falls may be lost. The first access after either
 release, even in the first ``pclk`` cycle that ``pready`` may rise, reads and
 writes IRQ_STATUS and IRQ_ENABLE as in normal operation: after ``presetn`` both
 read 0, after ``rst_n`` they hold what they held before the core reset.
@@ -389,10 +386,8 @@ event of the same source in one  enabled (release 1.1)
 cycle
 an IRQ_STATUS clear and an event the cleared bit falls and the other is set
 of another source in one cycle   (release 1.1)
-an interrupt event during a core lost, and the first snapshot after the release
-reset                            raises nothing (release 1.1)
-an interrupt event during        may or may not be raised after the release, see
-``presetn``                      Resets (release 1.1)
+an interrupt event during        lost, and the first snapshot after the release
+``presetn`` or a core reset      raises nothing (release 1.1)
 an IRQ_ENABLE write and an event ``irq`` rises one cycle after both have taken
 in one cycle                     effect (release 1.1)
 ================================ ==================================================

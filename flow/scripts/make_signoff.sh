@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # make signoff: both levels from RTL to GDS, then the sign-off command on each level and the
-# project's own checks on the final databases. Independent steps run side by side with their
+# project's own checks on the final databases, and release 1.1's interrupt ECO on the routed
+# top with its sign-off and checks. Independent steps run side by side with their
 # thread counts pinned; every step runs as long as what it reads was built. The summary lists
 # each step with its exit code and verdict, and the script fails when any step did.
 #
@@ -35,6 +36,8 @@ TOP_PLACE_CORES=${TOP_PLACE_CORES:-4}
 TOP_CORES=${TOP_CORES:-11}
 SLICE_SIGNOFF_JOBS=${SLICE_SIGNOFF_JOBS:-4}
 TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-12}
+IRQ_CORES=${IRQ_CORES:-4}
+IRQ_SIGNOFF_JOBS=${IRQ_SIGNOFF_JOBS:-8}
 
 # step NAME COMMAND...: runs the command with its log in $OUT/NAME.log.
 step() {
@@ -96,6 +99,11 @@ if passed slice_cts; then
     step slice_final make slice-final "${slice[@]}" &&
     step slice_views make slice-views "${slice[@]}" &&
     step targets_slice make targets-slice BUILD_DIR="$BUILD_DIR"
+  # The patched top is synthesised on the slice's final Liberty view, beside the top's tree.
+  if passed slice_views; then
+    step irq_synth make irq-synth BUILD_DIR="$BUILD_DIR" IRQ_CORES=1 &
+    irq_synth_pid=$!
+  fi
   wait $top_place_pid
 fi
 # The slice's sign-off runs beside the top's tree and route.
@@ -138,15 +146,36 @@ fi
 [ -n "${top_pid:-}" ] && wait $top_pid
 [ -n "${slice_checks_pid:-}" ] && wait $slice_checks_pid
 
-# TOP SIGN-OFF BESIDE THE TOP'S OWN CHECKS
+[ -n "${irq_synth_pid:-}" ] && wait $irq_synth_pid
+
+# TOP SIGN-OFF BESIDE THE TOP'S OWN CHECKS AND THE INTERRUPT ECO
+# The ECO starts from the routed top that top_final wrote and is signed off as rbb_top_irq
+# once its final step has run; the checks of both tops run one after the other.
 if passed top_final; then
   step signoff_top signoff run signoff/rbb_top.toml -j "$TOP_SIGNOFF_JOBS" \
     --out "$BUILD_DIR/signoff/rbb_top" "${signoff_flags[@]}" &
   signoff_pid=$!
+  if passed irq_synth; then
+    (
+      step irq_eco make irq-eco BUILD_DIR="$BUILD_DIR" IRQ_CORES="$IRQ_CORES" &&
+        step irq_timing make irq-timing BUILD_DIR="$BUILD_DIR" IRQ_CORES="$IRQ_CORES" &&
+        step irq_final make irq-final BUILD_DIR="$BUILD_DIR" IRQ_CORES="$IRQ_CORES" &&
+        step signoff_top_irq signoff run signoff/rbb_top_irq.toml -j "$IRQ_SIGNOFF_JOBS" \
+          --out "$BUILD_DIR/signoff/rbb_top_irq" "${signoff_flags[@]}"
+    ) &
+    irq_pid=$!
+  fi
   step scan_sim_top make scan-sim-top BUILD_DIR="$BUILD_DIR"
   step targets_top make targets-top BUILD_DIR="$BUILD_DIR" TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no
   step clock_targets_top make top-clock-check "${top_final_views[@]}" TOP_CORES=2
   step flat_timing make flat-timing BUILD_DIR="$BUILD_DIR"
+  [ -n "${irq_pid:-}" ] && wait $irq_pid
+  if passed irq_final; then
+    step scan_sim_top_irq make irq-scan-sim BUILD_DIR="$BUILD_DIR"
+    step targets_top_irq make irq-targets BUILD_DIR="$BUILD_DIR"
+    step clock_targets_top_irq make irq-clock-check BUILD_DIR="$BUILD_DIR"
+    step flat_timing_irq make irq-flat-timing BUILD_DIR="$BUILD_DIR"
+  fi
   wait $signoff_pid
 fi
 
@@ -154,7 +183,8 @@ fi
 failed=0
 for name in slice_place slice_cts slice_route slice_eco slice_final slice_views slice_picture top_place_early top_place \
   top_cts top_route top_eco top_final top_touchup signoff_slice scan_sim_slice targets_slice signoff_top scan_sim_top targets_top \
-  clock_targets_top flat_timing; do
+  clock_targets_top flat_timing irq_synth irq_eco irq_timing irq_final signoff_top_irq scan_sim_top_irq targets_top_irq \
+  clock_targets_top_irq flat_timing_irq; do
   if ! passed $name; then
     [ -f "$OUT/$name.status" ] || echo "$name not run: a step it needs failed" >> "$SUMMARY"
     failed=1

@@ -43,6 +43,9 @@ module rbb_xcheck_tb;
   logic         scan_mode = 1'b0;
   logic [67:0]  scan_in   = '0;
   logic [67:0]  scan_out;
+`ifdef RBB_IRQ
+  logic         irq;
+`endif
 
   rbb_top dut (.*);
 
@@ -102,6 +105,12 @@ module rbb_xcheck_tb;
       if (psel && penable && pready === 1'b1 && $isunknown(prdata))
         fail($sformatf("prdata is %h on a completed read", prdata));
     end
+`ifdef RBB_IRQ
+    if (presetn === 1'b0 && apb_edges_in_reset >= 3 && irq !== 1'b0)
+      fail($sformatf("irq is %b in APB reset", irq));
+    if (apb_released && $isunknown(irq))
+      fail($sformatf("irq is %b", irq));
+`endif
   end
 
   // RULEBOOK BEATS
@@ -137,6 +146,23 @@ module rbb_xcheck_tb;
     @(negedge pclk);
     psel    = 1'b0;
     penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge pclk);
+    paddr   = address;
+    pwdata  = data;
+    pwrite  = 1'b1;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    while (pready !== 1'b1)
+      @(negedge pclk);
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
   endtask
 
   task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input logic error_value);
@@ -199,6 +225,19 @@ module rbb_xcheck_tb;
     // TILES follows within 16 pclk cycles of the tile-last beat.
     repeat (20) @(negedge pclk);
     apb_expect(12'h00c, 32'd1, 1'b0);
+
+`ifdef RBB_IRQ
+    // TILE_DONE, enabled and then cleared, takes irq through both levels
+    apb_expect(12'h02c, 32'h8, 1'b0);
+    apb_write(12'h030, 32'h8);
+    repeat (2) @(negedge pclk);
+    if (irq !== 1'b1)
+      fail($sformatf("irq is %b with TILE_DONE set and enabled", irq));
+    apb_write(12'h02c, 32'h8);
+    repeat (2) @(negedge pclk);
+    if (irq !== 1'b0)
+      fail($sformatf("irq is %b after TILE_DONE is cleared", irq));
+`endif
 
     repeat (200) @(negedge clk);
     $display("tile of one voxel: %0d beats", beats);

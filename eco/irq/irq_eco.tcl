@@ -1,0 +1,611 @@
+# INTERRUPT ECO ON THE ROUTED TOP
+# Starts from release 1.0's routed top (6_0_base.odb, a copy of its 6_final.odb), adds the cells
+# of eco/irq/rbb_irq_eco.sv as mapped by eco/irq/map_eco.ys, places only them, clocks and
+# stitches the new flops, and routes the nets that changed. Writes 5_eco_routed.odb; the
+# extraction and the repairs follow in sessions of their own (extract_parasitics drops the
+# router's patches from the database).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_base.odb 6_0_base.sdc
+package require json
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The global router follows every change from here, so that only the changed nets get new
+# global routes.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# BASE REGISTERS AND NETS
+# A register goes by its RTL name: the instance name without escapes and the flop-type suffix.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^([^$]+)\$_[A-Z0-9_]+$} [string map {\\ ""} [$inst getName]] -> name] } {
+    dict set registers $name $inst
+  }
+}
+
+proc base_register { name } {
+  if { ![dict exists $::registers $name] } {
+    utl::error FLW 1101 "ECO: the base has no register $name."
+  }
+  return [dict get $::registers $name]
+}
+
+proc pin_net { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 1102 "ECO: [$inst getName]/$pin is not connected."
+  }
+  return $net
+}
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# An input port's net after the port and hold buffers in front of the logic, so that the new
+# logic sees the same input delay as the base's.
+proc input_net { port } {
+  set bterm [$::block findBTerm $port]
+  if { $bterm == "NULL" } {
+    utl::error FLW 1103 "ECO: the base has no port $port."
+  }
+  set net [$bterm getNet]
+  while { 1 } {
+    set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else continue }]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[output_iterm $inst] getNet]
+  }
+  return $net
+}
+
+proc find_net { name } {
+  set net [$::block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 1104 "ECO: the base has no net $name."
+  }
+  return $net
+}
+
+# Each input of rbb_irq_eco, bit by bit, as a net of the base.
+proc base_input { port bit } {
+  switch -- $port {
+    preset_n { return [find_net apb_rst_n] }
+    paddr { return [input_net "paddr\[$bit\]"] }
+    pwdata { return [input_net "pwdata\[$bit\]"] }
+    psel - penable - pwrite { return [input_net $port] }
+    pready_n { return [pin_net [base_register u_apb_regs/pready] QN] }
+    snap_capture { return [find_net u_apb_regs/snap_capture] }
+    snap_valid_n { return [pin_net [base_register u_apb_regs/snap_valid] QN] }
+    core_reset_apb_n { return [pin_net [base_register {u_apb_regs/u_sync_apb/q[2]}] QN] }
+    snap_apb_n {
+      set index [expr { $bit < 3 ? $bit : $bit + 1 }]
+      return [pin_net [base_register "u_apb_regs/snap_apb\[$index\]"] QN]
+    }
+    prdata_next_base { return [pin_net [base_register "u_apb_regs/prdata\[$bit\]"] D] }
+    pslverr_next_base { return [pin_net [base_register u_apb_regs/pslverr] D] }
+  }
+  utl::error FLW 1105 "ECO: no base net for the input $port\[$bit\]."
+}
+
+# NETLIST OF THE CHANGE
+set json_file [open $::env(IRQ_ECO_NETLIST)]
+set netlist [dict get [json::json2dict [read $json_file]] modules rbb_irq_eco]
+close $json_file
+
+set nets [dict create]
+set clock_bits [dict create]
+set outputs [dict create]
+dict for {port info} [dict get $netlist ports] {
+  set bits [dict get $info bits]
+  for { set i 0 } { $i < [llength $bits] } { incr i } {
+    set bit [lindex $bits $i]
+    if { $port in {pclk snap_clk} } {
+      dict set clock_bits $bit $port
+    } elseif { [dict get $info direction] == "input" } {
+      dict set nets $bit [base_input $port $i]
+    } else {
+      set net [odb::dbNet_create $block "u_apb_regs/irq_eco_${port}_$i"]
+      dict set nets $bit $net
+      dict set outputs $port $i $net
+    }
+  }
+}
+
+proc eco_net { bit } {
+  if { ![dict exists $::nets $bit] } {
+    if { $bit in {0 1} } {
+      utl::error FLW 1106 "ECO: the mapped change has a constant input; map it again with tie cells."
+    }
+    dict set ::nets $bit [odb::dbNet_create $::block "u_apb_regs/irq_eco_net_$bit"]
+  }
+  return [dict get $::nets $bit]
+}
+
+# Flops become the base's scan flop, named as the patched RTL's synthesis names them.
+set scan_flop [$db findMaster $::env(IRQ_SCAN_FLOP)]
+set new_cells {}
+set new_flops {}
+dict for {name cell} [dict get $netlist cells] {
+  set type [dict get $cell type]
+  set flop [string match "DFFHQN*" $type]
+  set master [expr { $flop ? $scan_flop : [$db findMaster $type] }]
+  if { $master == "NULL" } {
+    utl::error FLW 1107 "ECO: no master $type."
+  }
+  set inst_name "u_apb_regs/[string map {[ \\[ ] \\]} [string trimleft $name \\]]"
+  if { ![string match {$*} $name] && !$flop } {
+    set inst_name "u_apb_regs/irq_eco_[string trimleft $name \\]"
+  } elseif { [string match {$*} $name] } {
+    set inst_name "u_apb_regs/irq_eco_[llength $new_cells]"
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  lappend new_cells $inst
+  if { $flop } {
+    lappend new_flops $inst
+  }
+  dict for {pin bits} [dict get $cell connections] {
+    set bit [lindex $bits 0]
+    if { [dict exists $clock_bits $bit] } {
+      dict set flop_clock $inst [dict get $clock_bits $bit]
+      continue
+    }
+    [$inst findITerm $pin] connect [eco_net $bit]
+  }
+}
+utl::info FLW 1108 "ECO: [llength $new_cells] cells, [llength $new_flops] of them flops."
+
+# D PINS AND THE PIN
+# The five registers whose next state changes take it from the new logic; their old D nets
+# stay as the new logic's inputs.
+for { set i 0 } { $i < 4 } { incr i } {
+  set iterm [[base_register "u_apb_regs/prdata\[$i\]"] findITerm D]
+  $iterm disconnect
+  $iterm connect [dict get $outputs prdata_next $i]
+}
+set iterm [[base_register u_apb_regs/pslverr] findITerm D]
+$iterm disconnect
+$iterm connect [dict get $outputs pslverr_next 0]
+
+set port_net [odb::dbNet_create $block irq]
+set bterm [odb::dbBTerm_create $port_net irq]
+$bterm setIoType OUTPUT
+$bterm setSigType SIGNAL
+set buffer [odb::dbInst_create $block [$db findMaster $::env(IRQ_PORT_BUFFER)] irq_output_buffer]
+[$buffer findITerm A] connect [dict get $outputs irq 0]
+[$buffer findITerm Y] connect $port_net
+lappend new_cells $buffer
+
+# The pin takes the next free place above pslverr's, at the APB pins' own spacing, on the same
+# layer and edge.
+set reference [lindex [[$block findBTerm pslverr] getBPins] 0]
+set reference_box [lindex [$reference getBoxes] 0]
+set layer [$reference_box getTechLayer]
+set below [lindex [[lindex [[$block findBTerm pready] getBPins] 0] getBoxes] 0]
+set spacing [expr { [$reference_box yMin] - [$below yMin] }]
+set height [expr { [$reference_box yMax] - [$reference_box yMin] }]
+proc pin_place_taken { layer x y height spacing } {
+  foreach other [$::block getBTerms] {
+    foreach bpin [$other getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [$box getTechLayer] == $layer && [$box xMin] == $x
+             && [$box yMin] < $y + $height + $spacing / 2 && [$box yMax] > $y - $spacing / 2 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set y [expr { [$reference_box yMin] + $spacing }]
+while { [pin_place_taken $layer [$reference_box xMin] $y $height $spacing] } {
+  incr y $spacing
+}
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer [$reference_box xMin] $y [$reference_box xMax] [expr { $y + $height }]
+$bpin setPlacementStatus [$reference getPlacementStatus]
+utl::info FLW 1109 "ECO: pin irq on [$layer getName] at ([expr { [$reference_box xMin] / double($dbu) }], [expr { $y / double($dbu) }]) um."
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed cells and pins it joins, repeated until the
+# cells that join only new ones have a place too; the placer then legalises only new cells.
+proc net_points { net skip } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $skip || ![$inst isPlaced] } {
+      continue
+    }
+    lappend points [$inst getLocation]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [$box xMin] [$box yMin]]
+  }
+  return $points
+}
+
+set unplaced $new_cells
+for { set round 0 } { [llength $unplaced] > 0 && $round < 10 } { incr round } {
+  set still {}
+  foreach inst $unplaced {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      if { [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      lappend points {*}[net_points $net $inst]
+    }
+    if { [llength $points] == 0 } {
+      lappend still $inst
+      continue
+    }
+    set x [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $still
+}
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 1110 "ECO: [llength $unplaced] new cells have no placed neighbour."
+}
+
+# Fillers and decaps near the new cells give way; the others stay, and every start cell is locked.
+set region_margin [expr { 20 * $dbu }]
+set xs [lmap inst $new_cells { lindex [$inst getLocation] 0 }]
+set ys [lmap inst $new_cells { lindex [$inst getLocation] 1 }]
+set region [list [expr { [tcl::mathfunc::min {*}$xs] - $region_margin }] [expr { [tcl::mathfunc::min {*}$ys] - $region_margin }] \
+  [expr { [tcl::mathfunc::max {*}$xs] + $region_margin }] [expr { [tcl::mathfunc::max {*}$ys] + $region_margin }]]
+set removed_fill {}
+set locked {}
+foreach inst [$block getInsts] {
+  if { $inst in $new_cells } {
+    continue
+  }
+  set master [$inst getMaster]
+  if { [regexp {^(FILLER|DECAP)} [$master getName]] } {
+    lassign [$inst getLocation] x y
+    lassign $region x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      lappend removed_fill [list [$inst getName] [$master getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+      odb::dbInst_destroy $inst
+      continue
+    }
+  }
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 1111 "ECO: [llength $removed_fill] fill cells taken out in the new cells' region."
+
+detailed_placement
+set moved 0.0
+foreach inst $new_cells {
+  if { ![$inst isPlaced] } {
+    utl::error FLW 1112 "ECO: [$inst getName] was not placed."
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The fill that the new cells do not cover goes back as it was, and new fill closes the gaps.
+proc overlaps { box0 box1 } {
+  return [expr { [$box0 xMin] < [$box1 xMax] && [$box1 xMin] < [$box0 xMax] && [$box0 yMin] < [$box1 yMax] && [$box1 yMin] < [$box0 yMax] }]
+}
+set restored 0
+foreach fill $removed_fill {
+  lassign $fill name master_name x y orient status
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  set box [$inst getBBox]
+  set covered 0
+  foreach cell $new_cells {
+    if { [overlaps $box [$cell getBBox]] } {
+      set covered 1
+      break
+    }
+  }
+  if { $covered } {
+    odb::dbInst_destroy $inst
+  } else {
+    incr restored
+  }
+}
+
+# The placer keeps its own map of the rows from before the fill was put back, so its filler
+# step would fill over it: the gaps in the region are filled here instead, widest cell first.
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+  if { [string match *_R $name] } {
+    lappend fill_masters [$db findMaster $name]
+  }
+}
+set fill_masters [lsort -decreasing -command { apply {{a b} { expr { [$a getWidth] - [$b getWidth] }}} } $fill_masters]
+lassign $region x0 y0 x1 y1
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1 } {
+    continue
+  }
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set gap_fill 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if { [$row_box yMin] < $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set spans [lsort -integer -index 0 [expr { [dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {} }]]
+  set x [expr { max([$row_box xMin], [$row_box xMin] + (($x0 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width) }]
+  lappend spans [list [expr { min([$row_box xMax], $x1) }] [expr { min([$row_box xMax], $x1) }]]
+  foreach span $spans {
+    lassign $span start end
+    while { $x < $start } {
+      foreach master $fill_masters {
+        if { $x + [$master getWidth] <= $start } {
+          break
+        }
+      }
+      if { $x + [$master getWidth] > $start } {
+        utl::error FLW 1118 "ECO: a gap of [expr { $start - $x }] at ($x, [$row_box yMin]) takes no fill cell."
+      }
+      set fill [odb::dbInst_create $block $master "IRQ_FILL_$gap_fill"]
+      $fill setOrient [$row getOrient]
+      $fill setLocation $x [$row_box yMin]
+      $fill setPlacementStatus PLACED
+      incr gap_fill
+      incr x [$master getWidth]
+    }
+    set x [expr { max($x, $end) }]
+  }
+}
+utl::info FLW 1113 "ECO: [expr { [llength $removed_fill] - $restored }] fill cells under new cells removed, $restored put back, $gap_fill new ones in the gaps."
+
+# CLOCKS AND SCAN
+# A new flop hangs on the nearest leaf net of its family: the APB registers' leaves for pclk,
+# the snapshot's gated leaves for snap_clk. The family is read from the base's own registers.
+proc leaf_nets { pattern } {
+  set leaves {}
+  dict for {name inst} $::registers {
+    if { ![string match $pattern $name] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net != "NULL" && $net ni $leaves } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  utl::error FLW 1114 "ECO: clock net [$net getName] has no driver."
+}
+
+proc nearest { inst candidates location_proc } {
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    lassign [$location_proc $candidate] cx cy
+    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set families [dict create \
+  pclk [leaf_nets {u_apb_regs/prdata*}] \
+  snap_clk [leaf_nets {u_apb_regs/snap_apb*}]]
+foreach inst $new_flops {
+  set leaves [dict get $families [dict get $flop_clock $inst]]
+  [$inst findITerm CLK] connect [nearest $inst $leaves driver_location]
+}
+
+# The new flops join chain 66 between its last APB register and the lockup latch in front of
+# the core's registers, in the order of a nearest-neighbour walk from that register.
+proc inst_location { inst } {
+  return [$inst getLocation]
+}
+set lockup [$block findInst scan_lockup_66]
+set chain_net [pin_net $lockup D]
+set last_register [[lindex [lmap iterm [$chain_net getITerms] { if { [$iterm isOutputSignal] } { set iterm } else continue }] 0] getInst]
+set apb_flops [lmap {name inst} $registers { if { [string match u_apb_regs/* $name] && [$inst findITerm SE] != "NULL" } { set inst } else continue }]
+set order {}
+set left $new_flops
+set previous $last_register
+while { [llength $left] > 0 } {
+  set next [nearest $previous $left inst_location]
+  lappend order $next
+  set left [lsearch -all -inline -not -exact $left $next]
+  set previous $next
+}
+[$lockup findITerm D] disconnect
+set previous_net $chain_net
+foreach inst $order {
+  [$inst findITerm SI] connect $previous_net
+  [$inst findITerm SE] connect [pin_net [nearest $inst $apb_flops inst_location] SE]
+  set previous_net [pin_net $inst QN]
+}
+[$lockup findITerm D] connect $previous_net
+utl::info FLW 1115 "ECO: chain 66 takes [llength $order] flops after [$last_register getName]."
+
+# The chain list of the base, with the new flops in front of the lockup latch.
+set base_chains [open $::env(IRQ_BASE_REPORTS)/scan_chains.txt]
+set chains [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set inserted 0
+while { [gets $base_chains line] >= 0 } {
+  if { $line eq "66 scan_lockup_66" } {
+    foreach inst $order {
+      puts $chains "66 [$inst getName]"
+    }
+    set inserted 1
+  }
+  puts $chains $line
+}
+close $base_chains
+close $chains
+if { !$inserted } {
+  utl::error FLW 1119 "ECO: the base's chain list has no lockup latch scan_lockup_66."
+}
+
+# ROUTING
+# Every net with a new or moved pin loses its wire and gets a new global route; the router
+# then routes those nets and keeps every other wire.
+set changed {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $changed } {
+      lappend changed $net
+    }
+  }
+}
+foreach net [list $chain_net $port_net] {
+  if { $net ni $changed } {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set report [open $::env(REPORTS_DIR)/irq_eco_nets.txt w]
+foreach net $changed {
+  puts $report [$net getName]
+}
+close $report
+utl::info FLW 1116 "ECO: [llength $changed] nets to route."
+global_connect
+# The new nets stay off M6 and M7, which carry the clock trunk with its wider spacing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(IRQ_TOP_LAYER)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/irq_eco_congestion.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# HELD WIRES
+# The router writes back every wire it reads, and on the base top that dropped the tapers of
+# the clock trunk's non-default wires and moved every clk arrival by about 3 ps. Every other
+# net's wire is therefore detached and the net made special for the route; near the changed
+# nets its shapes stand as special wires, which the router only avoids. Afterwards each wire
+# goes back to its net unchanged.
+set dbu_margin [expr { 10 * $dbu }]
+set boxes {}
+foreach net $changed {
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+}
+set route_region [list \
+  [expr { [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $dbu_margin }] \
+  [expr { [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $dbu_margin }] \
+  [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $dbu_margin }] \
+  [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $dbu_margin }]]
+lassign $route_region rx0 ry0 rx1 ry1
+
+proc hold_shapes { net wire } {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+}
+
+set held [dict create]
+set obstacles 0
+foreach net [$block getNets] {
+  if { $net in $changed || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    continue
+  }
+  # The net's guides cover its wire.
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if { [$box xMax] >= $rx0 && [$box xMin] <= $rx1 && [$box yMax] >= $ry0 && [$box yMin] <= $ry1 } {
+      set near 1
+      break
+    }
+  }
+  if { $near || [llength [$net getGuides]] == 0 } {
+    hold_shapes $net $wire
+    incr obstacles
+  }
+  $wire detach
+  $net setSpecial
+  dict set held $net $wire
+}
+utl::info FLW 1124 "ECO: [dict size $held] wires held, $obstacles of them as obstacles near the changed nets."
+
+set route_args {}
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/irq_eco_route_drc.rpt -verbose 1 {*}$route_args
+
+dict for {net wire} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+foreach net $changed {
+  if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    utl::error FLW 1117 "ECO: [$net getName] has no wire after the route."
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_eco_routed.odb
