@@ -74,12 +74,7 @@
       "+test=reset_sweep",
       "+test=random",
       "+test=test_mode",
-      "+test=irq_sources",
-      "+test=irq_registers",
-      "+test=irq_race",
-      "+test=irq_apb_reset",
-      "+test=irq_apb_reset_events",
-      "+test=irq_core_reset"
+      "+test=irq"
     ]
   },
   "spec": "doc/interface.rst",

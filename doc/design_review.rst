@@ -405,14 +405,13 @@ model's tile set.
        TILE_DONE is set, where the specification says that an event during
        ``presetn`` raises no interrupt.
      - high
-     - Keep the specification and correct the RTL in a second patch: after
-       ``presetn`` the APB side acknowledges the request that waited through
-       the reset without taking it, so that the first snapshot is one the
-       core took after the release. The same patch closes E11. Not built
-       yet: release 1.1's first patch raises such events.
-     - ``+test=irq_apb_reset_events``, which fails on the first patch and is
-       listed in signoff/pending until the second patch lands;
-       ``+test=irq_apb_reset``.
+     - Keep the specification and correct the RTL in a second patch
+       (eco/irq/rtl_snapshot.patch): after ``presetn`` the APB side
+       acknowledges the request that waited through the reset without taking
+       it, so that the first snapshot is one the core took after the
+       release. The same patch closes E11.
+     - The interrupt run (``+test=irq``), whose presetn-events case failed
+       with 7 errors on the first patch alone and passes with the second.
    * - E2
      - Interrupt plan. Software clears the last enabled IRQ_STATUS bit. The
        registers take a write on the edge that raises ``pready``, so ``irq``
@@ -422,7 +421,7 @@ model's tile set.
      - The specification gives the edge at which a write to IRQ_STATUS or
        IRQ_ENABLE takes effect and the one at which ``irq`` follows
        (section Interrupt).
-     - ``+test=irq_registers`` and ``+test=irq_race``. The bench accepts
+     - The register and race cases of ``+test=irq``. The bench accepts
        ``irq`` at either edge of the access, so the exact edge is not yet
        checked, and a second register stage on ``irq`` would pass.
    * - E3
@@ -433,7 +432,7 @@ model's tile set.
      - medium
      - The specification says that an event in the 16 ``pclk`` cycles before
        ``rst_n`` falls may be lost with the core's state (section Resets).
-     - ``+test=irq_core_reset``.
+     - The core-reset case of ``+test=irq``.
    * - E4
      - Interrupt plan. Software clears STATUS.SPLIT by CLEAR and the next
        tile splits before the following snapshot. The snapshots show 1, 0
@@ -444,8 +443,10 @@ model's tile set.
        specification states the case and the software rule: read STATUS
        again 24 ``pclk`` cycles after a CLEAR and treat a bit found set as a
        new event (section Interrupt).
-     - ``+test=irq_race``. A core-side count of rises, carried in the
-       snapshot, would close the case in hardware; it is not built.
+     - Not tested: the case hangs on snapshot times that the ports do not
+       show, and the bench treats such bits as not determinable. A core-side
+       count of rises, carried in the snapshot, would close the case in
+       hardware; it is not built.
    * - E5
      - Interrupt plan. The four-state reset simulation builds ``rtl/`` and
        its bench connects the top with ``.*``, so it never sees ``irq``, and
@@ -503,10 +504,11 @@ model's tile set.
        snapshot return values older than the 16 ``pclk`` cycles that the
        specification allows (section APB registers).
      - medium
-     - The second patch of E1. Until it lands, the case stands as a known
-       deviation of release 1.0.
-     - No test yet: a test reads TILES in the first cycles after a long
-       ``presetn`` while tiles complete. Found by reasoning on the RTL.
+     - The second patch of E1, in release 1.1. Release 1.0 keeps the
+       deviation.
+     - No test of its own yet (one would read TILES in the first cycles
+       after a long ``presetn`` while tiles complete). Found by reasoning on
+       the RTL.
 
 R10, R12 and R13 are fixed in the interface specification (sections Offsets,
 Tile sequence and throughput, and Rulebook stream) and R11 in the slice

@@ -357,6 +357,10 @@ read 0, after ``rst_n`` they hold what they held before the core reset.
 Snapshots and CLEAR writes cross by four-phase request and acknowledge
 handshakes. A reset of either side during a handshake leaves no lasting
 effect: the side that comes out of reset waits for the other to return to idle.
+After ``presetn`` the APB side acknowledges the snapshot request that waited
+through the reset without taking it, since that snapshot may be older than the
+reset, so the first snapshot after the release is one that the core took after
+it (release 1.1).
 A CLEAR cut by a core reset is lost, since the core's state is lost anyway. A
 CLEAR cut by ``presetn`` may or may not act.
 

@@ -862,66 +862,85 @@ IRQ_ENABLE registers of the interface specification (sections Ports, APB
 registers, Interrupt) as a functional ECO on release 1.0's routed top. No
 partition changes, so ``rbb_slice`` keeps its GDS, views and sign-off.
 
-RTL change. The change is a patch in eco/irq/ that make applies to a copy of
-the RTL and the bench under build/. Only ``rbb_apb_regs`` and the port list of
-``rbb_top`` change. The snapshot register gains a second word, ``snap_prev``
-(TILES and the three sticky bits, 35 flops), on the same gated clock, so that
-after each capture the new snapshot and the one before stand side by side in
-the ``pclk`` domain. A flag taken at the capture (``snap_compare``, set only when
-the snapshot before was valid and the core is not in reset) lets the next
-cycle compare them and set IRQ_STATUS. IRQ_ENABLE is written like SCRATCH, and
-``irq`` is registered from the two. The ECO adds no clock-domain crossing: the
-new registers read only ``pclk`` flops and the APB inputs, and ``snap_prev``
-reads ``snap_apb``.
+RTL change. The change is two patches in eco/irq/ that make applies to a copy
+of the RTL and the bench under build/eco/irq. Only ``rbb_apb_regs`` and the
+port list of ``rbb_top`` change.
 
-In the release 1.0 netlist the only existing registers whose next state
-changes are ``prdata[3:0]`` (the two registers read back) and ``pslverr``
-(0x02C and 0x030 no longer answer with an error). The ECO therefore keeps
-every start cell and adds logic in front of those five D pins: a mux that
-takes the interrupt registers' value when a read of 0x02C or 0x030 completes,
-and a gate that clears the error for those addresses. In every other case the
-old D net passes unchanged. The new registers are 45 flops (35 of
-``snap_prev``, ``snap_compare``, four of IRQ_STATUS, four of IRQ_ENABLE, and
-``irq``) with about 80 gates for the compare, the decode and the muxes, and
-an output buffer for the pin.
+- rtl.patch, the interrupt. The snapshot register gains a second word,
+  ``snap_prev`` (TILES and the three sticky bits, 35 flops), on the same gated
+  clock, so that after each capture the new snapshot and the one before stand
+  side by side in the ``pclk`` domain. A flag taken at the capture
+  (``snap_compare``, set only when the snapshot before was valid and the core
+  is not in reset) lets the next cycle compare them and set IRQ_STATUS.
+  IRQ_ENABLE is written like SCRATCH, and ``irq`` is registered from the two.
+- rtl_snapshot.patch, a fix that the interrupt tests called for (design
+  review, E1 and E11). The snapshot request that waited through ``presetn``
+  carries values from before the reset, so the APB side now acknowledges it
+  without taking it (``snap_discard``). The first snapshot after the release
+  is then one the core took after it.
+
+The ECO adds no clock-domain crossing: the new registers read only ``pclk``
+flops and the APB inputs, and ``snap_prev`` reads ``snap_apb``.
+
+In the release 1.0 netlist the existing registers whose next state changes
+are ``prdata[3:0]`` (the two registers read back), ``pslverr`` (0x02C and
+0x030 no longer answer with an error), ``snap_valid`` and
+``core_reset_seen`` (held on the discarded request), and the snapshot's clock
+gate takes a new enable. The ECO keeps every start cell and adds logic in
+front of those pins: a mux that takes the interrupt registers' value when a
+read of 0x02C or 0x030 completes, a gate that clears the error for those
+addresses, holds for the two status flops, and an AND on the gate's enable.
+In every other case the old net passes unchanged. The change is written as a
+small module between the existing nets (eco/irq/rbb_irq_eco.sv), mapped on
+its own to RVT cells: 46 flops (35 of ``snap_prev``, ``snap_compare``,
+``snap_discard``, four of IRQ_STATUS, four of IRQ_ENABLE, and ``irq``) and 157
+gates, with an output buffer for the pin.
 
 ECO flow. The patched top is synthesised with the base's synthesis script,
-and that netlist is the reference for sign-off's equivalence check. The ECO's
-logic is mapped on its own from a small module that names the existing nets it
-joins, and a scripted stage of make then works on release 1.0's routed and
-extracted top (``6_final.odb``):
+and that netlist is the reference for sign-off's equivalence check. A scripted
+stage of make (``make irq-eco``, eco/irq/irq_eco.tcl) then works on a copy of
+release 1.0's routed and extracted top (``6_final.odb``):
 
-- adds the ``irq`` pin on the west edge on M4, on the first free track above
+- adds the ``irq`` pin on the west edge on M4, at the APB pins' spacing above
   ``pslverr``, and its output buffer;
-- creates the new cells, joins them to the existing nets and moves the five D
-  pins to the new logic;
-- places only the new cells, in free sites beside ``u_apb_regs`` (the APB
-  logic lies within 1 to 117 um of the west edge and 159 to 203 um up), with
-  every start cell locked, taking out only the filler cells in the way;
-- hangs the new ``pclk`` flops on the nearest leaf nets of the APB clock's
-  tree (``pclk`` through ``rbb_clock_mux`` in ``func``, ``clk`` in ``shift``) and
-  ``snap_prev`` on the leaves of the snapshot's gated clock, with no new clock
-  buffer;
+- creates the new cells, joins them to the existing nets and moves the
+  changed pins to the new logic;
+- places only the new cells, in free sites beside ``u_apb_regs``, with every
+  start cell locked, taking out only the fill cells under them and putting
+  the rest of the fill back as it was;
+- hangs the new ``pclk`` flops on the nearest leaf nets of the APB registers'
+  tree (``pclk`` through ``rbb_clock_mux`` in ``func``, ``clk`` in ``shift``)
+  and ``snap_prev`` on the leaves of the snapshot's gated clock, with no new
+  clock buffer;
 - stitches the new flops into chain 66 between the last APB register and the
   lockup latch that leads to the core's registers, so they shift on the same
-  clock as their neighbours. Chain 66 grows from 3,947 to 3,992 flops, 1.2%
+  clock as their neighbours. Chain 66 grows from 3,947 to 3,993 flops, 1.2%
   longer than the shortest top chain;
-- routes only the new and changed nets, extracts, repairs hold and slew on the
-  new paths with the start cells fixed, and writes GDS and views.
+- routes only the changed nets, on M2 to M5, with every other wire held: each
+  other net's wire is taken off for the route and put back unchanged, and
+  near the change its shapes stand as obstacles. A plain detailed route on the
+  database rewrote every wire it read, which dropped the tapers of the clock
+  trunk's non-default wires and moved every ``clk`` arrival by about 3 ps.
+
+``make irq-timing`` extracts the result and times the whole top and every
+endpoint of the change, and ``make irq-final`` runs the flow's fill, final
+report and GDS steps on it.
 
 Budget. ``irq`` has the APB outputs' budget, 5 ns on ``pclk`` in ``func``,
-and 2 ns of the 10 ns shift cycle like every port in ``shift``. Its register
-hangs on the same leaves as ``prdata``, whose port registers are within 50 ps
-of the mean clock arrival with the least margin of 2.2 ps at
-``u_apb_regs/snap_core[60]`` (release 1.0). The ECO may not take that margin,
-nor release 1.0's setup margin at SS (+3.1 ps) or hold margin at FF (+1.2 ps).
+and 2 ns of the 10 ns shift cycle like every port in ``shift``
+(constraints/rbb_top_irq). Its register hangs on the APB leaves, whose port
+registers lie within 5 ps of their mean against 500 ps. The margins that the
+ECO must keep are release 1.0's setup at SS (+3.1 ps), hold at FF (+1.2 ps),
+the ``clk`` port registers' clock (47.8 of 50 ps, at
+``u_apb_regs/snap_core[60]``, a ``clk`` register beside the new ones) and hold
+on the snapshot's gated clock, which ``snap_prev`` shares.
 
 Sign-off. signoff/rbb_top_irq.toml includes the top's locked limits and power
 settings, adds the ``irq`` budget, and freezes placement, outline and pins
 against release 1.0's routed top, with the new pin as the one exception. The
-bench of the patched copy adds the interrupt tests, and ``make signoff`` runs
-the ECO after the base top's final step so that ``rbb_slice``, ``rbb_top`` and
-``rbb_top_irq`` are signed off in one run.
+bench of the patched copy adds the interrupt run, and ``make signoff`` runs
+the ECO after the base top's final step so that ``rbb_slice``, ``rbb_top``
+and ``rbb_top_irq`` are signed off in one run.
 
 Fixed names
 -----------

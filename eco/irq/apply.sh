@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Lays the release 1.1 sources in DEST: copies of rtl/ and tb/ with eco/irq/rtl.patch and
-# tb.patch applied. A file is replaced only when its content changes, so that the flow, which
+# Lays the release 1.1 sources in DEST: copies of rtl/ and tb/ with the patches of eco/irq
+# applied. A file is replaced only when its content changes, so that the flow, which
 # goes by dates, synthesises again only after a real change.
 #
 #   eco/irq/apply.sh DEST
@@ -10,10 +10,9 @@ dest=$1
 stage=$(mktemp -d)
 trap 'rm -rf "$stage"' EXIT
 cp -r rtl tb "$stage"/
-for part in rtl tb; do
-  if [ -s "eco/irq/$part.patch" ]; then
-    patch -d "$stage" -p1 --quiet --no-backup-if-mismatch --forward < "eco/irq/$part.patch"
-  fi
+# The interrupt (rtl.patch), then the snapshot fix (rtl_snapshot.patch), then the bench.
+for patch_file in eco/irq/rtl.patch eco/irq/rtl_snapshot.patch eco/irq/tb.patch; do
+  patch -d "$stage" -p1 --quiet --no-backup-if-mismatch --forward < "$patch_file"
 done
 mkdir -p "$dest"
 rsync -rc --delete "$stage"/rtl "$stage"/tb "$dest"/

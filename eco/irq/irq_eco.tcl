@@ -71,6 +71,14 @@ proc input_net { port } {
   return $net
 }
 
+proc find_inst { name } {
+  set inst [$::block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 1125 "ECO: the base has no instance $name."
+  }
+  return $inst
+}
+
 proc find_net { name } {
   set net [$::block findNet $name]
   if { $net == "NULL" } {
@@ -89,6 +97,10 @@ proc base_input { port bit } {
     pready_n { return [pin_net [base_register u_apb_regs/pready] QN] }
     snap_capture { return [find_net u_apb_regs/snap_capture] }
     snap_valid_n { return [pin_net [base_register u_apb_regs/snap_valid] QN] }
+    core_reset_seen_n { return [pin_net [base_register u_apb_regs/core_reset_seen] QN] }
+    snap_valid_next_base { return [pin_net [base_register u_apb_regs/snap_valid] D] }
+    core_reset_seen_next_base { return [pin_net [base_register u_apb_regs/core_reset_seen] D] }
+    snap_gate_enable_base { return [pin_net [find_inst u_apb_regs/u_snap_apb_gate/u_icg] ENA] }
     core_reset_apb_n { return [pin_net [base_register {u_apb_regs/u_sync_apb/q[2]}] QN] }
     snap_apb_n {
       set index [expr { $bit < 3 ? $bit : $bit + 1 }]
@@ -168,16 +180,26 @@ dict for {name cell} [dict get $netlist cells] {
 utl::info FLW 1108 "ECO: [llength $new_cells] cells, [llength $new_flops] of them flops."
 
 # D PINS AND THE PIN
-# The five registers whose next state changes take it from the new logic; their old D nets
-# stay as the new logic's inputs.
+# The registers whose next state changes (prdata[3:0], pslverr, snap_valid, core_reset_seen)
+# and the snapshot's clock gate take their input from the new logic; their old nets stay as
+# the new logic's inputs.
 for { set i 0 } { $i < 4 } { incr i } {
   set iterm [[base_register "u_apb_regs/prdata\[$i\]"] findITerm D]
   $iterm disconnect
   $iterm connect [dict get $outputs prdata_next $i]
 }
-set iterm [[base_register u_apb_regs/pslverr] findITerm D]
+foreach {register pin port} {
+  u_apb_regs/pslverr D pslverr_next
+  u_apb_regs/snap_valid D snap_valid_next
+  u_apb_regs/core_reset_seen D core_reset_seen_next
+} {
+  set iterm [[base_register $register] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [dict get $outputs $port 0]
+}
+set iterm [[find_inst u_apb_regs/u_snap_apb_gate/u_icg] findITerm ENA]
 $iterm disconnect
-$iterm connect [dict get $outputs pslverr_next 0]
+$iterm connect [dict get $outputs snap_gate_enable 0]
 
 set port_net [odb::dbNet_create $block irq]
 set bterm [odb::dbBTerm_create $port_net irq]
@@ -497,6 +519,65 @@ foreach net [list $chain_net $port_net] {
     lappend changed $net
   }
 }
+
+# A wire of another net that crosses a new cell on M1 or M2, where the fill had no pins, would
+# short a new pin, so that net is routed again as well.
+set cell_boxes [lmap inst $new_cells { $inst getBBox }]
+set low_layers {M1 M2}
+proc crosses_new_cell { wire } {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if { $layer ni $::low_layers } {
+        continue
+      }
+      set box [$shape getBox]
+      foreach cell $::cell_boxes {
+        if { [$box xMin] < [$cell xMax] && [$box xMax] > [$cell xMin] && [$box yMin] < [$cell yMax] && [$box yMax] > [$cell yMin] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set cells_x0 [tcl::mathfunc::min {*}[lmap box $cell_boxes { $box xMin }]]
+set cells_y0 [tcl::mathfunc::min {*}[lmap box $cell_boxes { $box yMin }]]
+set cells_x1 [tcl::mathfunc::max {*}[lmap box $cell_boxes { $box xMax }]]
+set cells_y1 [tcl::mathfunc::max {*}[lmap box $cell_boxes { $box yMax }]]
+set crossing 0
+foreach net [$block getNets] {
+  if { $net in $changed || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
+    continue
+  }
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if { [$box xMax] >= $cells_x0 && [$box xMin] <= $cells_x1 && [$box yMax] >= $cells_y0 && [$box yMin] <= $cells_y1 } {
+      set near 1
+      break
+    }
+  }
+  if { $near && [crosses_new_cell [$net getWire]] } {
+    lappend changed $net
+    incr crossing
+  }
+}
+utl::info FLW 1126 "ECO: $crossing nets of the base cross new cells on [join $low_layers { or }] and are routed again."
+
 foreach net $changed {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -563,6 +644,13 @@ proc hold_shapes { net wire } {
 
 set held [dict create]
 set obstacles 0
+set dont_touch_insts {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend dont_touch_insts $inst
+  }
+}
 foreach net [$block getNets] {
   if { $net in $changed || [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
     continue
@@ -584,9 +672,26 @@ foreach net [$block getNets] {
     hold_shapes $net $wire
     incr obstacles
   }
+  # The router checks every net's guides against its pins, so a held net keeps them aside.
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  # Its instance pins leave it for the route too: the router crashed writing access points
+  # back to the pins of special nets (setAccessPoint in updateDbAccessPoints). Ports stay, since
+  # the router crashed reading a port without a net.
+  set iterms [$net getITerms]
+  set dont_touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
   $wire detach
   $net setSpecial
-  dict set held $net $wire
+  dict set held $net [list $wire $guides $iterms $dont_touch]
 }
 utl::info FLW 1124 "ECO: [dict size $held] wires held, $obstacles of them as obstacles near the changed nets."
 
@@ -596,12 +701,56 @@ if { [info exists ::env(OR_SEED)] } {
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/irq_eco_route_drc.rpt -verbose 1 {*}$route_args
 
-dict for {net wire} $held {
+# A held net that the router's markers still name goes back to its own wire and is routed
+# again inside its old guides, with the others still held; two more rounds at most.
+proc restore_held { net } {
+  lassign [dict get $::held $net] wire guides iterms dont_touch
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $net setDoNotTouch $dont_touch
   $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $to_term
+  }
+  dict unset ::held $net
+}
+
+for { set round 1 } { $round <= 2 } { incr round } {
+  set report_file $::env(REPORTS_DIR)/irq_eco_route_drc.rpt
+  set marked {}
+  set file [open $report_file]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [dict exists $held $net] && $net ni $marked } {
+      lappend marked $net
+    }
+  }
+  close $file
+  if { [llength $marked] == 0 } {
+    break
+  }
+  foreach net $marked {
+    restore_held $net
+    odb::dbWire_destroy [$net getWire]
+    lappend changed $net
+  }
+  utl::info FLW 1127 "ECO: route round [expr { $round + 1 }] with [llength $marked] more nets: [lmap net $marked { $net getName }]."
+  detailed_route -output_drc $report_file -verbose 1 {*}$route_args
+}
+
+foreach net [dict keys $held] {
+  restore_held $net
+}
+foreach inst $dont_touch_insts {
+  $inst setDoNotTouch 1
 }
 foreach net $changed {
   if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {

@@ -11,14 +11,39 @@ module rbb_irq_eco (
   input  logic        pready_n,          // QN of pready
   input  logic        snap_capture,
   input  logic        snap_valid_n,      // QN of snap_valid
+  input  logic        core_reset_seen_n, // QN of core_reset_seen
   input  logic        core_reset_apb_n,  // QN of u_sync_apb/q[2]
   input  logic [34:0] snap_apb_n,        // QN of snap_apb[35:4] and snap_apb[2:0]
   input  logic [3:0]  prdata_next_base,  // release 1.0's D of prdata[3:0]
   input  logic        pslverr_next_base, // release 1.0's D of pslverr
+  input  logic        snap_valid_next_base,
+  input  logic        core_reset_seen_next_base,
+  input  logic        snap_gate_enable_base,  // release 1.0's enable of u_snap_apb_gate
   output logic [3:0]  prdata_next,
   output logic        pslverr_next,
+  output logic        snap_valid_next,
+  output logic        core_reset_seen_next,
+  output logic        snap_gate_enable,
   output logic        irq
 );
+
+  // SNAPSHOT AFTER PRESETN
+  // The first request after presetn is acknowledged and not taken: snap_valid and
+  // core_reset_seen hold, and the snapshot's clock gate stays shut.
+  logic snap_discard;
+  logic discarded;
+
+  always_ff @(posedge pclk) begin
+    if (!preset_n)
+      snap_discard <= 1'b1;
+    else if (snap_capture)
+      snap_discard <= 1'b0;
+  end
+
+  assign discarded            = snap_capture & snap_discard & core_reset_apb_n;
+  assign snap_valid_next      = discarded ? ~snap_valid_n : snap_valid_next_base;
+  assign core_reset_seen_next = discarded ? ~core_reset_seen_n : core_reset_seen_next_base;
+  assign snap_gate_enable     = snap_gate_enable_base & ~snap_discard;
 
   // SOURCES
   logic [34:0] snap_prev;
@@ -64,7 +89,7 @@ module rbb_irq_eco (
       irq_enable   <= '0;
       irq          <= 1'b0;
     end else begin
-      snap_compare <= snap_capture & ~snap_valid_n & core_reset_apb_n;
+      snap_compare <= snap_capture & ~snap_discard & ~snap_valid_n & core_reset_apb_n;
       if (complete && pwrite && enable_selected)
         irq_enable <= pwdata;
       irq_status <= (irq_status & ~((complete & pwrite & status_selected) ? pwdata : 4'd0)) | irq_event;
