@@ -2,6 +2,7 @@ include flow/common.mk
 include flow/rbb_top/top.mk
 include flow/handoff.mk
 include eco/irq/irq.mk
+include eco/irq/checks.mk
 
 .PHONY: slice-synth slice-floorplan slice-place slice-picture slice-cts slice-grt slice-route slice-eco slice-final \
 	slice-views slice-route-picture ci-slice-place test-slice-checks slice-clean

@@ -133,12 +133,16 @@ top-final: top-views
 	$(MAKE) --no-print-directory top-route-picture
 
 # H-tree, insertion delay, skew and slack of a stage in one mode
-# $(1) stage, $(2) SPEF or empty for placement estimates, $(3) mode
-top_clock_report = $(call top_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_clock_report.tcl \
+# $(1) stage, $(2) SPEF or empty for placement estimates, $(3) mode, $(4) flow variant (base when
+# empty), $(5) the mode's SDC (constraints/rbb_top/MODE.sdc when empty)
+# A variant's FLOW_VARIANT follows top_orfs's own, and the later setting on make's command line wins.
+top_clock_reports = $(if $(1),$(call orfs_reports,rbb_top,$(1)),$(TOP_REPORTS))
+top_clock_report = $(call top_orfs,run $(if $(4),FLOW_VARIANT=$(4)) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_clock_report.tcl \
 		RUN_LOG_NAME_STEM=$(1)_clock_$(3) REPORT_STAGE=$(1) REPORT_SPEF=$(2) \
-		REPORT_SDC=$(PROJECT_ROOT)/constraints/rbb_top/$(3).sdc \
-		REPORT_FILE=$(TOP_REPORTS)/clock_$(1)_$(3).txt) \
-	&& test -s $(TOP_REPORTS)/clock_$(1)_$(3).txt
+		REPORT_SDC=$(or $(5),$(PROJECT_ROOT)/constraints/rbb_top/$(3).sdc) \
+		REPORT_FILE=$(call top_clock_reports,$(4))/clock_$(1)_$(3).txt) \
+	&& test -s $(call top_clock_reports,$(4))/clock_$(1)_$(3).txt
 
 top-clock-report:
 	$(call top_clock_report,6_final,$(TOP_RESULTS)/6_final.spef,func)

@@ -173,7 +173,7 @@ if passed top_final; then
   if passed irq_final; then
     step scan_sim_top_irq make irq-scan-sim BUILD_DIR="$BUILD_DIR"
     step targets_top_irq make irq-targets BUILD_DIR="$BUILD_DIR"
-    step clock_targets_top_irq make irq-clock-check BUILD_DIR="$BUILD_DIR"
+    step clock_targets_top_irq make irq-clock-check BUILD_DIR="$BUILD_DIR" TOP_CORES=2
     step flat_timing_irq make irq-flat-timing BUILD_DIR="$BUILD_DIR"
   fi
   wait $signoff_pid

@@ -4,11 +4,17 @@ cd "$(dirname "$0")/../.."
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 build=${BUILD_DIR:-$PWD/build}
-out=${FLAT_DIR:-$build/flat/final}
 modes=${FLAT_MODES:-func shift}
 corners=${FLAT_CORNERS:-slow fast}
+
+# The top's flow variant (TOP_VARIANT, base by default) gives the top's netlist and SPEF and the
+# default output folder; the slice is always the base's.
+variant=${TOP_VARIANT:-base}
+out=$build/flat/final
+[ "$variant" != base ] && out=$build/flat/$variant
+out=${FLAT_DIR:-$out}
 slice_results=$build/rbb_slice/results/asap7/rbb_slice/base
-top_results=$build/rbb_top/results/asap7/rbb_top/base
+top_results=$build/rbb_top/results/asap7/rbb_top/$variant
 
 # SESSIONS AND THREADS
 # Jobs times threads stays within the four threads that the flat run may take.
@@ -60,6 +66,20 @@ for corner in $corners; do
   libraries[$corner]=$list
 done
 
+# CONSTRAINTS
+# Each mode reads constraints/rbb_top/MODE.sdc unless TOP_SDC_FUNC or TOP_SDC_SHIFT names a
+# variant's own file for it. A variant's summary names its top and constraints in its note.
+declare -A sdc_files
+constraint_list=""
+for mode in $modes; do
+  name=TOP_SDC_${mode^^}
+  sdc_files[$mode]=${!name:-$PWD/constraints/rbb_top/$mode.sdc}
+  constraint_list+=", $mode ${sdc_files[$mode]#"$PWD"/}"
+done
+if [ "$variant" != base ] && [ -z "$FLAT_INPUT_NOTE" ]; then
+  FLAT_INPUT_NOTE="top of flow variant $variant$constraint_list"
+fi
+
 # RUNS
 mkdir -p "$out"
 run_session() {
@@ -67,7 +87,7 @@ run_session() {
   local dir=$out/$mode/$corner
   mkdir -p "$dir"
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_LIBS="${libraries[$corner]}" \
-    FLAT_SDC=$PWD/constraints/rbb_top/$mode.sdc \
+    FLAT_SDC=${sdc_files[$mode]} \
     sta -no_init -no_splash -threads "$threads" -exit flow/scripts/flat_timing.tcl > "$dir/sta.log" 2>&1
   echo "$mode $corner: exit $?, $(grep -s '^result' "$dir/summary.txt" || echo 'no result')"
 }

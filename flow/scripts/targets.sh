@@ -6,12 +6,18 @@ cd "$(dirname "$0")/../.."
 
 level=$1
 
+# The top's flow variant (TOP_VARIANT, base by default) picks its results, reports and work
+# folder; the slice is always the base's, and so is the slice report that the top reads.
+variant=base
+[ "$level" = rbb_top ] && variant=${TOP_VARIANT:-base}
+
 # The final database by default, or TARGET_STAGE in the folder TARGET_RESULTS.
 stage=${TARGET_STAGE:-6_final}
 build=${BUILD_DIR:-$PWD/build}
-results=${TARGET_RESULTS:-$build/$level/results/asap7/$level/base}
-reports=$build/$level/reports/asap7/$level/base
+results=${TARGET_RESULTS:-$build/$level/results/asap7/$level/$variant}
+reports=$build/$level/reports/asap7/$level/$variant
 work=$build/targets/$level
+[ "$variant" != base ] && work=${work}_$variant
 report=$reports/targets.txt
 slice_report=$build/rbb_slice/reports/asap7/rbb_slice/base/targets.txt
 mkdir -p "$work" "$reports"
@@ -47,12 +53,14 @@ session() {
   local name=$1
   shift
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
-    WORK_HOME="$build/$level" FLOW_VARIANT=base NUM_CORES=1 LOG_DIR="$work" \
+    WORK_HOME="$build/$level" FLOW_VARIANT="$variant" NUM_CORES=1 LOG_DIR="$work" \
     run RUN_LOG_NAME_STEM="$name" TARGET_ODB="$results/$stage.odb" "${extra[@]}" "$@" > /dev/null 2>&1
   echo $? > "$work/$name.status"
 }
 
+# A top variant with its own functional constraints names them in TOP_SDC_FUNC.
 sdc=$PWD/constraints/$level/func.sdc
+[ "$level" = rbb_top ] && sdc=${TOP_SDC_FUNC:-$sdc}
 spef=$results/$stage.spef
 rm -f "$work"/*.status "$work"/*.log
 session database RUN_SCRIPT="$PWD/flow/scripts/check_targets.tcl" TARGET_LEGAL=1 &

@@ -12,14 +12,15 @@ run_limit=1200
 
 usage() {
   cat <<EOF
-usage: $0 slice|top [options]
+usage: [TOP_VARIANT=NAME] $0 slice|top [options]
   --netlist FILE        final netlist of the level
   --chains FILE         stitcher's chain report of the level
   --slice-netlist FILE  final slice netlist, for the top
   --slice-chains FILE   stitcher's chain report of the slice, for the top
   --simulator NAME      verilator (default) or icarus (four-state, about 20 cycles a second)
   --seed N              seed of the random shift data
-  --out DIR             results folder (default build/scan/LEVEL)
+  --out DIR             results folder (default build/scan/LEVEL, or build/scan/NAME/top
+                        for the top's flow variant NAME)
   --self-test           run the check on the netlist and on bad copies made from it
 EOF
   exit 2
@@ -31,14 +32,20 @@ case $level in
   *) usage ;;
 esac
 
+# A flow variant of the top other than base (TOP_VARIANT) keeps its cell models, builds and
+# results in a folder of its own under build/scan. The slice is always the base's.
+variant=base
+[ "$level" = top ] && variant=${TOP_VARIANT:-base}
+[ "$variant" != base ] && out=$out/$variant
+
 slice_netlist=$root/build/rbb_slice/results/asap7/rbb_slice/base/6_final.v
 slice_chains=$root/build/rbb_slice/reports/asap7/rbb_slice/base/scan_chains.txt
 if [ "$level" = slice ]; then
   netlist=$slice_netlist
   chains=$slice_chains
 else
-  netlist=$root/build/rbb_top/results/asap7/rbb_top/base/6_final.v
-  chains=$root/build/rbb_top/reports/asap7/rbb_top/base/scan_chains.txt
+  netlist=$root/build/rbb_top/results/asap7/rbb_top/$variant/6_final.v
+  chains=$root/build/rbb_top/reports/asap7/rbb_top/$variant/scan_chains.txt
 fi
 simulator=verilator
 seed=1
