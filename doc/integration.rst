@@ -15,6 +15,31 @@ made them. The layout figures come from the make signoff run at commit
 ``64ed41d``, release 1.0 (make signoff run record, section Release 1.0) unless noted, and
 every figure that rests on the fakeram SRAM models is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt of the interface specification (sections
+Ports, APB registers, Interrupt) as an ECO on release 1.0's routed top. For
+the chip it changes only this:
+
+- One new output pin, ``irq``, on the west edge on M4 at y = 184.224 um, one
+  APB pin spacing above ``pslverr``. It is a level from a ``pclk`` register
+  behind one buffer, with the APB outputs' budget: 5 ns after ``pclk`` in the
+  functional mode, and 2 ns of the 10 ns cycle in shift mode like every port.
+- Two registers after SCRATCH: IRQ_STATUS at 0x02C (write 1 to clear) and
+  IRQ_ENABLE at 0x030, reset 0. Accesses to them no longer answer with
+  ``pslverr``.
+- After ``presetn`` the first snapshot comes one handshake later than in
+  release 1.0, since the request that waited through the reset is dropped.
+  VALID still rises within 16 ``pclk`` cycles of the release.
+- The partitions, the outline, every other pin and every start cell are
+  unchanged. The block's views of release 1.1 are those of the ECO top
+  (``rbb_top_irq`` in the hand-off), with the slice's views of release 1.0.
+
+The ECO's figures are in its run record (Release 1.1: interrupt ECO on the
+routed top); the figures below are release 1.0's unless a row names release
+1.1.
+
 Outline and pins
 ----------------
 
@@ -358,30 +383,47 @@ total                          380.8   the top's ``power_mw``, whose
 Hand-off views
 --------------
 
-``make handoff`` (flow/handoff.mk, flow/scripts/handoff.sh) takes both levels'
-final databases of one build and writes build/handoff with a manifest. Each
-final stage stamps its database with the commit and the state of the checkout
-(6_final.stamp), and the hand-off fails when a database has no stamp, was
-written after it, comes from another commit than the other level, or when the
-top holds another partition layout than the one handed off. It also fails on
-any missing or empty view. The SDC files are taken from the databases' commit.
+``make handoff`` (flow/handoff.mk, flow/scripts/handoff.sh) takes the final
+databases of one build and writes build/handoff with a manifest. By default it
+hands off release 1.1, which is the partition ``rbb_slice``, release 1.0's top
+``rbb_top`` and the ECO top ``rbb_top_irq`` (flow variant irq of ``rbb_top``).
+The views of ``rbb_top_irq`` describe the cell ``rbb_top`` with the ``irq``
+output. ``make handoff HANDOFF_LEVELS="rbb_slice rbb_top"`` hands off release
+1.0 alone.
 
-============== ======================================== ============================================
-view           files (LEVEL is rbb_top or rbb_slice)    content
-============== ======================================== ============================================
-GDS            LEVEL.gds                                final layout; the top with the eight
-                                                        partitions merged
-LEF            LEVEL.lef                                abstract: outline, signal pins, power pins,
-                                                        every used layer obstructed
-Liberty        LEVEL_slow.lib, _typical.lib, _fast.lib  timing model at SS, TT and FF, one openroad
-                                                        session a corner, written without driving
-                                                        cells
-early launch   LEVEL_hold.txt                           per output, how much earlier the earliest
-                                                        launch arrives than the Liberty arc (ps)
-netlist        LEVEL.v                                  final netlist after scan insertion
-SPEF           LEVEL_rcmax.spef, LEVEL_rcmin.spef       parasitics of the final layout
-SDC            sdc/func.sdc, sdc/shift.sdc              the two modes, with the files they source
-============== ======================================== ============================================
+Each final stage stamps its database with the commit and the state of the
+checkout (6_final.stamp). The hand-off fails when a database has no stamp or
+was written after it, when ``rbb_slice`` and ``rbb_top`` come from different
+commits, or when a top holds another partition layout than the one handed off.
+The ECO runs on a copy of ``rbb_top``'s final database with later scripts, so
+the commit of ``rbb_top_irq`` must descend from that of ``rbb_top``, and its
+copy of the base (6_0_base.odb) must equal ``rbb_top``'s final database. The
+hand-off also fails on any missing or empty view, on missing ECO databases
+while ``rbb_top_irq`` is asked for, and on a view of ``rbb_top_irq`` without
+the ``irq`` output. The SDC files are taken from each database's commit. In
+the file names below, LEVEL is ``rbb_slice``, ``rbb_top`` or ``rbb_top_irq``.
+
+=================== ======================================== ============================================
+view                files                                    content
+=================== ======================================== ============================================
+GDS                 LEVEL.gds                                final layout; the top with the eight
+                                                             partitions merged
+LEF                 LEVEL.lef                                abstract: outline, signal pins, power pins,
+                                                             every used layer obstructed
+Liberty             LEVEL_slow.lib, _typical.lib, _fast.lib  timing model at SS, TT and FF, one openroad
+                                                             session a corner, written without driving
+                                                             cells
+early launch        LEVEL_hold.txt                           per output, how much earlier the earliest
+                                                             launch arrives than the Liberty arc (ps)
+netlist             LEVEL.v                                  final netlist after scan insertion
+SPEF                LEVEL_rcmax.spef, LEVEL_rcmin.spef       parasitics of the final layout
+SDC                 sdc/func.sdc, sdc/shift.sdc              the two modes of ``rbb_slice`` and
+                                                             ``rbb_top``, with the files they source
+SDC of rbb_top_irq  sdc/rbb_top_irq/func.sdc,                release 1.0's functional mode with the
+                    sdc/rbb_top/shift.sdc                    ``irq`` budget, and release 1.0's shift
+                                                             mode; sdc/rbb_top also holds the files
+                                                             that both source
+=================== ======================================== ============================================
 
 - The Liberty views carry one clock-to-output arc per output, the late one.
   The early arc travels beside it in LEVEL_hold.txt, the larger figure of SS
@@ -398,7 +440,7 @@ SDC            sdc/func.sdc, sdc/shift.sdc              the two modes, with the 
 What rests on the abstract SRAMs (fakeram7_256x34 and fakeram7_256x32, 96 in
 the block):
 
-- Liberty and early-launch tables of both levels include SRAM timing from
+- Liberty and early-launch tables of every level include SRAM timing from
   typical-only views, derated 10%, and are estimates.
 - The GDS has empty fakeram cells. The chip merges the real SRAM layouts at
   assembly, and the layout is checked again then.

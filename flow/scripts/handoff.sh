@@ -8,11 +8,17 @@ build=${BUILD_DIR:-$PWD/build}
 handoff=${HANDOFF_DIR:-$build/handoff}
 out=$handoff.partial
 jobs=${HANDOFF_JOBS:-3}
-levels="rbb_slice rbb_top"
-declare -A results=(
-  [rbb_slice]=$build/rbb_slice/results/asap7/rbb_slice/base
-  [rbb_top]=$build/rbb_top/results/asap7/rbb_top/base
-)
+known_levels="rbb_slice rbb_top rbb_top_irq"
+requested=${HANDOFF_LEVELS-$known_levels}
+
+# LEVELS
+# rbb_top_irq is release 1.1's top, the interrupt ECO in flow variant irq of rbb_top.
+declare -A design=([rbb_slice]=rbb_slice [rbb_top]=rbb_top [rbb_top_irq]=rbb_top)
+declare -A variant=([rbb_slice]=base [rbb_top]=base [rbb_top_irq]=irq)
+declare -A results
+for level in $known_levels; do
+  results[$level]=$build/${design[$level]}/results/asap7/${design[$level]}/${variant[$level]}
+done
 declare -A commit tree run written origin
 
 fail() {
@@ -33,15 +39,41 @@ case $handoff in
   *) fail "HANDOFF_DIR must be a folder named handoff*, not $handoff" ;;
 esac
 
+has_level() {
+  case " $1 " in
+    *" $2 "*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+for level in $requested; do
+  has_level "$known_levels" "$level" || fail "HANDOFF_LEVELS names $level, which is none of: $known_levels"
+done
+
+# The levels are handed off in their fixed order, whatever the order in HANDOFF_LEVELS.
+levels=""
+for level in $known_levels; do
+  has_level "$requested" "$level" && levels="$levels $level"
+done
+levels=${levels# }
+has_level "$levels" rbb_slice && has_level "$levels" rbb_top ||
+  fail "HANDOFF_LEVELS must include rbb_slice and rbb_top (the ECO top is timed and checked against them), not '$requested'"
+top_levels=${levels#rbb_slice }
+
 # PROVENANCE
-# Each level's final databases carry the stamp that their final stage wrote. Both levels must
-# come from one commit, and the top must hold the partition layout that is handed off with it.
+# Each level's final databases carry the stamp that their final stage wrote. rbb_slice and
+# rbb_top must come from one commit, and every top must hold the partition layout that is
+# handed off with it.
 stamp_value() {
   sed -n "s/^$2 //p" "$1" | head -1
 }
 
 for level in $levels; do
   stamp=${results[$level]}/6_final.stamp
+  if [ ! -s "$stamp" ] && [ "$level" = rbb_top_irq ]; then
+    fail "rbb_top_irq, the ECO top, has no stamp ($stamp): run make irq-final," \
+      "or hand off release 1.0 alone with HANDOFF_LEVELS=\"rbb_slice rbb_top\""
+  fi
   [ -s "$stamp" ] || fail "$level has no stamp ($stamp): run its final stage again"
   for ext in odb v spef gds sdc; do
     database=${results[$level]}/6_final.$ext
@@ -64,24 +96,64 @@ done
 
 [ "${commit[rbb_slice]}" = "${commit[rbb_top]}" ] ||
   fail "rbb_slice comes from commit ${commit[rbb_slice]:0:7}, rbb_top from ${commit[rbb_top]:0:7}"
-partition_gds=$(stamp_value "${results[rbb_top]}/6_final.stamp" partition_gds)
+base_commit=${commit[rbb_top]}
 slice_gds=$(md5sum < "${results[rbb_slice]}/6_final.gds" | cut -d' ' -f1)
-[ "$partition_gds" = "$slice_gds" ] ||
-  fail "rbb_top holds another rbb_slice layout (${partition_gds:-none}) than the one handed off ($slice_gds)"
-commit=${commit[rbb_top]}
-step "provenance: both levels from commit ${commit:0:7}"
+for level in $top_levels; do
+  partition_gds=$(stamp_value "${results[$level]}/6_final.stamp" partition_gds)
+  [ "$partition_gds" = "$slice_gds" ] ||
+    fail "$level holds another rbb_slice layout (${partition_gds:-none}) than the one handed off ($slice_gds)"
+done
+
+# The ECO runs on a copy of rbb_top's final database (6_0_base.odb) with scripts that came
+# after it, so its stamp names a descendant of the base's commit rather than the same commit.
+# The copy must still be the base's database as handed off, from before the ECO's stamp.
+if has_level "$levels" rbb_top_irq; then
+  eco_commit=${commit[rbb_top_irq]}
+  git merge-base --is-ancestor "$base_commit" "$eco_commit" ||
+    fail "rbb_top_irq comes from commit ${eco_commit:0:7}, which does not descend from rbb_top's ${base_commit:0:7}"
+  eco_start=${results[rbb_top_irq]}/6_0_base.odb
+  [ -s "$eco_start" ] || fail "rbb_top_irq has no copy of the base it started from ($eco_start)"
+  [ "$(stat -L -c %Y "$eco_start")" -le "$(stat -L -c %Y "${results[rbb_top_irq]}/6_final.stamp")" ] ||
+    fail "rbb_top_irq: 6_0_base.odb was written after the stamp, so an ECO run has started since"
+  cmp -s "$eco_start" "${results[rbb_top]}/6_final.odb" ||
+    fail "rbb_top_irq started from another database than rbb_top's 6_final.odb"
+  step "provenance: rbb_slice and rbb_top from commit ${base_commit:0:7}, rbb_top_irq from ${eco_commit:0:7}"
+else
+  step "provenance: both levels from commit ${base_commit:0:7}"
+fi
 
 # CONSTRAINTS
-# The mode files come from the databases' commit, with the parts that they source. flow.sdc
-# holds the flow's own margins and is left out.
-for level in $levels; do
-  mkdir -p "$out/$level/sdc"
-  for file in $(git ls-tree --name-only "$commit" "constraints/$level/"); do
+# The mode files come from each level's databases' commit, with the parts that they source.
+# flow.sdc holds the flow's own margins and is left out. The ECO's func.sdc sources release
+# 1.0's from the folder beside its own, so rbb_top_irq keeps both folders under sdc/.
+copy_constraints() {
+  local level=$1 folder=$2 destination=$3 file files
+  files=$(git ls-tree --name-only "${commit[$level]}" "constraints/$folder/")
+  [ -n "$files" ] || fail "$level: constraints/$folder is not in commit ${commit[$level]:0:7}"
+  mkdir -p "$destination"
+  for file in $files; do
     [ "$(basename "$file")" = flow.sdc ] && continue
-    git show "$commit:$file" > "$out/$level/sdc/$(basename "$file")" || fail "no $file at $commit"
+    git show "${commit[$level]}:$file" > "$destination/$(basename "$file")" ||
+      fail "no $file at ${commit[$level]:0:7}"
   done
+}
+
+declare -A func_sdc=([rbb_slice]=sdc/func.sdc [rbb_top]=sdc/func.sdc [rbb_top_irq]=sdc/rbb_top_irq/func.sdc)
+declare -A shift_sdc=([rbb_slice]=sdc/shift.sdc [rbb_top]=sdc/shift.sdc [rbb_top_irq]=sdc/rbb_top/shift.sdc)
+for level in $levels; do
+  case $level in
+    rbb_top_irq)
+      copy_constraints "$level" rbb_top_irq "$out/$level/sdc/rbb_top_irq"
+      copy_constraints "$level" rbb_top "$out/$level/sdc/rbb_top"
+      ;;
+    *) copy_constraints "$level" "$level" "$out/$level/sdc" ;;
+  esac
 done
-step "constraints of commit ${commit:0:7}"
+if has_level "$levels" rbb_top_irq; then
+  step "constraints of commit ${base_commit:0:7}, rbb_top_irq's of ${eco_commit:0:7}"
+else
+  step "constraints of commit ${base_commit:0:7}"
+fi
 
 # TIMING VIEWS AND ABSTRACTS
 # One openroad session of one thread a corner, at most HANDOFF_JOBS at a time. The slice's
@@ -90,8 +162,8 @@ mkdir -p "$out/logs"
 session() {
   local level=$1 name=$2
   shift 2
-  make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
-    WORK_HOME="$build/$level" FLOW_VARIANT=base NUM_CORES=1 LOG_DIR="$out/logs" \
+  make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/flow/${design[$level]}/config.mk" \
+    WORK_HOME="$build/${design[$level]}" FLOW_VARIANT=${variant[$level]} NUM_CORES=1 LOG_DIR="$out/logs" \
     run RUN_LOG_NAME_STEM="$name" "$@" > /dev/null 2>&1
   echo $? > "$out/logs/$name.status"
 }
@@ -135,17 +207,23 @@ sessions_ok rbb_slice_views_slow rbb_slice_views_typical rbb_slice_views_fast rb
 keep_larger rbb_slice
 step "rbb_slice timing views, abstract and early launch table"
 
-for corner in slow typical fast; do
-  pool
-  session rbb_top rbb_top_views_$corner RUN_SCRIPT="$PWD/flow/scripts/handoff_views.tcl" \
-    TOP_SLICE_VIEWS="$out/rbb_slice" HANDOFF_CORNER=$corner HANDOFF_PARTITION_VIEWS="$out/rbb_slice" \
-    HANDOFF_ODB="${results[rbb_top]}/6_final.odb" HANDOFF_SPEF="${results[rbb_top]}/6_final.spef" \
-    HANDOFF_SDC="$out/rbb_top/sdc/func.sdc" HANDOFF_VIEWS="$out/rbb_top" &
+top_sessions=""
+for level in $top_levels; do
+  for corner in slow typical fast; do
+    pool
+    session "$level" ${level}_views_$corner RUN_SCRIPT="$PWD/flow/scripts/handoff_views.tcl" \
+      TOP_SLICE_VIEWS="$out/rbb_slice" HANDOFF_CORNER=$corner HANDOFF_PARTITION_VIEWS="$out/rbb_slice" \
+      HANDOFF_ODB="${results[$level]}/6_final.odb" HANDOFF_SPEF="${results[$level]}/6_final.spef" \
+      HANDOFF_SDC="$out/$level/${func_sdc[$level]}" HANDOFF_NAME=$level HANDOFF_VIEWS="$out/$level" &
+    top_sessions="$top_sessions ${level}_views_$corner"
+  done
 done
 wait
-sessions_ok rbb_top_views_slow rbb_top_views_typical rbb_top_views_fast
-keep_larger rbb_top
-step "rbb_top timing views, abstract and early launch table"
+sessions_ok $top_sessions
+for level in $top_levels; do
+  keep_larger "$level"
+done
+step "${top_levels// / and } timing views, abstract and early launch table"
 
 # LAYOUT, NETLIST AND PARASITICS
 # The kit has one set of extraction rules, so the flow's single extraction stands for both RC
@@ -160,7 +238,7 @@ step "layout, netlists and parasitics copied"
 
 # MANIFEST
 # view file, level, corner or mode, SRAM basis
-views=(
+all_views=(
   "gds rbb_slice.gds rbb_slice layout abstract"
   "lef rbb_slice.lef rbb_slice abstract none"
   "lib rbb_slice_slow.lib rbb_slice slow timing"
@@ -183,7 +261,28 @@ views=(
   "spef rbb_top_rcmin.spef rbb_top rcmin none"
   "sdc sdc/func.sdc rbb_top func none"
   "sdc sdc/shift.sdc rbb_top shift none"
+  "gds rbb_top_irq.gds rbb_top_irq layout abstract"
+  "lef rbb_top_irq.lef rbb_top_irq abstract none"
+  "lib rbb_top_irq_slow.lib rbb_top_irq slow timing"
+  "lib rbb_top_irq_typical.lib rbb_top_irq typical timing"
+  "lib rbb_top_irq_fast.lib rbb_top_irq fast timing"
+  "hold rbb_top_irq_hold.txt rbb_top_irq slow,fast timing"
+  "netlist rbb_top_irq.v rbb_top_irq -- instances"
+  "spef rbb_top_irq_rcmax.spef rbb_top_irq rcmax none"
+  "spef rbb_top_irq_rcmin.spef rbb_top_irq rcmin none"
+  "sdc ${func_sdc[rbb_top_irq]} rbb_top_irq func none"
+  "sdc ${shift_sdc[rbb_top_irq]} rbb_top_irq shift none"
 )
+views=()
+file_width=0
+level_width=0
+for entry in "${all_views[@]}"; do
+  read -r kind file level corner sram <<< "$entry"
+  has_level "$levels" "$level" || continue
+  views+=("$entry")
+  [ $(( ${#level} + ${#file} + 2 )) -gt $file_width ] && file_width=$(( ${#level} + ${#file} + 2 ))
+  [ ${#level} -gt $level_width ] && level_width=${#level}
+done
 declare -A basis=(
   [timing]="estimate: fakeram timing (typical-only Liberty, derated 10%)"
   [abstract]="estimate: fakeram abstracts, empty SRAM cells"
@@ -198,6 +297,21 @@ done
 for level in $levels; do
   [ "$(grep -vc '^#' "$out/$level/${level}_hold.txt")" -gt 400 ] || fail "$level early launch table is short"
 done
+
+# The interrupt output in every view of the ECO top that describes ports, with its clock-to-output
+# arc from pclk in each Liberty view.
+if has_level "$levels" rbb_top_irq; then
+  missing=""
+  grep -q '^ output irq;$' "$out/rbb_top_irq/rbb_top_irq.v" || missing="$missing rbb_top_irq.v"
+  grep -q '^  PIN irq$' "$out/rbb_top_irq/rbb_top_irq.lef" || missing="$missing rbb_top_irq.lef"
+  for corner in slow typical fast; do
+    library=$out/rbb_top_irq/rbb_top_irq_$corner.lib
+    irq_pin=$(sed -n '/^    pin("irq") {$/,/^    }$/p' "$library")
+    grep -q 'direction : output;' <<< "$irq_pin" && grep -q 'related_pin : "pclk";' <<< "$irq_pin" ||
+      missing="$missing $(basename "$library")"
+  done
+  [ -z "$missing" ] || fail "rbb_top_irq: no irq output in$missing"
+fi
 
 # Pins of an abstract by edge and layer, and the layers that it obstructs.
 lef_summary() {
@@ -223,17 +337,21 @@ manifest=$out/manifest.txt
 {
   echo "# Generated by flow/scripts/handoff.sh (make handoff) at commit $(git rev-parse --short HEAD), $(date -u '+%Y-%m-%d %H:%M UTC')."
   echo
-  echo "Databases of commit $commit."
+  echo "Databases of commit $base_commit."
+  if has_level "$levels" rbb_top_irq; then
+    echo "The ECO top rbb_top_irq is of commit $eco_commit, which descends from it."
+  fi
   for level in $levels; do
     echo "  $level: ${run[$level]}, stamped ${written[$level]} (${origin[$level]}), tree ${tree[$level]}"
     echo "    ${results[$level]}"
   done
   echo
-  printf '%-32s %-9s %-8s %-9s %-8s %-17s %s\n' file level view corner commit "run (stamped)" "SRAM models"
+  printf "%-${file_width}s %-${level_width}s %-8s %-9s %-8s %-17s %s\n" file level view corner commit \
+    "run (stamped)" "SRAM models"
   for entry in "${views[@]}"; do
     read -r kind file level corner sram <<< "$entry"
-    printf '%-32s %-9s %-8s %-9s %-8s %-17s %s\n' "$level/$file" "$level" "$kind" "$corner" "${commit:0:7}" \
-      "${written[$level]% UTC}" "${basis[$sram]}"
+    printf "%-${file_width}s %-${level_width}s %-8s %-9s %-8s %-17s %s\n" "$level/$file" "$level" "$kind" \
+      "$corner" "${commit[$level]:0:7}" "${written[$level]% UTC}" "${basis[$sram]}"
   done
   echo
   echo "Abstracts:"
@@ -261,7 +379,19 @@ Notes:
   estimate. The GDS has empty fakeram cells, and the slice's SPEF sees no SRAM metal. The
   abstracts obstruct every layer they use over the whole outline, so they hold no SRAM detail.
 NOTES
+  if has_level "$levels" rbb_top_irq; then
+    cat << 'NOTES'
+- rbb_top_irq is release 1.1's top: rbb_top with the interrupt output irq, made by the ECO on
+  rbb_top's final database with the same partitions. Its views describe the cell rbb_top.
+  It is timed with sdc/rbb_top_irq/func.sdc, which sources release 1.0's sdc/rbb_top/func.sdc
+  and adds the irq budget on pclk. Its shift mode is release 1.0's sdc/rbb_top/shift.sdc.
+NOTES
+  fi
 } > "$manifest"
 mv "$out" "$handoff"
 step "views checked, manifest written"
-echo "HANDOFF PASS: $handoff (commit ${commit:0:7})"
+if has_level "$levels" rbb_top_irq; then
+  echo "HANDOFF PASS: $handoff (commit ${base_commit:0:7}, rbb_top_irq ${eco_commit:0:7})"
+else
+  echo "HANDOFF PASS: $handoff (commit ${base_commit:0:7})"
+fi
