@@ -684,3 +684,52 @@ the input ``rb_ready``; flat timing of the same netlists reads +25.7 ps. The
 top alone times that input from its budget against the mean clock arrival,
 and the flat session from the clocks at both ends; the 22 ps between them was
 not analysed further.
+
+Mutants of release 1.0
+----------------------
+
+Release 1.0's sign-off left eight mutants of its draw alive. The draw depends
+only on the RTL, so the same mutants were drawn again at ``7fefc36``, where the
+benches gained a test for each (tb/rbb_bench_tests.sv, tb/rbb_slice_tb.sv,
+tests/gen_cases.py)::
+
+    signoff run signoff/rbb_top.toml   --only bench,coverage,mutants -j 4
+    signoff run signoff/rbb_slice.toml --only bench,coverage,mutants -j 4
+
+===== ======================================== =============================================================
+draw  mutant                                   test that sees it
+===== ======================================== =============================================================
+top   8, ``rbb_hash_table.sv:88``, slice 0's   ``+test=lowhit`` runs twin tiles (full_windows_a and _b) that
+      overflow bit of window 162 always set    read the same windows after a core reset and must take equal
+                                               cycles; the mutant takes 21,962 and 22,168
+slice 9, ``rbb_coord_list.sv:29``, bank 3 of   ``+test=walk``: the generator walks a full 1,024-entry list
+      the list never read                      and every query is checked against the model
+slice 20, ``rbb_hash_table.sv:113``, slot 1's  ``+test=table`` (slice_dense): windows of up to four slots,
+      z[4] read as 0                           one hit for each listed voxel, every key bit at 0 and 1
+slice 94, ``rbb_insert.sv:211``,               a level may fall only after the pulse that clears it, in
+      ``ingest_seen`` inverted                 every run
+slice 97, ``rbb_insert.sv:83``, the window     ``+test=table`` (slice_stream): 256 back-to-back inserts to
+      hazard held on any undecided insert      different windows take 510 cycles; the mutant takes 636
+slice 104, ``rbb_query_gen.sv:201``, a credit  the bench counts the generator's credits and the third pass
+      take stuck at 1                          of ``+test=traffic`` holds each owner's credits in turn
+===== ======================================== =============================================================
+
+The top's mutants are 30 of 30 and 19 of 20 in control logic (were 29 and 19),
+the slice's 30 of 30 and 19 of 20 (were 28 and 16); coverage and every bench
+run pass at both levels, and the gate-level runs pass too (top 22 of 22 in
+724 s, slice 8 of 8). The twin tiles make ``+test=lowhit`` 93,610 cycles long.
+
+The two left are equivalent under the specification, by reasoning on the RTL:
+
+- Top 103, ``rbb_hash_table.sv:38``: slice 1's clear starts at row 16 after a
+  reset instead of row 0. The sequencer sends ``seq_clear`` eight cycles after
+  its own reset, which restarts the clear from row 0, and nothing reads the
+  table before ``clear_done``. Only a few zero writes land on other rows.
+- Slice 93, ``rbb_probe.sv:181``: the probe issues while ``table_hold`` (a
+  clear or queued inserts) is set. A query never waits in the issue queue then:
+  queries start only after every insert is done, and ``seq_clear`` comes only
+  with no insert queued and no query in flight.
+
+The slice's insert-rate check reads one list entry every two cycles for
+back-to-back inserts, which the slice interface now states (section Latency
+and reset).

@@ -68,6 +68,8 @@ rbb_top             touch-up, 64ed41d       +3.2      0         +1.2            
 rbb_top             sign-off, 64ed41d       +3.1      0         +1.2             --        0         59,678 / 10,641   Release 1.0, commit 64ed41d
 both                make signoff 64ed41d    --        --        --               --        --        both PASS         Release 1.0, commit 64ed41d
 rbb_top             DRC draw, seed 2        --        --        --               --        0         312 windows       Release 1.0, commit 64ed41d
+rbb_top_irq         ECO, plain route        +2.98     0         +1.2             --        8 (M6)    +190 cells        Release 1.1: interrupt ECO
+rbb_top_irq         ECO, held wires         +2.8      0         +0.5             --        0 router  +204 cells        Release 1.1: interrupt ECO
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:
@@ -84,4 +86,8 @@ mutants, slice, with its  30 of 30, control 17 of 20                            
 own testbench                                                                   ``357e587``
 mutants, release 1.0      top 29 of 30, control 19 of 20; slice 28 of 30,       Release 1.0, commit 64ed41d
                           control 16 of 20 (survivors listed in the README)
+mutants, release 1.0 with top 30 of 30, control 19 of 20; slice 30 of 30,       make signoff run record,
+the new tests             control 19 of 20                                      Mutants of release 1.0
+mutants, release 1.1      30 of 30, control 19 of 20 (one of them hung; 103     Release 1.1: interrupt ECO
+                          survives, argued equivalent)
 ========================= ===================================================== ===============================

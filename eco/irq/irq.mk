@@ -17,7 +17,7 @@ irq_script = $(call irq_orfs,run RUN_SCRIPT=$(PROJECT_ROOT)/eco/irq/$(1) RUN_LOG
 TOP_UNITS = rbb_top rbb_ingest rbb_xbar rbb_offset_seq rbb_merge rbb_apb_regs \
 	rbb_clock_gate rbb_clock_mux rbb_reset_sync rbb_sync
 
-.PHONY: irq-source irq-synth irq-map irq-eco irq-extract irq-timing irq-final irq-clean
+.PHONY: irq-source irq-synth irq-map irq-eco irq-extract irq-timing irq-final irq-picture irq-clean
 
 irq-source:
 	eco/irq/apply.sh $(IRQ_DIR)
@@ -67,3 +67,9 @@ irq-final:
 
 irq-clean:
 	rm -rf $(IRQ_DIR) $(IRQ_RESULTS) $(IRQ_REPORTS) $(IRQ_LOGS)
+
+# The APB corner of the ECO top with its new cells highlighted (runs/rbb_top_irq_apb.png).
+irq-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(IRQ_RESULTS)/6_final.odb PICTURE_FILE=$(IRQ_REPORTS)/rbb_top_irq_apb.png \
+		$(OPENROAD_EXE) -gui -no_init -threads 1 eco/irq/irq_picture.tcl \
+	&& convert $(IRQ_REPORTS)/rbb_top_irq_apb.png -resize 1400x $(IRQ_REPORTS)/rbb_top_irq_apb.png

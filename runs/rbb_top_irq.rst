@@ -1,0 +1,170 @@
+Release 1.1: interrupt ECO on the routed top
+============================================
+
+The interrupt of release 1.1 (interface specification, section Interrupt) was
+built as an ECO on release 1.0's routed top, with both partitions' layouts and
+views as they were. The run used a copy of the release 1.0 build (``make
+signoff`` on a clean clone of ``64ed41d``), so its ``base`` top is release
+1.0's own ``6_final.odb``; the ECO's stages ran from commit ``81feeab`` with the
+working tree holding only documents::
+
+    make irq-synth      patched top, base synthesis script (the equiv reference)
+    make irq-eco        the change on a copy of 6_final.odb, up to 5_eco_routed.odb
+    make irq-timing     extraction and timing of the routed ECO
+    make irq-final      fill, final report, GDS
+    signoff run signoff/rbb_top_irq.toml -j 12
+
+On 15 cores shared with the CI run and two other jobs, the ECO took 15
+minutes, the extraction and timing 8 and the final steps 13.
+
+The change
+----------
+
+Two RTL patches make release 1.1 (eco/irq/rtl.patch, the interrupt, and
+eco/irq/rtl_snapshot.patch, which discards the snapshot request that waited
+through ``presetn``; design review, E1 and E11). In release 1.0's netlist the
+registers whose next state changes are ``prdata[3:0]``, ``pslverr``,
+``snap_valid`` and ``core_reset_seen``, and the snapshot's clock gate takes a
+new enable. The ECO keeps every start cell and puts the new logic in front of
+those pins (eco/irq/rbb_irq_eco.sv), mapped on its own to RVT cells::
+
+    [INFO FLW-1108] ECO: 203 cells, 46 of them flops.
+    [INFO FLW-1109] ECO: pin irq on M4 at (0.0, 184.224) um.
+
+The 46 flops are ``snap_prev`` (35), ``snap_compare``, ``snap_discard``,
+IRQ_STATUS (4), IRQ_ENABLE (4) and ``irq``, named as the patched synthesis
+names them. With the pin's output buffer the ECO adds 204 cells.
+
+Placement, clock and scan
+-------------------------
+
+Every start cell was locked and only the new cells were legalised. The fill
+and decap cells in a box 20 um around the new cells' first places were taken
+out for the placer and put back where no new cell stands; the gaps were filled
+again with fill cells of their own::
+
+    [INFO FLW-1111] ECO: 4639 fill cells taken out in the new cells' region.
+    max displacement           17.4 u
+    [INFO FLW-1113] ECO: 313 fill cells under new cells removed, 4326 put back, 293 new ones in the gaps.
+    [INFO FLW-1115] ECO: chain 66 takes 46 flops after u_apb_regs/snap_apb\[20\]$_DFF_P_.
+
+The new ``pclk`` flops hang on the nearest of the APB registers' eight leaf
+nets and ``snap_prev`` on the nearest leaves of the snapshot's gated clock; no
+clock buffer was added. Chain 66 runs from its last APB register through the
+46 new flops, nearest first, into the lockup latch ``scan_lockup_66``, and the
+ECO writes the top's chain list again with them (reports/.../irq/
+scan_chains.txt).
+
+Routing
+-------
+
+The nets with a new or moved pin (313) lost their wires and got new global
+routes on M2 to M5 from an incremental global route. Release 1.0's nets whose
+M1 or M2 wires cross a new cell, where the fill had no pins, were routed again
+with them (270). Every other wire was held::
+
+    [INFO FLW-1126] ECO: 270 nets of the base cross new cells on M1 or M2 and are routed again.
+    [INFO FLW-1116] ECO: 583 nets to route.
+    [INFO FLW-1124] ECO: 62102 wires held, 4882 of them as obstacles near the changed nets.
+    violations after iterations 0 to 4: 1192, 313, 225, 9, 0
+
+Holding took four tries:
+
+========= ==================================================== ==================================================
+try       what happened                                        change
+========= ==================================================== ==================================================
+1         plain detailed route on the database: 0 router       hold every other wire
+          markers, but sign-off's routing check found 8 M6
+          spacing faults between ``clock_port`` and two new
+          nets, and the router had written back every wire
+          it read. The clock trunk's non-default wires lost
+          their tapers, every ``clk`` arrival moved by about
+          3 ps (port registers 47.8 to 48.4 ps from the mean,
+          setup +3.06 to +2.98 ps at SS) and 396 nets counted
+          as rerouted
+2         each other net made special, its wire detached and   new nets kept to M2-M5; the signal range set back
+          its shapes near the change left as special wires:    to M2-M7 before the route; guides of held nets
+          the router stopped on the held nets' M6 guides       set aside and restored afterwards
+          (DRT-0155) and on their pins outside the guides
+          (DRT-0218)
+3         25 markers left (M2 shorts and end-of-line keep-     route again the base nets that cross a new cell
+          outs), where held wires ran over the new cells'      on M1 or M2
+          pins
+4         0 markers, then a crash writing access points back   instance pins of held nets disconnected for the
+          to the pins of special nets (setAccessPoint); a      route and joined again after it (ports stay, and
+          port without a net crashed the reader                dont_touch is lifted for the route only)
+========= ==================================================== ==================================================
+
+Timing
+------
+
+The flow's own timing of the routed ECO (``make irq-timing``, its extraction,
+the flow constraints with ``irq``) reads the whole top and every endpoint of
+the change (111 D and SI pins and the port)::
+
+    slow: setup WNS 2.8 ps, hold WNS 7.4 ps (whole top)
+    fast: setup WNS 170.6 ps, hold WNS 0.5 ps (whole top)
+    slow setup: worst slack of the change 4164.5 ps at u_apb_regs/prdata[1]$_SDFFE_PN0P_/D
+    fast hold: worst slack of the change 9.3 ps at u_apb_regs/snap_prev[26]$_DFF_P_/SI
+
+The change's own paths have thousands of ps of setup and 9.3 ps of hold at FF,
+so no repair was needed. The whole top's hold at FF fell from 1.2 to 0.5 ps in
+the flow's timing: the 270 base nets routed again carry other parasitics.
+
+Before and after
+----------------
+
+Release 1.0's figures are from its sign-off and own checks (make signoff run
+record, section Release 1.0); the ECO top's from ``signoff run
+signoff/rbb_top_irq.toml -j 13`` and the own checks on the same database.
+
+====================================== ========== ====================== ======================
+figure                                 limit      release 1.0            release 1.1 ECO top
+====================================== ========== ====================== ======================
+hold at FF, func / shift (sign-off)    0          +1.2 / +1.2 ps         +1.2 / +0.5 ps
+hold at SS, func / shift (sign-off)    0          +9.5 / +9.5 ps         +9.6 / +7.4 ps
+tap spread, SS / FF                    25 ps      3.6 / 2.9 ps           3.6 / 2.9 ps
+insertion, SS / FF                     600 ps     428.8 / 281.0 ps       433.1 / 284.6 ps
+skew across both levels, SS / FF       100 ps     76.0 / 63.6 ps         78.2 / 65.8 ps
+insertion / skew, shift mode, SS       600/100 ps 438.6 / 85.8 ps        444.2 / 89.3 ps
+flat timing, setup SS / hold FF        0          +25.7 / +1.2 ps        +27.8 / +1.2 ps
+flat timing, feature bus hold FF       0          +75.0 ps               +75.0 ps
+hold buffers, SLVT (targets)           10%, 35%   8.23%, 11.6%           8.21%, 11.6%
+scan chains of the top                 10%        3,946 to 3,947         3,946 to 3,993
+====================================== ========== ====================== ======================
+
+Every ``clk`` arrival of the top moved 2 to 4 ps later (the H-tree taps from
+218.3 to 220.4 ps at SS), although no clock wire was rerouted: the ECO's new
+wires beside the clock's entry on the west edge and the 270 base nets routed
+again add capacitance near the trunk. The skew across both levels took 2.2 ps
+of its margin, and shift-mode hold at FF fell from +1.2 to +0.5 ps. The
+sign-off's own timing, port-register and clock checks pass.
+
+Own checks on the ECO top
+-------------------------
+
+::
+
+    make irq-scan-sim      SCAN PASS: 68 chains, 49977 scan flops, 75882 shift cycles
+    make irq-targets       TARGETS PASSED (15,833 flops, all scan; chains 3,946 to 3,993)
+    make irq-clock-check   every CHECK passes in both modes
+    make irq-flat-timing   FLAT TIMING PASS in all four sessions
+
+Chain 66 holds 46 more inverting flops than in release 1.0, so its output is
+now the inverse of what it was; the shift simulation traces it from the
+netlist and the ECO's chain list.
+
+``make handoff`` on this build writes the ECO top as ``rbb_top_irq`` beside
+release 1.0's views and passes (integration notes, section Hand-off views):
+its LEF has ``irq`` on M4 at the west edge, and its Liberty views an ``irq``
+output with an arc from ``pclk`` (694.6 ps at SS at the largest load).
+
+Not run
+-------
+
+- ``make signoff`` from a clean clone with all three levels. The ECO ran here
+  on a copy of release 1.0's build, whose databases came from ``64ed41d``.
+- A ``--record`` run of ``signoff/rbb_top_irq.toml``, which its ``--release``
+  run needs (runs/signoff.csv has no row for it yet).
+- Fewer nets routed again: the test for base wires that cross a new cell uses
+  the whole cell, not its pins, and takes in 270 nets.

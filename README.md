@@ -16,6 +16,59 @@ H-tree in the 48 um spine.
 
 ## Status
 
+**Release 1.1** adds an interrupt (`irq`, IRQ_STATUS at 0x02C, IRQ_ENABLE at
+0x030; interface specification, section Interrupt) as a functional ECO on
+release 1.0's routed top, with the partitions frozen. Its RTL is two patches
+in `eco/irq/` on the locked RTL (the interrupt, and a fix of the snapshot that
+waited through `presetn`), and its layout is a scripted stage of make on
+release 1.0's `6_final.odb` (runs/rbb_top_irq.rst). What stands now:
+
+- The patched sources pass sign-off's bench, coverage and mutant checks
+  (`signoff run signoff/rbb_top_irq.toml --only lock,design,bench,coverage,mutants`:
+  12 runs including the interrupt run; mutants 30 of 30, control 19 of 20
+  with one of them hung, and 103 surviving as in release 1.0), and the
+  four-state reset simulation of the patched copy checks `irq`.
+- The ECO was run on a copy of the release 1.0 build (not yet inside a `make
+  signoff` from a clean clone): 204 cells added (46 flops), no start cell
+  moved or removed, 583 nets routed (313 with new or moved pins, 270 of the
+  base that crossed a new cell), every other wire held. Its sign-off and own
+  checks are in the table below.
+- Not yet done: `make signoff` from a clean clone with all three levels
+  (the script runs the ECO after the base top), its `--release` run after a
+  `--record` run for the new configuration, and `make handoff` with the ECO
+  top's views on that build.
+
+<img src="runs/rbb_top_irq_apb.png" alt="APB corner of the ECO top" width="700">
+
+The APB corner of the ECO top (west edge strip and the middle channel, 125 x
+65 um, `make irq-picture`): the 204 cells of release 1.1 highlighted among
+release 1.0's, which did not move.
+
+Release 1.1 figures, from the ECO run on the copy of the release 1.0 build
+(runs/rbb_top_irq.rst, stages at commit `81feeab`), beside release 1.0's:
+
+| figure | limit | release 1.0 | release 1.1 ECO top | run |
+|---|---|---|---|---|
+| cells added / moved / removed | only what the change needs | -- | 204 / 0 / 0 (46 flops, 157 gates, the pin's buffer) | sign-off `frozen` |
+| nets routed again | only what the change needs | -- | 583 (313 with new or moved pins, 270 whose M1/M2 wires crossed a new cell) | ECO log |
+| setup at SS, sign-off | 0 | +3.1 ps | see the run record (sign-off `slack` passes) | sign-off of the ECO top |
+| hold at FF, sign-off, func / shift | 0 | +1.2 / +1.2 ps | +1.2 / +0.5 ps | same |
+| port registers against the mean, `clk`, SS | 50 ps | 47.8 ps | sign-off `clocks` passes | same |
+| change's own paths, setup SS / hold FF | 0 | -- | +4,164.5 / +9.3 ps | `make irq-timing` |
+| H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps | 3.6 / 2.9 ps | `make irq-clock-check` |
+| insertion, SS / FF (shift SS) | 600 ps | 428.8 / 281.0 (438.6) ps | 433.1 / 284.6 (444.2) ps | same |
+| flop skew across both levels, SS / FF (shift SS) | 100 ps | 76.0 / 63.6 (85.8) ps | 78.2 / 65.8 (89.3) ps | same |
+| flat timing, setup SS / hold FF / feature bus hold | 0 | +25.7 / +1.2 / +75.0 ps | +27.8 / +1.2 / +75.0 ps | `make irq-flat-timing` |
+| own targets (hold buffers, SLVT, chains) | 10%, 35%, within 10% | 8.23%, 11.6%, 3,946-3,947 | 8.21%, 11.6%, 3,946-3,993 | `make irq-targets` |
+| scan shift simulation | pass | 68 chains, 49,931 flops | 68 chains, 49,977 flops | `make irq-scan-sim` |
+| hand-off views | HANDOFF PASS | HANDOFF PASS | HANDOFF PASS (`rbb_top_irq`, LEF with `irq`, Liberty with an arc from `pclk`) | `make handoff` on this build |
+
+The ECO moved every `clk` arrival of the top by about 2 to 4 ps (taps
+220.4 against 218.3 ps at SS): the new wires beside the clock's entry at the
+west edge and the base nets routed again add capacitance near the trunk. The
+margins above are still met, but the ECO took 2.2 ps of the skew margin and
+0.7 ps of shift-mode hold at FF.
+
 **Release 1.0** is the `make signoff` run on a clean clone of commit
 `64ed41d` (empty HOME, the locked limits beside it, an empty pending list,
 each level's sign-off with `--release`), followed by `make handoff`. The
@@ -49,6 +102,7 @@ abstract fakeram SRAM models and is an estimate.
 | tile cycles and queries per cycle, goals of the specification | at most 24,000, at least 6.0 | 20,879 (worst tile), 6.38 (low-hit tile) | same, `goals` |
 | line and branch coverage, top / slice | 90% | 100% / 100% lines; 100% / 99.5% branches | sign-off of each level, release 1.0 |
 | mutants caught, top / slice | 85% of 30 (26) | 29 of 30 / 28 of 30; control 19 of 20 / 16 of 20 | same |
+| mutants caught with the tests added after release 1.0, top / slice | 85% of 30 (26) | 30 of 30 / 30 of 30; control 19 of 20 / 19 of 20 (the two left argued equivalent) | `signoff run --only bench,coverage,mutants` of each level at `7fefc36`, same draw |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks, `--release`) | release 1.0 |
 | slice die area | at most 14,211 um2 | 14,210 um2 | same |
 | slice setup / hold | 0 | +48.9 ps at SS / +3.6 ps at FF | same |
@@ -57,7 +111,7 @@ abstract fakeram SRAM models and is an estimate.
 | slice IR drop, sign-off | 1.5% | 0.50% / 0.47% | same |
 | slice utilisation, aspect | 54%, about 2:1 | 56.9% (targets), 57.6% routed (sign-off), 2.0 | same |
 | slice SLVT share, hold-buffer area | 35%, 10% | 18.8%, 5.80% | `make targets-slice`, same |
-| slice clock skew SS / FF | -- | 26.0 / 24.3 ps | same |
+| slice clock skew SS / FF | -- | 22.9 / 22.0 ps (midway arrivals, as the clock report reads them; 26.0 / 24.3 ps late) | `make targets-slice` on release 1.0's slice at `48e2ee6` |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks, `--release`) | release 1.0 |
 | top die area | at most 149,613 um2 | 149,613 um2 | same |
 | top H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps routed | `make top-clock-check`, release 1.0 |
@@ -108,9 +162,11 @@ Open, and weak points found by measurement or reasoning:
   registers). Balancing that channel tap's tree, or giving the west edge
   strip a tap of its own on the clock feed, would widen the last margin;
   neither is done.
-- The top's worst setup path reads +3.1 ps in the top's sign-off (partition
-  from its Liberty view) and +25.7 ps in flat timing of the same netlists;
-  the difference was not analysed.
+- The top's worst setup path reads +3.1 ps in the top's sign-off and +25.7
+  ps in flat timing of the same netlists. The path is the same to 0.1 ps in
+  both; only the input delay's reference register differs, since flat timing
+  also counts the partitions' earlier flops in the mean clock arrival
+  (integration notes, section Setup at `rb_ready`). The margin is sign-off's.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
   command's sample), and passes there; a second draw on the release top
   (`signoff run --only drc --seed 2`, another 312 windows) passed too, 0
@@ -126,21 +182,26 @@ Open, and weak points found by measurement or reasoning:
   up to 170 um from the spine) come up to 63 ps after their partition's
   flops at SS and set the top's insertion (428.8 ps) and skew (76.0 ps; flat
   timing 91.8 ps). Both are under their targets.
-- The tree builder leaves one crossbar slot's clock gate without a clock in
-  every run, and hangs a register on a leaf 128 um away; the tree step joins
-  such pins to their nearest neighbour's tree with a warning (FLW-849,
-  FLW-856).
-- Surviving mutants of sign-off's draw in release 1.0, each still without a
-  test that kills it (the pass bars are met, but each is a gap in the
-  benches): top, `rtl/rbb_hash_table.sv:88` (the overflow flag's row match
-  inverted, in `u_slice0`) and, among the control mutants,
-  `rtl/rbb_hash_table.sv:38` (a bit of the clear row's reset value);
-  slice, `rtl/rbb_coord_list.sv:29` (the bank enable's bank compare),
-  `rtl/rbb_hash_table.sv:113` (one bit of bank 1's read data stuck at 0 in
-  the window), and control mutants in `rtl/rbb_probe.sv:181`
-  (`table_hold` in the issue condition), `rtl/rbb_insert.sv:211` and `:83`
-  (`ingest_seen`, the window hazard compare) and `rtl/rbb_query_gen.sv:201`
-  (one credit take stuck at 1).
+- The tree builder moves each clock gate to the centre of its registers'
+  bounding box and loses one of two gates that land on one point. On the
+  placement of 74c489b (reused up to d427e48) it left one crossbar slot's
+  gate unclocked, which the tree step joined to its twin's leaf (FLW-849).
+  Release 1.0's placement has no such pair and logged no FLW-849; there the
+  tree step joined one register that the builder had hung 128 um from its
+  leaf (FLW-856). The fix (gates held FIRM through the builder) changes the
+  tree and waits for a base release (plan, section Spine taps and regions).
+- Surviving mutants: tests added after release 1.0 kill six of the eight
+  survivors of its draw (make signoff run record, section Mutants of release
+  1.0). The two left are argued equivalent there: top, control mutant 103
+  (`rtl/rbb_hash_table.sv:38`, a bit of the clear row's reset value, which
+  the sequencer's clear overwrites before any read) and slice, control
+  mutant 93 (`rtl/rbb_probe.sv:181`, `table_hold` in the issue condition,
+  which no legal sequence reaches). The slice's insert-rate check reads one
+  list entry every two cycles, which the slice interface now states.
+- A `presetn` longer than one snapshot handshake leaves release 1.0's
+  first snapshot after the release older than the 16 `pclk` cycles that the
+  specification allows (design review, E11); release 1.1's second patch
+  fixes it. No test of its own yet.
 - Every timing, power and IR figure rests on the fakeram SRAM models
   (typical-only Liberty, derated 10%; abstract LEF, empty GDS cells) and is
   an estimate. The real SRAMs are merged and checked at chip assembly.
@@ -188,7 +249,8 @@ files signoff/rbb_slice.limits.toml and signoff/rbb_top.limits.toml.
 | `tb/`, `tests/` | the top-level testbench and its generated cases; the project's own check scripts and their bad inputs |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/`, `Makefile` | OpenROAD-flow-scripts configuration and our own hooks and scripts |
-| `signoff/`, `designs/` | sign-off configuration of both levels and the open items |
+| `eco/irq/` | release 1.1: the RTL and bench patches, the ECO's logic module, its mapping and its stages on the routed top |
+| `signoff/`, `designs/` | sign-off configuration of both levels and of the ECO top, and the open items |
 | `runs/` | run records, the runs table and layout pictures |
 
 ## Tools
@@ -203,9 +265,11 @@ NumPy. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, `signoff run` on each, and the own checks below, with independent steps side by side; build/make_signoff/summary.txt lists every step (4 h 1 min from a clean clone at `64ed41d`, release 1.0); `SIGNOFF_RECORD=1` writes the figures to runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars (one or the other: the command refuses both in one run) |
-| `make handoff` | the hand-off views of both levels from one stamped build into build/handoff, with a manifest; fails on a missing or empty view or two commits |
-| `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on each, the own checks below, and the release 1.1 ECO with its sign-off and own checks, with independent steps side by side; build/make_signoff/summary.txt lists every step (4 h 1 min from a clean clone at `64ed41d`, release 1.0); `SIGNOFF_RECORD=1` writes the figures to runs/signoff.csv, `SIGNOFF_RELEASE=1` applies the release bars (one or the other: the command refuses both in one run) |
+| `make handoff` | the hand-off views of the slice, release 1.0's top and the ECO top (`rbb_top_irq`) from one stamped build into build/handoff, with a manifest; fails on a missing or empty view, levels of different commits, or an ECO top that does not descend from the base; `HANDOFF_LEVELS="rbb_slice rbb_top"` hands off release 1.0 alone |
+| `make irq-source`, `irq-synth`, `irq-eco`, `irq-timing`, `irq-final` | release 1.1: the patched sources in build/eco/irq, their synthesis (the equivalence reference), and the ECO on release 1.0's routed top up to GDS |
+| `make irq-scan-sim`, `irq-targets`, `irq-clock-check`, `irq-flat-timing`, `irq-picture` | the own checks of the top on the ECO top, and the picture of its APB corner |
+| `.ci/run` | the landing checks: models, four-state reset simulation, bench, coverage and mutants of both levels and of the patched release 1.1 sources, slice through global placement with its checks, early constraint runs of both levels (about 40 minutes on 15 cores beside other runs) |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | the slice's stages; `slice-eco` reroutes nets with router markers or open macro pins |
 | `make top-place`, `top-cts`, `top-route`, `top-eco`, `top-touchup`, `top-final` `TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no` | the top's stages on the routed slice's views; `top-eco` repairs the extracted top, buffers slow input ports and routes it again; `top-touchup` extracts the re-routed top and swaps the launching register of any hold endpoint under 1 ps at FF to a slower flavour, without routing |
 | `make port-slack-table` | the measured slack of each partition port group in all eight placements, from the last flat timing |
