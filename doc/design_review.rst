@@ -421,9 +421,9 @@ model's tile set.
      - The specification gives the edge at which a write to IRQ_STATUS or
        IRQ_ENABLE takes effect and the one at which ``irq`` follows
        (section Interrupt).
-     - The register and race cases of ``+test=irq``. The bench accepts
-       ``irq`` at either edge of the access, so the exact edge is not yet
-       checked, and a second register stage on ``irq`` would pass.
+     - The source and register cases of ``+test=irq``, which check ``irq``
+       on the completing edge of the write; a second register stage on
+       ``irq`` fails them.
    * - E3
      - Interrupt plan. A tile-last beat less than two ``pclk`` cycles before
        ``rst_n`` falls. The core reset cuts the snapshot in flight, and no

@@ -72,9 +72,10 @@ margins above are still met, but the ECO took 2.2 ps of the skew margin and
 **Release 1.0** is the `make signoff` run on a clean clone of commit
 `64ed41d` (empty HOME, the locked limits beside it, an empty pending list,
 each level's sign-off with `--release`), followed by `make handoff`. The
-commits after `64ed41d` change only records, documents and pictures, none of
-the run's inputs. Only `SIGNOFF PASS` of the `signoff` command counts as
-signed off.
+commits from `64ed41d` to `1dd6ec5` change only records, documents and
+pictures. The later ones add release 1.1 in `eco/irq/`, new tests and the
+aligned clock-target measure, and leave release 1.0's RTL and layout flow as
+they were. Only `SIGNOFF PASS` of the `signoff` command counts as signed off.
 
 - `rbb_slice` is **signed off**: `SIGNOFF PASS rbb_slice: 29 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults`.
@@ -152,6 +153,19 @@ clock-report modes), `make handoff`, and `make signoff` inside a session
 (4 h 1 min).
 
 Open, and weak points found by measurement or reasoning:
+
+- Release 1.1 is not yet signed off from a clean clone: `make signoff` with
+  all three levels, a `--record` run for `rbb_top_irq` and then its
+  `--release` run are still to come. The ECO's figures come from a copy of
+  the release 1.0 build.
+- The ECO routes 270 base nets again because their M1 or M2 wires cross a
+  new cell; a test on the new cells' pins instead of their outlines would
+  take fewer. With them and the new wires near the clock's entry, every
+  `clk` arrival moved 2 to 4 ps later and shift-mode hold at FF fell to
+  +0.5 ps.
+- A sticky bit that software clears by CLEAR and the core sets again before
+  the next snapshot raises no interrupt (design review, E4); the
+  specification gives the software rule, and no hardware fix is built.
 
 - Margins are thin at the top: setup +3.1 ps at SS on the input `rb_ready`
   into `u_merge`'s beat-1 clock gate (the routed ECO's estimate was +16.8 ps;
