@@ -916,11 +916,14 @@ release 1.0's routed and extracted top (``6_final.odb``):
   lockup latch that leads to the core's registers, so they shift on the same
   clock as their neighbours. Chain 66 grows from 3,947 to 3,993 flops, 1.2%
   longer than the shortest top chain;
-- routes only the changed nets, on M2 to M5, with every other wire held: each
-  other net's wire is taken off for the route and put back unchanged, and
-  near the change its shapes stand as obstacles. A plain detailed route on the
-  database rewrote every wire it read, which dropped the tapers of the clock
-  trunk's non-default wires and moved every ``clk`` arrival by about 3 ps.
+- routes the changed nets on M2 to M5 with the clock trunk's non-default
+  wires held: those are taken off for the route and put back unchanged, and
+  near the change their shapes stand as obstacles. A plain detailed route on
+  the database rewrote every wire it read, which dropped the tapers of the
+  trunk's wires and moved every ``clk`` arrival by about 3 ps. Holding every
+  other wire as well left corner-spacing faults that the router does not
+  check against held shapes, so the router sees the other wires as they are
+  and may route a neighbour again.
 
 ``make irq-timing`` extracts the result and times the whole top and every
 endpoint of the change, and ``make irq-final`` runs the flow's fill, final

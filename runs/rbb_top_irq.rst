@@ -68,7 +68,7 @@ with them (270). Every other wire was held::
     [INFO FLW-1124] ECO: 62102 wires held, 4882 of them as obstacles near the changed nets.
     violations after iterations 0 to 4: 1192, 313, 225, 9, 0
 
-Holding took four tries:
+The route took five tries, and a sixth runs:
 
 ========= ==================================================== ==================================================
 try       what happened                                        change
@@ -93,6 +93,10 @@ try       what happened                                        change
 4         0 markers, then a crash writing access points back   instance pins of held nets disconnected for the
           to the pins of special nets (setAccessPoint); a      route and joined again after it (ports stay, and
           port without a net crashed the reader                dont_touch is lifted for the route only)
+5         0 router markers; sign-off's routing check found 91  sixth try: hold only the non-default (clock
+          corner-spacing and end-of-line faults on M2 to M4    trunk) wires, let the router see every other wire
+          between rerouted nets and held wires, since the      with its own rules, and drop the crossing test
+          router applies those rules to no special shape       (running)
 ========= ==================================================== ==================================================
 
 Timing
@@ -110,6 +114,24 @@ the change (111 D and SI pins and the port)::
 The change's own paths have thousands of ps of setup and 9.3 ps of hold at FF,
 so no repair was needed. The whole top's hold at FF fell from 1.2 to 0.5 ps in
 the flow's timing: the 270 base nets routed again carry other parasitics.
+
+Sign-off of the fifth try
+-------------------------
+
+``signoff run signoff/rbb_top_irq.toml -j 13`` passed lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
+placement, macros, grid, power, ir, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained and exceptions, and failed ``routing``::
+
+    fail rules/Corner_Spacing/M4: 1 ... feed_in[548] and u_apb_regs/irq_eco_net_256 at 41.449 193.668 um
+    fail rules/Lef58EolKeepOut/M2: 3 ... drops[6] and u_offset_seq/_1395_ at 67.687 189.684 um
+    fail rules/Lef58EolKeepOut/M4: 3 ... clknet_0_clock_spine_channel_1_regs and u_offset_seq/net7476 at 42.236 190.320 um
+    28 Corner Spacing/M2, 55 Corner Spacing/M3, 1 Corner Spacing/M4, 3 EolKeepOut/M2, 3 EolKeepOut/M4, 1 SpacingEndOfLine/M4
+
+Of the 143 nets named, 62 were routed by the ECO; the others are held wires
+next to them. The run was stopped in ``drc`` (65 of its 312 windows done) to
+free the machine for the next try, so its ``drc``, ``levels``, ``goals`` and
+the report's figures are missing.
 
 Before and after
 ----------------

@@ -520,64 +520,6 @@ foreach net [list $chain_net $port_net] {
   }
 }
 
-# A wire of another net that crosses a new cell on M1 or M2, where the fill had no pins, would
-# short a new pin, so that net is routed again as well.
-set cell_boxes [lmap inst $new_cells { $inst getBBox }]
-set low_layers {M1 M2}
-proc crosses_new_cell { wire } {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if { $layer ni $::low_layers } {
-        continue
-      }
-      set box [$shape getBox]
-      foreach cell $::cell_boxes {
-        if { [$box xMin] < [$cell xMax] && [$box xMax] > [$cell xMin] && [$box yMin] < [$cell yMax] && [$box yMax] > [$cell yMin] } {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set cells_x0 [tcl::mathfunc::min {*}[lmap box $cell_boxes { $box xMin }]]
-set cells_y0 [tcl::mathfunc::min {*}[lmap box $cell_boxes { $box yMin }]]
-set cells_x1 [tcl::mathfunc::max {*}[lmap box $cell_boxes { $box xMax }]]
-set cells_y1 [tcl::mathfunc::max {*}[lmap box $cell_boxes { $box yMax }]]
-set crossing 0
-foreach net [$block getNets] {
-  if { $net in $changed || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
-    continue
-  }
-  set near 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if { [$box xMax] >= $cells_x0 && [$box xMin] <= $cells_x1 && [$box yMax] >= $cells_y0 && [$box yMin] <= $cells_y1 } {
-      set near 1
-      break
-    }
-  }
-  if { $near && [crosses_new_cell [$net getWire]] } {
-    lappend changed $net
-    incr crossing
-  }
-}
-utl::info FLW 1126 "ECO: $crossing nets of the base cross new cells on [join $low_layers { or }] and are routed again."
-
 foreach net $changed {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -597,10 +539,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # HELD WIRES
 # The router writes back every wire it reads, and on the base top that dropped the tapers of
-# the clock trunk's non-default wires and moved every clk arrival by about 3 ps. Every other
-# net's wire is therefore detached and the net made special for the route; near the changed
-# nets its shapes stand as special wires, which the router only avoids. Afterwards each wire
-# goes back to its net unchanged.
+# the clock trunk's non-default wires and moved every clk arrival by about 3 ps. The wires with
+# a non-default rule are therefore detached and their nets made special for the route; near
+# the changed nets their shapes stand as special wires, which the router only avoids.
+# Afterwards each wire goes back to its net unchanged. Every other wire stays with its net, so
+# that the router keeps all spacing rules against it and may route it again: holding those
+# as special shapes too left 91 corner-spacing and end-of-line faults that the router does not
+# check against special wires.
 set dbu_margin [expr { 10 * $dbu }]
 set boxes {}
 foreach net $changed {
@@ -656,7 +601,7 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if { $wire == "NULL" } {
+  if { $wire == "NULL" || [$net getNonDefaultRule] == "NULL" } {
     continue
   }
   # The net's guides cover its wire.

@@ -31,8 +31,13 @@ release 1.0's `6_final.odb` (runs/rbb_top_irq.rst). What stands now:
 - The ECO was run on a copy of the release 1.0 build (not yet inside a `make
   signoff` from a clean clone): 204 cells added (46 flops), no start cell
   moved or removed, 583 nets routed (313 with new or moved pins, 270 of the
-  base that crossed a new cell), every other wire held. Its sign-off and own
-  checks are in the table below.
+  base that crossed a new cell), every other wire held. Its sign-off
+  (`signoff run signoff/rbb_top_irq.toml -j 13`) passed every check it
+  finished but `routing`: 91 corner-spacing and end-of-line faults on M2 to
+  M4 between the rerouted nets and the held wires, which the router does not
+  check against wires held as special shapes. The run was stopped in `drc`.
+  So `rbb_top_irq` is **not signed off**. The next try holds only the clock
+  trunk's non-default wires and lets the router see every other wire.
 - Not yet done: `make signoff` from a clean clone with all three levels
   (the script runs the ECO after the base top), its `--release` run after a
   `--record` run for the new configuration, and `make handoff` with the ECO
@@ -51,9 +56,10 @@ Release 1.1 figures, from the ECO run on the copy of the release 1.0 build
 |---|---|---|---|---|
 | cells added / moved / removed | only what the change needs | -- | 204 / 0 / 0 (46 flops, 157 gates, the pin's buffer) | sign-off `frozen` |
 | nets routed again | only what the change needs | -- | 583 (313 with new or moved pins, 270 whose M1/M2 wires crossed a new cell) | ECO log |
-| setup at SS, sign-off | 0 | +3.1 ps | see the run record (sign-off `slack` passes) | sign-off of the ECO top |
+| setup at SS, sign-off | 0 | +3.1 ps | sign-off `slack` passes (run stopped before its report) | sign-off of the ECO top |
 | hold at FF, sign-off, func / shift | 0 | +1.2 / +1.2 ps | +1.2 / +0.5 ps | same |
-| port registers against the mean, `clk`, SS | 50 ps | 47.8 ps | sign-off `clocks` passes | same |
+| port registers against the mean, `clk`, SS | 50 ps | 47.8 ps | sign-off `clocks` passes (figure not reported) | same |
+| routing rules, sign-off | 0 | 0 | **91** (corner spacing M2/M3/M4, end of line M2/M4) | same |
 | change's own paths, setup SS / hold FF | 0 | -- | +4,164.5 / +9.3 ps | `make irq-timing` |
 | H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps | 3.6 / 2.9 ps | `make irq-clock-check` |
 | insertion, SS / FF (shift SS) | 600 ps | 428.8 / 281.0 (438.6) ps | 433.1 / 284.6 (444.2) ps | same |
