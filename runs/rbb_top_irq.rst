@@ -5,8 +5,8 @@ The interrupt of release 1.1 (interface specification, section Interrupt) was
 built as an ECO on release 1.0's routed top, with both partitions' layouts and
 views as they were. The run used a copy of the release 1.0 build (``make
 signoff`` on a clean clone of ``64ed41d``), so its ``base`` top is release
-1.0's own ``6_final.odb``; the ECO's stages ran from commit ``81feeab`` with the
-working tree holding only documents::
+1.0's own ``6_final.odb``. The fifth try's stages ran from commit ``81feeab``
+and the sixth's from ``393f4fa`` (clean tree)::
 
     make irq-synth      patched top, base synthesis script (the equiv reference)
     make irq-eco        the change on a copy of 6_final.odb, up to 5_eco_routed.odb
@@ -14,8 +14,9 @@ working tree holding only documents::
     make irq-final      fill, final report, GDS
     signoff run signoff/rbb_top_irq.toml -j 12
 
-On 15 cores shared with the CI run and two other jobs, the ECO took 15
-minutes, the extraction and timing 8 and the final steps 13.
+On 15 cores shared with other jobs, the sixth try's ECO took 35 minutes (23
+of them in detailed routing, which sweeps the whole die), the extraction and
+timing 8 and the final steps 15.
 
 The change
 ----------
@@ -58,17 +59,17 @@ scan_chains.txt).
 Routing
 -------
 
-The nets with a new or moved pin (313) lost their wires and got new global
-routes on M2 to M5 from an incremental global route. Release 1.0's nets whose
-M1 or M2 wires cross a new cell, where the fill had no pins, were routed again
-with them (270). Every other wire was held::
+The nets with a new or moved pin (313) lose their wires and get new global
+routes on M2 to M5 from an incremental global route. In the fifth try,
+release 1.0's nets whose M1 or M2 wires crossed a new cell, where the fill had
+no pins, were routed again with them (270), and every other wire was held::
 
     [INFO FLW-1126] ECO: 270 nets of the base cross new cells on M1 or M2 and are routed again.
     [INFO FLW-1116] ECO: 583 nets to route.
     [INFO FLW-1124] ECO: 62102 wires held, 4882 of them as obstacles near the changed nets.
     violations after iterations 0 to 4: 1192, 313, 225, 9, 0
 
-The route took five tries, and a sixth runs:
+The route took six tries:
 
 ========= ==================================================== ==================================================
 try       what happened                                        change
@@ -93,27 +94,55 @@ try       what happened                                        change
 4         0 markers, then a crash writing access points back   instance pins of held nets disconnected for the
           to the pins of special nets (setAccessPoint); a      route and joined again after it (ports stay, and
           port without a net crashed the reader                dont_touch is lifted for the route only)
-5         0 router markers; sign-off's routing check found 91  sixth try: hold only the non-default (clock
-          corner-spacing and end-of-line faults on M2 to M4    trunk) wires, let the router see every other wire
-          between rerouted nets and held wires, since the      with its own rules, and drop the crossing test
-          router applies those rules to no special shape       (running)
+5         0 router markers; sign-off's routing check found 91  hold only the non-default (clock trunk) wires, let
+          corner-spacing and end-of-line faults on M2 to M4    the router see every other wire with its own
+          between rerouted nets and held wires, since the      rules, and drop the crossing test
+          router applies those rules to no special shape
+6         9 trunk wires held (2 near the change); markers      --
+          1,033, 257, 231, 43, 0 in five iterations (23
+          minutes); sign-off's routing check passes
 ========= ==================================================== ==================================================
+
+Tries 1 to 5 are recorded below with their figures where they decided
+something; the database that stands is the sixth's::
+
+    [INFO FLW-1116] ECO: 313 nets to route.
+    [INFO FLW-1124] ECO: 9 wires held, 2 of them as obstacles near the changed nets.
+    sign-off frozen: cells_added 204, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 435
 
 Timing
 ------
 
 The flow's own timing of the routed ECO (``make irq-timing``, its extraction,
 the flow constraints with ``irq``) reads the whole top and every endpoint of
-the change (111 D and SI pins and the port)::
+the change (111 D and SI pins and the port); sixth try::
 
-    slow: setup WNS 2.8 ps, hold WNS 7.4 ps (whole top)
-    fast: setup WNS 170.6 ps, hold WNS 0.5 ps (whole top)
-    slow setup: worst slack of the change 4164.5 ps at u_apb_regs/prdata[1]$_SDFFE_PN0P_/D
-    fast hold: worst slack of the change 9.3 ps at u_apb_regs/snap_prev[26]$_DFF_P_/SI
+    slow: setup WNS 2.8 ps, hold WNS 8.0 ps (whole top)
+    fast: setup WNS 170.6 ps, hold WNS 1.2 ps (whole top)
+    slow setup: worst slack of the change 4157.4 ps at u_apb_regs/prdata[1]$_SDFFE_PN0P_/D
+    fast hold: worst slack of the change 10.3 ps at u_apb_regs/snap_prev[26]$_DFF_P_/SI
 
-The change's own paths have thousands of ps of setup and 9.3 ps of hold at FF,
-so no repair was needed. The whole top's hold at FF fell from 1.2 to 0.5 ps in
-the flow's timing: the 270 base nets routed again carry other parasitics.
+The change's own paths have thousands of ps of setup and 10.3 ps of hold at
+FF, so no repair was needed.
+
+Sign-off of the sixth try
+-------------------------
+
+Two runs on the sixth try's database, so that the drawn DRC could start at
+once::
+
+    signoff run signoff/rbb_top_irq.toml --only lock,design,size,equiv,structure,crossings,frozen,placement,
+        macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+        exceptions,levels -j 5
+    SIGNOFF PARTIAL rbb_top_irq (not signed off): 23 passed; not applicable: antenna; not run: bench,
+        coverage, mutants, gatesim, rtl, drc, rebuilt, goals, faults, record
+    signoff run signoff/rbb_top_irq.toml --only drc -j 9      not finished when this record was written
+                                                               (101 of 312 windows after 37 minutes)
+
+bench, coverage, mutants, gatesim and rtl passed in the fifth try's run on
+the same RTL and the same netlist (the two tries differ only in routing).
+goals needs the bench's figures and was not run here. record has no row for
+``rbb_top_irq`` in runs/signoff.csv yet.
 
 Sign-off of the fifth try
 -------------------------
@@ -137,47 +166,50 @@ Before and after
 ----------------
 
 Release 1.0's figures are from its sign-off and own checks (make signoff run
-record, section Release 1.0); the ECO top's from ``signoff run
-signoff/rbb_top_irq.toml -j 13`` and the own checks on the same database.
+record, section Release 1.0); the ECO top's from the sign-off of the sixth
+try and the own checks on the same database.
 
 ====================================== ========== ====================== ======================
 figure                                 limit      release 1.0            release 1.1 ECO top
 ====================================== ========== ====================== ======================
-hold at FF, func / shift (sign-off)    0          +1.2 / +1.2 ps         +1.2 / +0.5 ps
-hold at SS, func / shift (sign-off)    0          +9.5 / +9.5 ps         +9.6 / +7.4 ps
+setup at SS (sign-off)                 0          +3.06 ps               +2.96 ps
+hold at FF / SS, both modes            0          +1.23 / +9.5 ps        +1.17 / +8.0 ps
+port registers, ``clk``, SS / FF       50 ps      47.8 / 42.1 ps         48.6 / 42.6 ps
 tap spread, SS / FF                    25 ps      3.6 / 2.9 ps           3.6 / 2.9 ps
-insertion, SS / FF                     600 ps     428.8 / 281.0 ps       433.1 / 284.6 ps
-skew across both levels, SS / FF       100 ps     76.0 / 63.6 ps         78.2 / 65.8 ps
-insertion / skew, shift mode, SS       600/100 ps 438.6 / 85.8 ps        444.2 / 89.3 ps
-flat timing, setup SS / hold FF        0          +25.7 / +1.2 ps        +27.8 / +1.2 ps
-flat timing, feature bus hold FF       0          +75.0 ps               +75.0 ps
+insertion, SS / FF                     600 ps     428.8 / 281.0 ps       431.3 / 282.6 ps
+skew across both levels, SS / FF       100 ps     76.0 / 63.6 ps         76.8 / 64.1 ps
+insertion / skew, shift mode, SS       600/100 ps 438.6 / 85.8 ps        444.8 / 90.2 ps
+flat timing, setup SS / hold FF        0          +25.7 / +1.2 ps        +25.8 / +0.5 ps
 hold buffers, SLVT (targets)           10%, 35%   8.23%, 11.6%           8.21%, 11.6%
 scan chains of the top                 10%        3,946 to 3,947         3,946 to 3,993
+IR drop, power (sign-off)              1.5%       1.32%, 380.8 mW        1.32%, 380.9 mW
 ====================================== ========== ====================== ======================
 
-Every ``clk`` arrival of the top moved 2 to 4 ps later (the H-tree taps from
-218.3 to 220.4 ps at SS), although no clock wire was rerouted: the ECO's new
-wires beside the clock's entry on the west edge and the 270 base nets routed
-again add capacitance near the trunk. The skew across both levels took 2.2 ps
-of its margin, and shift-mode hold at FF fell from +1.2 to +0.5 ps. The
-sign-off's own timing, port-register and clock checks pass.
+Every ``clk`` arrival of the top moved about 2 ps later (the H-tree taps from
+218.3 to 220.1 ps at SS), although no clock wire was rerouted: the ECO's new
+wires beside the clock's entry on the west edge add capacitance near the
+trunk. Every margin still holds, but the port registers' clock took 0.8 of its
+2.2 ps and the shift-mode skew 4.4 ps of its 14.2 ps. The fifth try, which
+also rerouted 270 base nets, had moved the arrivals 4 ps and left shift-mode
+hold at +0.5 ps at FF.
 
 Own checks on the ECO top
 -------------------------
 
-::
+On the sixth try's database::
 
     make irq-scan-sim      SCAN PASS: 68 chains, 49977 scan flops, 75882 shift cycles
     make irq-targets       TARGETS PASSED (15,833 flops, all scan; chains 3,946 to 3,993)
     make irq-clock-check   every CHECK passes in both modes
-    make irq-flat-timing   FLAT TIMING PASS in all four sessions
+    make irq-flat-timing   FLAT TIMING PASS in all four sessions: setup +25.8 ps at SS, hold +0.5 ps at FF
+                           in both modes (release 1.0: +25.7 and +1.2), feature bus hold +75.0 ps
 
 Chain 66 holds 46 more inverting flops than in release 1.0, so its output is
 now the inverse of what it was; the shift simulation traces it from the
 netlist and the ECO's chain list.
 
-``make handoff`` on this build writes the ECO top as ``rbb_top_irq`` beside
-release 1.0's views and passes (integration notes, section Hand-off views):
+``make handoff`` on the fifth try's database writes the ECO top as
+``rbb_top_irq`` beside release 1.0's views and passes (integration notes, section Hand-off views):
 its LEF has ``irq`` on M4 at the west edge, and its Liberty views an ``irq``
 output with an arc from ``pclk`` (694.6 ps at SS at the largest load).
 
@@ -188,5 +220,5 @@ Not run
   on a copy of release 1.0's build, whose databases came from ``64ed41d``.
 - A ``--record`` run of ``signoff/rbb_top_irq.toml``, which its ``--release``
   run needs (runs/signoff.csv has no row for it yet).
-- Fewer nets routed again: the test for base wires that cross a new cell uses
-  the whole cell, not its pins, and takes in 270 nets.
+- ``make handoff`` on the sixth try's database, and the drawn DRC if it had
+  not finished (see above).

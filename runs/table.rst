@@ -70,6 +70,7 @@ both                make signoff 64ed41d    --        --        --              
 rbb_top             DRC draw, seed 2        --        --        --               --        0         312 windows       Release 1.0, commit 64ed41d
 rbb_top_irq         ECO, plain route        +2.98     0         +1.2             --        8 (M6)    +190 cells        Release 1.1: interrupt ECO
 rbb_top_irq         ECO, held wires         +2.8      0         +0.5             --        91 rules  +204 cells        Release 1.1: interrupt ECO
+rbb_top_irq         ECO, trunk held         +2.96     0         +1.17            --        0         +204 cells        Release 1.1: interrupt ECO
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

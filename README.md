@@ -29,15 +29,16 @@ release 1.0's `6_final.odb` (runs/rbb_top_irq.rst). What stands now:
   with one of them hung, and 103 surviving as in release 1.0), and the
   four-state reset simulation of the patched copy checks `irq`.
 - The ECO was run on a copy of the release 1.0 build (not yet inside a `make
-  signoff` from a clean clone): 204 cells added (46 flops), no start cell
-  moved or removed, 583 nets routed (313 with new or moved pins, 270 of the
-  base that crossed a new cell), every other wire held. Its sign-off
-  (`signoff run signoff/rbb_top_irq.toml -j 13`) passed every check it
-  finished but `routing`: 91 corner-spacing and end-of-line faults on M2 to
-  M4 between the rerouted nets and the held wires, which the router does not
-  check against wires held as special shapes. The run was stopped in `drc`.
-  So `rbb_top_irq` is **not signed off**. The next try holds only the clock
-  trunk's non-default wires and lets the router see every other wire.
+  signoff` from a clean clone): 204 cells added (46 flops), none moved,
+  resized or removed, 435 nets rerouted (the 313 with new or moved pins and
+  122 neighbours that the router moved), with the clock trunk's wires held.
+  Its sign-off without the drawn DRC passes: `signoff run
+  signoff/rbb_top_irq.toml --only` every layout, logic and timing check, 23
+  passed (the bench, coverage, mutant, gate-level and RTL checks passed on
+  the same RTL and netlist in the run before). Its DRC (`--only drc`) had not
+  finished when these records were written, so `rbb_top_irq` is **not signed
+  off**. An earlier try that held every other wire failed sign-off's routing
+  check with 91 spacing faults (runs/rbb_top_irq.rst).
 - Not yet done: `make signoff` from a clean clone with all three levels
   (the script runs the ECO after the base top), its `--release` run after a
   `--record` run for the new configuration, and `make handoff` with the ECO
@@ -50,30 +51,33 @@ The APB corner of the ECO top (west edge strip and the middle channel, 125 x
 release 1.0's, which did not move.
 
 Release 1.1 figures, from the ECO run on the copy of the release 1.0 build
-(runs/rbb_top_irq.rst, stages at commit `81feeab`), beside release 1.0's:
+(runs/rbb_top_irq.rst, the sixth try, stages at commit `393f4fa`), beside
+release 1.0's:
 
 | figure | limit | release 1.0 | release 1.1 ECO top | run |
 |---|---|---|---|---|
 | cells added / moved / removed | only what the change needs | -- | 204 / 0 / 0 (46 flops, 157 gates, the pin's buffer) | sign-off `frozen` |
-| nets routed again | only what the change needs | -- | 583 (313 with new or moved pins, 270 whose M1/M2 wires crossed a new cell) | ECO log |
-| setup at SS, sign-off | 0 | +3.1 ps | sign-off `slack` passes (run stopped before its report) | sign-off of the ECO top |
-| hold at FF, sign-off, func / shift | 0 | +1.2 / +1.2 ps | +1.2 / +0.5 ps | same |
-| port registers against the mean, `clk`, SS | 50 ps | 47.8 ps | sign-off `clocks` passes (figure not reported) | same |
-| routing rules, sign-off | 0 | 0 | **91** (corner spacing M2/M3/M4, end of line M2/M4) | same |
-| change's own paths, setup SS / hold FF | 0 | -- | +4,164.5 / +9.3 ps | `make irq-timing` |
+| nets rerouted | only what the change needs | -- | 435 (313 with new or moved pins, 122 moved by the router) | same |
+| setup at SS, sign-off | 0 | +3.1 ps | +3.0 ps | sign-off of the ECO top |
+| hold at FF / SS, sign-off, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +8.0 ps | same |
+| port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | 48.6 / 42.6 ps | same |
+| routing rules, sign-off | 0 | 0 | 0 | same |
+| IR drop, power | 1.5% | 1.32%, 380.8 mW | 1.32%, 380.9 mW | same |
+| change's own paths, setup SS / hold FF | 0 | -- | +4,157.4 / +10.3 ps | `make irq-timing` |
 | H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps | 3.6 / 2.9 ps | `make irq-clock-check` |
-| insertion, SS / FF (shift SS) | 600 ps | 428.8 / 281.0 (438.6) ps | 433.1 / 284.6 (444.2) ps | same |
-| flop skew across both levels, SS / FF (shift SS) | 100 ps | 76.0 / 63.6 (85.8) ps | 78.2 / 65.8 (89.3) ps | same |
-| flat timing, setup SS / hold FF / feature bus hold | 0 | +25.7 / +1.2 / +75.0 ps | +27.8 / +1.2 / +75.0 ps | `make irq-flat-timing` |
+| insertion, SS / FF (shift SS) | 600 ps | 428.8 / 281.0 (438.6) ps | 431.3 / 282.6 (444.8) ps | same |
+| flop skew across both levels, SS / FF (shift SS) | 100 ps | 76.0 / 63.6 (85.8) ps | 76.8 / 64.1 (90.2) ps | same |
+| flat timing, setup SS / hold FF / feature bus hold | 0 | +25.7 / +1.2 / +75.0 ps | +25.8 / +0.5 / +75.0 ps (both modes) | `make irq-flat-timing` |
 | own targets (hold buffers, SLVT, chains) | 10%, 35%, within 10% | 8.23%, 11.6%, 3,946-3,947 | 8.21%, 11.6%, 3,946-3,993 | `make irq-targets` |
 | scan shift simulation | pass | 68 chains, 49,931 flops | 68 chains, 49,977 flops | `make irq-scan-sim` |
-| hand-off views | HANDOFF PASS | HANDOFF PASS | HANDOFF PASS (`rbb_top_irq`, LEF with `irq`, Liberty with an arc from `pclk`) | `make handoff` on this build |
+| hand-off views | HANDOFF PASS | HANDOFF PASS | HANDOFF PASS (`rbb_top_irq`, LEF with `irq`, Liberty with an arc from `pclk`), on the fifth try's database | `make handoff` on this build |
 
-The ECO moved every `clk` arrival of the top by about 2 to 4 ps (taps
-220.4 against 218.3 ps at SS): the new wires beside the clock's entry at the
-west edge and the base nets routed again add capacitance near the trunk. The
-margins above are still met, but the ECO took 2.2 ps of the skew margin and
-0.7 ps of shift-mode hold at FF.
+The ECO moved every `clk` arrival of the top by about 2 ps (taps 220.1
+against 218.3 ps at SS) with no clock wire rerouted: the new wires beside the
+clock's entry at the west edge add capacitance near the trunk. Every margin
+is still met, but the ECO took 0.8 of the 2.2 ps left to the port registers'
+limit, 4.4 ps of the shift-mode skew margin, and 0.7 ps of flat timing's hold
+at FF (+0.5 ps, against +1.2 in sign-off of the same top).
 
 **Release 1.0** is the `make signoff` run on a clean clone of commit
 `64ed41d` (empty HOME, the locked limits beside it, an empty pending list,
@@ -164,11 +168,9 @@ Open, and weak points found by measurement or reasoning:
   all three levels, a `--record` run for `rbb_top_irq` and then its
   `--release` run are still to come. The ECO's figures come from a copy of
   the release 1.0 build.
-- The ECO routes 270 base nets again because their M1 or M2 wires cross a
-  new cell; a test on the new cells' pins instead of their outlines would
-  take fewer. With them and the new wires near the clock's entry, every
-  `clk` arrival moved 2 to 4 ps later and shift-mode hold at FF fell to
-  +0.5 ps.
+- The ECO's new wires near the clock's entry moved every `clk` arrival
+  about 2 ps later; the port registers now lie 48.6 ps from the mean against
+  50 (47.8 in release 1.0).
 - A sticky bit that software clears by CLEAR and the core sets again before
   the next snapshot raises no interrupt (design review, E4); the
   specification gives the software rule, and no hardware fix is built.
