@@ -136,8 +136,8 @@ once::
         exceptions,levels -j 5
     SIGNOFF PARTIAL rbb_top_irq (not signed off): 23 passed; not applicable: antenna; not run: bench,
         coverage, mutants, gatesim, rtl, drc, rebuilt, goals, faults, record
-    signoff run signoff/rbb_top_irq.toml --only drc -j 9      not finished when this record was written
-                                                               (101 of 312 windows after 37 minutes)
+    signoff run signoff/rbb_top_irq.toml --only drc -j 9
+    PASS  drc  (the deck on 312 of the die's 1,560 windows), 72 minutes
 
 bench, coverage, mutants, gatesim and rtl passed in the fifth try's run on
 the same RTL and the same netlist (the two tries differ only in routing).
@@ -220,5 +220,7 @@ Not run
   on a copy of release 1.0's build, whose databases came from ``64ed41d``.
 - A ``--record`` run of ``signoff/rbb_top_irq.toml``, which its ``--release``
   run needs (runs/signoff.csv has no row for it yet).
-- ``make handoff`` on the sixth try's database, and the drawn DRC if it had
-  not finished (see above).
+- ``make handoff`` on the sixth try's database.
+- A single sign-off run with every check: the sixth try's checks ran in two
+  runs (DRC apart), and the bench, coverage, mutant, gate-level and RTL checks
+  in the fifth try's run, on the same RTL and netlist.

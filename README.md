@@ -35,9 +35,9 @@ release 1.0's `6_final.odb` (runs/rbb_top_irq.rst). What stands now:
   Its sign-off without the drawn DRC passes: `signoff run
   signoff/rbb_top_irq.toml --only` every layout, logic and timing check, 23
   passed (the bench, coverage, mutant, gate-level and RTL checks passed on
-  the same RTL and netlist in the run before). Its DRC (`--only drc`) had not
-  finished when these records were written, so `rbb_top_irq` is **not signed
-  off**. An earlier try that held every other wire failed sign-off's routing
+  the same RTL and netlist in the run before). Its drawn DRC (`--only drc`, 312
+  of 1,560 windows) passes. These are partial runs on a copy of the build,
+  not one `SIGNOFF PASS`, so `rbb_top_irq` is **not signed off** yet. An earlier try that held every other wire failed sign-off's routing
   check with 91 spacing faults (runs/rbb_top_irq.rst).
 - Not yet done: `make signoff` from a clean clone with all three levels
   (the script runs the ECO after the base top), its `--release` run after a
@@ -62,6 +62,7 @@ release 1.0's:
 | hold at FF / SS, sign-off, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +8.0 ps | same |
 | port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | 48.6 / 42.6 ps | same |
 | routing rules, sign-off | 0 | 0 | 0 | same |
+| DRC, sign-off's sample of 312 windows | 0 | 0 | 0 | `signoff run --only drc` |
 | IR drop, power | 1.5% | 1.32%, 380.8 mW | 1.32%, 380.9 mW | same |
 | change's own paths, setup SS / hold FF | 0 | -- | +4,157.4 / +10.3 ps | `make irq-timing` |
 | H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps | 3.6 / 2.9 ps | `make irq-clock-check` |
