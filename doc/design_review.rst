@@ -509,6 +509,21 @@ model's tile set.
      - No test of its own yet (one would read TILES in the first cycles
        after a long ``presetn`` while tiles complete). Found by reasoning on
        the RTL.
+   * - E12
+     - Release 1.0, found in simulation of release 1.1. A reset falls while
+       a voxel is offered at full rate, a beat is offered with ``rb_ready``
+       at 1, or an APB access is in its access phase. ``vox_ready``,
+       ``rb_valid`` and ``pready`` are registers that clear on the edge at
+       which their logic resets, so each still completes a transfer on that
+       edge (the third after the fall, the first in scan mode).
+     - high
+     - The third patch of release 1.1 holds each port at 0 by its domain's
+       synchronised reset. The specification states the rule in the Resets
+       table and under Ports. Release 1.0 keeps the deviation.
+     - The reset-edge test of the interrupt run (``+test=irq``) and of the
+       scan-mode run (``+test=test_mode``), which check every transfer and
+       completion from the edge at which the reset acts. Both fail on the
+       first two patches alone (12 and 13 errors) and pass with the third.
 
 R10, R12 and R13 are fixed in the interface specification (sections Offsets,
 Tile sequence and throughput, and Rulebook stream) and R11 in the slice
@@ -534,4 +549,5 @@ scan, clock and placement cases through the draft RTL in a bench of
 ``rbb_apb_regs`` alone and through release 1.0's routed top. The placement
 room (398 free slots of a scan flop's width beside ``u_apb_regs``), the pin
 track above ``pslverr``, the clock leaves and the chain balance passed. E11 came
-up while the interrupt tests were written from the specification.
+up while the interrupt tests were written from the specification, and E12 in a
+simulation of release 1.1 that checked the edge at which each reset acts.

@@ -32,6 +32,12 @@ the chip it changes only this:
 - After ``presetn`` the first snapshot comes one handshake later than in
   release 1.0, since the request that waited through the reset is dropped.
   VALID still rises within 16 ``pclk`` cycles of the release.
+- ``vox_ready``, ``rb_valid`` and ``pready`` are 0 from the edge at which
+  their domain's reset acts until after the release. In release 1.0 each
+  could still complete one transfer on that edge. Each port is now its
+  register ANDed with the synchronised reset, so in shift mode ``rst_n`` and
+  ``presetn`` reach these outputs through gates (timed in the 10 ns shift
+  cycle like every port). The functional budgets are unchanged.
 - The partitions, the outline, every other pin and every start cell are
   unchanged. The block's views of release 1.1 are those of the ECO top
   (``rbb_top_irq`` in the hand-off), with the slice's views of release 1.0.
@@ -260,8 +266,10 @@ APB
 ---
 
 The APB slave runs on ``pclk`` with a 12-bit byte address and 32-bit registers
-at word addresses. It has no wait states, except that a CLEAR write holds
-``pready`` at 0 while an earlier CLEAR is still crossing to the core. Unlisted
+at word addresses. It has no wait states, with two exceptions: a CLEAR write
+holds ``pready`` at 0 while an earlier CLEAR is still crossing to the core, for
+at most 6 wait cycles, and an access waits through ``presetn`` and the three
+rising ``pclk`` edges after its release. Unlisted
 and unaligned addresses and writes to read-only registers complete with
 ``pslverr`` = 1. The register map, the snapshot rules and the behaviour in reset
 are in the interface specification, sections APB registers and Resets.

@@ -56,7 +56,8 @@ functional operation. With ``scan_mode`` = 1 and ``scan_en`` = 0 the block works
 as in functional operation, except that ``clk`` replaces ``pclk`` and both resets
 bypass their synchronisers. Each reset then acts at the first rising ``clk`` edge
 after it falls instead of the third, and every count given in ``pclk`` cycles is
-a count of ``clk`` cycles.
+a count of ``clk`` cycles. No voxel or beat transfers and no access completes at
+that first edge or at any later edge until after the release.
 
 Tiles and indices
 -----------------
@@ -226,11 +227,15 @@ slice and few hits, takes about 685,000 cycles.
 APB registers
 -------------
 
-The APB slave has no wait states, except for a CLEAR write while the previous
-one is still crossing to the core. Registers are 32 bits wide at word addresses.
+The APB slave has no wait states, with two exceptions. A CLEAR write waits while
+the previous one is still crossing to the core, and an access waits through
+``presetn`` and the three rising ``pclk`` edges after its release (section
+Resets). Registers are 32 bits wide at word addresses.
 An access to an address not listed here, or with ``paddr[1:0]`` not 0, or a
 write to a read-only register, completes with ``pslverr`` = 1 and has no
-effect. A read that completes with ``pslverr`` = 1 returns 0.
+effect. A read that completes with ``pslverr`` = 1 returns 0. A read returns the
+register's value just before the rising ``pclk`` edge that raises ``pready``. A
+change on that edge shows in the next read.
 
 ======= ============ ==== ============ ==============================================
 address name         type reset        content
@@ -241,7 +246,8 @@ address name         type reset        content
                                        a core snapshot has arrived; [31] CORE_RESET
 0x008   CLEAR        WO   --           write 1 to [0], [1], [2] to clear the sticky
                                        bits, to [8] to clear DUPLICATES and DROPS;
-                                       reads 0 without error
+                                       other bits are ignored; reads 0 without
+                                       error
 0x00C   TILES        RO   0            tiles completed since core reset, wraps
 0x010   DUPLICATES   RO   0            duplicates dropped, saturates at 0xFFFFFFFF
 0x014   DROPS        RO   0            overflow voxels dropped, saturates
@@ -260,16 +266,28 @@ address name         type reset        content
 
 Core values (STATUS bits other than VALID and CORE_RESET, and 0x00C to 0x024)
 are kept in the ``clk`` domain and copied to ``pclk`` as snapshots. A read
-returns the core's value of at most 16 ``pclk`` cycles before. TILE_CYCLES,
-QUERY_CYCLES, LOAD and PAIRS change together, at the tile-last beat. TILE_CYCLES
-and QUERY_CYCLES saturate at 0xFFFFFFFF. TILE_CYCLES is the number of ``clk``
-cycles from the transfer of the tile's first voxel to the transfer of its
-tile-last beat. QUERY_CYCLES counts from the first query that any slice sends to
-the last answer of offset 25. BUSY is 1 from the transfer of a tile's first
-voxel until its tile-last beat has been transferred.
+returns the core's value of at most 16 ``pclk`` cycles before. TILE_CYCLES
+and QUERY_CYCLES saturate at 0xFFFFFFFF. TILE_CYCLES is the number of rising
+``clk`` edges after the one that transfers the tile's first voxel, up to and
+including the one that transfers its tile-last beat. QUERY_CYCLES counts from
+the first query that any slice sends to the last answer of offset 25.
+
+In the core, the values change on these ``clk`` edges:
+
+- TILES, TILE_CYCLES, QUERY_CYCLES, LOAD and PAIRS change together, on the edge
+  after the one that transfers the tile-last beat.
+- BUSY rises on the edge after the one that transfers a tile's first voxel, and
+  falls on the edge after the one that transfers its tile-last beat.
+- SPLIT rises when the tile's inserts are done. OVERFLOW rises, and DUPLICATES
+  and DROPS count, when the voxel's insert is made. LONG rises on the edge after
+  the one that transfers the 4,096th voxel. Each of these happens before the
+  tile's first beat.
 
 A CLEAR write is passed to the core by a handshake and acts there within 8
-``pclk`` cycles. An event in the same cycle as its clear sets the bit again.
+``pclk`` cycles. An event in the same cycle as its clear sets the bit again, and
+a duplicate or drop in the cycle in which the counter clear acts is counted after
+the clear. A CLEAR write that meets an earlier one still crossing waits until
+that handshake has returned to idle, at most 6 wait cycles.
 
 Interrupt
 ---------
@@ -319,23 +337,31 @@ its own domain and acts synchronously.
 reset            minimum length  effect
 ================ =============== ======================================================
 ``rst_n``        32 ``clk``      The core's state, the tile in progress and its
-                 cycles and 4    pairs are lost. ``vox_ready`` and ``rb_valid`` are
-                 ``pclk`` cycles 0 from the third rising ``clk`` edge after ``rst_n``
-                                 falls until after the release. After the release
-                                 the clear runs and ``vox_ready`` rises within 300
-                                 cycles. The next voxel starts a tile at index 0.
+                 cycles and 4    pairs are lost. No voxel or beat transfers at the
+                 ``pclk`` cycles third rising ``clk`` edge after ``rst_n`` falls or
+                                 at any later edge until after the release, since
+                                 ``vox_ready`` and ``rb_valid`` are 0 at those
+                                 edges. Transfers at the first two edges belong to
+                                 the tile that is lost. After the release the clear
+                                 runs and ``vox_ready`` rises within 300 cycles.
+                                 The next voxel starts a tile at index 0.
                                  The APB side sees STATUS.CORE_RESET = 1 and VALID
-                                 = 0 until the first snapshot after the release.
+                                 = 0 until the first snapshot after the release,
+                                 at most 16 ``pclk`` cycles after it.
                                  IRQ_STATUS, IRQ_ENABLE and ``irq`` keep their
                                  values (release 1.1).
 ``presetn``      4 ``pclk``      The APB registers return to their reset values.
-                 cycles          ``pready`` is 0 from the third rising ``pclk`` edge
-                                 after ``presetn`` falls, and no access completes,
-                                 until the release. The core is not affected. VALID
+                 cycles          No access completes at the third rising ``pclk``
+                                 edge after ``presetn`` falls or at any later edge,
+                                 up to and including the third rising ``pclk``
+                                 edge after ``presetn`` rises, since ``pready`` is
+                                 0 at those edges. An access that meets those
+                                 edges waits. The core is not affected. VALID
                                  is 0 until the first snapshot, at most 16 ``pclk``
                                  cycles after the release. IRQ_STATUS and
-                                 IRQ_ENABLE are 0, and ``irq`` is 0 from the same
-                                 edge as ``pready`` (release 1.1).
+                                 IRQ_ENABLE are 0, and ``irq`` falls at the third
+                                 rising ``pclk`` edge after ``presetn`` falls
+                                 (release 1.1).
 ================ =============== ======================================================
 
 STATUS.CORE_RESET rises within 4 ``pclk`` cycles after ``rst_n`` falls, since the
@@ -343,7 +369,9 @@ core's reset crosses to ``pclk`` through a synchroniser. While it reads 1, or
 before the first snapshot, the core registers read 0, STATUS reads
 {CORE_RESET, VALID = 0, 0...}, and a CLEAR write completes with ``pslverr`` = 1
 and no effect. A CLEAR that completes before CORE_RESET rises is lost with the
-core's state. ID, SCRATCH, IRQ_STATUS and IRQ_ENABLE work normally.
+core's state. ID, SCRATCH, IRQ_STATUS and IRQ_ENABLE work normally. If
+``rst_n`` is low when ``presetn`` is released, the first access may read STATUS
+as 0, and CORE_RESET reads 1 from the next.
 
 No interrupt source is set while STATUS.CORE_RESET reads 1, nor by the first
 snapshot after either reset, since that snapshot has no valid one before it
@@ -362,7 +390,10 @@ through the reset without taking it, since that snapshot may be older than the
 reset, so the first snapshot after the release is one that the core took after
 it (release 1.1).
 A CLEAR cut by a core reset is lost, since the core's state is lost anyway. A
-CLEAR cut by ``presetn`` may or may not act.
+CLEAR cut by ``presetn`` may or may not act. This includes a CLEAR write whose
+access waits through ``presetn``: it completes after the release with
+``pslverr`` = 1, since no snapshot has arrived yet, and that error does not
+tell whether it acted.
 
 Feature bus
 -----------
@@ -383,7 +414,8 @@ eight generators to one owner    round-robin; the interleave of sources is free
 a full store half                the owner stalls; nothing is lost
 a slow ``rb_ready``              every stage stalls in turn; nothing is lost
 an APB access in core reset      see Resets
-a CLEAR write during a CLEAR     ``pready`` stays 0 until the first is taken
+a CLEAR write during a CLEAR     ``pready`` stays 0 until the first has crossed,
+                                 at most 6 wait cycles
 a handshake cut by a reset       see Resets
 an IRQ_STATUS clear and a new    the bit stays set, and ``irq`` stays 1 if it is
 event of the same source in one  enabled (release 1.1)

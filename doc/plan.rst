@@ -862,9 +862,9 @@ IRQ_ENABLE registers of the interface specification (sections Ports, APB
 registers, Interrupt) as a functional ECO on release 1.0's routed top. No
 partition changes, so ``rbb_slice`` keeps its GDS, views and sign-off.
 
-RTL change. The change is two patches in eco/irq/ that make applies to a copy
-of the RTL and the bench under build/eco/irq. Only ``rbb_apb_regs`` and the
-port list of ``rbb_top`` change.
+RTL change. The change is three patches in eco/irq/ that make applies to a copy
+of the RTL and the bench under build/eco/irq. Only ``rbb_apb_regs`` and
+``rbb_top`` change.
 
 - rtl.patch, the interrupt. The snapshot register gains a second word,
   ``snap_prev`` (TILES and the three sticky bits, 35 flops), on the same gated
@@ -878,6 +878,13 @@ port list of ``rbb_top`` change.
   carries values from before the reset, so the APB side now acknowledges it
   without taking it (``snap_discard``). The first snapshot after the release
   is then one the core took after it.
+- rtl_handshake.patch, a fix of release 1.0. ``vox_ready``, ``rb_valid`` and
+  ``pready`` are registers with a synchronous reset, so each cleared only on
+  the edge at which its logic enters reset, and a transfer could still
+  complete on that edge. In ``rbb_top`` each port is now its register ANDed
+  with the synchronised reset of its domain (``core_rst_n``, ``apb_rst_n``),
+  so the port is 0 from that edge until after the release. In scan mode the
+  synchronised reset is the pin, so the port falls with the pin.
 
 The ECO adds no clock-domain crossing: the new registers read only ``pclk``
 flops and the APB inputs, and ``snap_prev`` reads ``snap_apb``.
@@ -893,8 +900,10 @@ addresses, holds for the two status flops, and an AND on the gate's enable.
 In every other case the old net passes unchanged. The change is written as a
 small module between the existing nets (eco/irq/rbb_irq_eco.sv), mapped on
 its own to RVT cells: 46 flops (35 of ``snap_prev``, ``snap_compare``,
-``snap_discard``, four of IRQ_STATUS, four of IRQ_ENABLE, and ``irq``) and 157
-gates, with an output buffer for the pin.
+``snap_discard``, four of IRQ_STATUS, four of IRQ_ENABLE, and ``irq``) and 154
+gates, with an output buffer for the pin. Each handshake port gets one more
+gate, an AND in front of the buffer that drives the pin, so that the register,
+the buffer and the pin stay where they are.
 
 ECO flow. The patched top is synthesised with the base's synthesis script,
 and that netlist is the reference for sign-off's equivalence check. A scripted

@@ -10,8 +10,9 @@ dest=$1
 stage=$(mktemp -d)
 trap 'rm -rf "$stage"' EXIT
 cp -r rtl tb "$stage"/
-# The interrupt (rtl.patch), then the snapshot fix (rtl_snapshot.patch), then the bench.
-for patch_file in eco/irq/rtl.patch eco/irq/rtl_snapshot.patch eco/irq/tb.patch; do
+# The interrupt (rtl.patch), the snapshot fix (rtl_snapshot.patch), the handshakes in reset
+# (rtl_handshake.patch), then the bench.
+for patch_file in eco/irq/rtl.patch eco/irq/rtl_snapshot.patch eco/irq/rtl_handshake.patch eco/irq/tb.patch; do
   patch -d "$stage" -p1 --quiet --no-backup-if-mismatch --forward < "$patch_file"
 done
 mkdir -p "$dest"
