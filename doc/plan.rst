@@ -914,9 +914,17 @@ release 1.0's routed and extracted top (``6_final.odb``):
   ``pslverr``, and its output buffer;
 - creates the new cells, joins them to the existing nets and moves the
   changed pins to the new logic;
-- places only the new cells, in free sites beside ``u_apb_regs``, with every
-  start cell locked, taking out only the fill cells under them and putting
-  the rest of the fill back as it was;
+- puts each handshake port's AND in front of the buffer that drives the pin,
+  and feeds its reset input through a branch of its own: a buffer beside the
+  driver of a net of the reset's buffer tree, and a repeater every 80 um on the
+  way to the gate. The tree net is the one whose driver's arrival plus 0.6 ps
+  for each um to the gate is least. Each tree net so sees one buffer input,
+  since the core reset's tree drives some of the top's slowest paths, and
+  gates that take the same net share its first buffer;
+- places only the new cells, in free sites beside ``u_apb_regs``, the
+  handshake ports' buffers and the branches' anchors, with every start cell
+  locked, taking out only the fill cells in a 20 um region around each new
+  cell and putting the rest of the fill back as it was;
 - hangs the new ``pclk`` flops on the nearest leaf nets of the APB registers'
   tree (``pclk`` through ``rbb_clock_mux`` in ``func``, ``clk`` in ``shift``)
   and ``snap_prev`` on the leaves of the snapshot's gated clock, with no new
@@ -941,8 +949,11 @@ report and GDS steps on it.
 Budget. ``irq`` has the APB outputs' budget, 5 ns on ``pclk`` in ``func``,
 and 2 ns of the 10 ns shift cycle like every port in ``shift``
 (constraints/rbb_top_irq). Its register hangs on the APB leaves, whose port
-registers lie within 5 ps of their mean against 500 ps. The margins that the
-ECO must keep are release 1.0's setup at SS (+3.1 ps), hold at FF (+1.2 ps),
+registers lie within 5 ps of their mean against 500 ps. The handshake gates
+put the reset synchronisers' second stages on port paths: ``vox_ready`` and
+``rb_valid`` keep their 400 and 450 ps budgets on ``clk``, ``pready`` its 5
+ns on ``pclk``, and in shift mode the resets reach those outputs through the
+gates within the 10 ns cycle. The margins that the ECO must keep are release 1.0's setup at SS (+3.1 ps), hold at FF (+1.2 ps),
 the ``clk`` port registers' clock (47.8 of 50 ps, at
 ``u_apb_regs/snap_core[60]``, a ``clk`` register beside the new ones) and hold
 on the snapshot's gated clock, which ``snap_prev`` shares.

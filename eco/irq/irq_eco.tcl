@@ -87,6 +87,107 @@ proc find_net { name } {
   return $net
 }
 
+proc driver_location { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  utl::error FLW 1114 "ECO: net [$net getName] has no driver."
+}
+
+# HANDSHAKE PORTS
+# The gate of each handshake port goes in front of the buffer that drives the port, so that
+# the pin, its buffer and the register stay as they are.
+set handshake_ports {vox_ready rb_valid pready}
+set handshake_points [dict create]
+foreach port $handshake_ports {
+  set bterm [$block findBTerm $port]
+  if { $bterm == "NULL" } {
+    utl::error FLW 1103 "ECO: the base has no port $port."
+  }
+  set driver [lindex [lmap iterm [[$bterm getNet] getITerms] { if { [$iterm isOutputSignal] } { set iterm } else continue }] 0]
+  if { $driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 1128 "ECO: port $port is not driven by a buffer or hold buffer."
+  }
+  dict set handshake_points $port [[$driver getInst] findITerm A]
+}
+
+# Each gate takes its reset from a net of the reset's buffer tree through a branch of its own:
+# a buffer beside that net's driver, and repeaters every IRQ_REPEATER_UM on the way to the
+# gate. The tree's nets thus see one buffer input each, since the tree drives paths that are
+# among the top's slowest. The net is the one whose driver's arrival plus IRQ_TAP_PS_PER_UM for
+# each um to the gate is least, so that the port budget keeps its margin.
+set anchors [dict create]
+set branches [dict create]
+set first_buffers [dict create]
+proc tree_nets { root } {
+  set nets [list $root]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set next [[output_iterm $inst] getNet]
+      if { $next != "NULL" && $next ni $nets } {
+        lappend nets $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc reset_branch { port root_name } {
+  if { ![info exists ::parasitics_estimated] } {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set ::parasitics_estimated 1
+  }
+  lassign [[[dict get $::handshake_points $port] getInst] getLocation] gate_x gate_y
+  set best ""
+  foreach net [tree_nets [find_net $root_name]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr { (abs($x - $gate_x) + abs($y - $gate_y)) / double($::dbu) }]
+    set cost [expr { $arrival + $::env(IRQ_TAP_PS_PER_UM) * $distance }]
+    if { $best eq "" || $cost < [lindex $best 0] } {
+      set best [list $cost $net $x $y $arrival $distance]
+    }
+  }
+  lassign $best cost net x y arrival distance
+  set count [expr { max(1, int(ceil($distance / $::env(IRQ_REPEATER_UM)))) }]
+  set previous $net
+  for { set k 0 } { $k < $count } { incr k } {
+    # Gates that take the same net share its first buffer.
+    if { $k == 0 && [dict exists $::first_buffers $net] } {
+      set previous [dict get $::first_buffers $net]
+      continue
+    }
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::env(IRQ_BRANCH_BUFFER)] handshake_reset_${port}_$k]
+    set next [odb::dbNet_create $::block handshake_reset_${port}_$k]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $next
+    dict set ::anchors $buffer [list [expr { round($x + ($gate_x - $x) * $k / double($count)) }] \
+      [expr { round($y + ($gate_y - $y) * $k / double($count)) }]]
+    dict lappend ::branches $port $buffer
+    if { $k == 0 } {
+      dict set ::first_buffers $net $next
+    }
+    set previous $next
+  }
+  utl::info FLW 1130 [format "ECO: the gate of %s takes %s from %s (arrival %.1f ps, %.1f um away) through %d buffer(s)." \
+    $port $root_name [$net getName] $arrival $distance $count]
+  return $previous
+}
+
 # Each input of rbb_irq_eco, bit by bit, as a net of the base.
 proc base_input { port bit } {
   switch -- $port {
@@ -108,6 +209,12 @@ proc base_input { port bit } {
     }
     prdata_next_base { return [pin_net [base_register "u_apb_regs/prdata\[$bit\]"] D] }
     pslverr_next_base { return [pin_net [base_register u_apb_regs/pslverr] D] }
+    vox_ready_held { return [[dict get $::handshake_points vox_ready] getNet] }
+    rb_valid_held { return [[dict get $::handshake_points rb_valid] getNet] }
+    pready_held { return [[dict get $::handshake_points pready] getNet] }
+    core_reset_vox_n { return [reset_branch vox_ready core_rst_n] }
+    core_reset_rb_n { return [reset_branch rb_valid core_rst_n] }
+    apb_reset_pready_n { return [reset_branch pready apb_rst_n] }
   }
   utl::error FLW 1105 "ECO: no base net for the input $port\[$bit\]."
 }
@@ -119,6 +226,7 @@ close $json_file
 
 set nets [dict create]
 set clock_bits [dict create]
+set gate_bits [dict create]
 set outputs [dict create]
 dict for {port info} [dict get $netlist ports] {
   set bits [dict get $info bits]
@@ -128,6 +236,11 @@ dict for {port info} [dict get $netlist ports] {
       dict set clock_bits $bit $port
     } elseif { [dict get $info direction] == "input" } {
       dict set nets $bit [base_input $port $i]
+    } elseif { $port in $handshake_ports } {
+      set net [odb::dbNet_create $block "handshake_$port"]
+      dict set nets $bit $net
+      dict set outputs $port $i $net
+      dict set gate_bits $bit $port
     } else {
       set net [odb::dbNet_create $block "u_apb_regs/irq_eco_${port}_$i"]
       dict set nets $bit $net
@@ -163,6 +276,11 @@ dict for {name cell} [dict get $netlist cells] {
   } elseif { [string match {$*} $name] } {
     set inst_name "u_apb_regs/irq_eco_[llength $new_cells]"
   }
+  foreach bits [dict values [dict get $cell connections]] {
+    if { [dict exists $gate_bits [lindex $bits 0]] } {
+      set inst_name "handshake_[dict get $gate_bits [lindex $bits 0]]_gate"
+    }
+  }
   set inst [odb::dbInst_create $block $master $inst_name]
   lappend new_cells $inst
   if { $flop } {
@@ -176,6 +294,9 @@ dict for {name cell} [dict get $netlist cells] {
     }
     [$inst findITerm $pin] connect [eco_net $bit]
   }
+}
+foreach buffers [dict values $branches] {
+  lappend new_cells {*}$buffers
 }
 utl::info FLW 1108 "ECO: [llength $new_cells] cells, [llength $new_flops] of them flops."
 
@@ -200,6 +321,15 @@ foreach {register pin port} {
 set iterm [[find_inst u_apb_regs/u_snap_apb_gate/u_icg] findITerm ENA]
 $iterm disconnect
 $iterm connect [dict get $outputs snap_gate_enable 0]
+
+foreach port $handshake_ports {
+  set iterm [dict get $handshake_points $port]
+  set gate_net [dict get $outputs $port 0]
+  $iterm disconnect
+  $iterm connect $gate_net
+  set gate [[lindex [lmap term [$gate_net getITerms] { if { [$term isOutputSignal] } { set term } else continue }] 0] getInst]
+  dict set anchors $gate [[$iterm getInst] getLocation]
+}
 
 set port_net [odb::dbNet_create $block irq]
 set bterm [odb::dbBTerm_create $port_net irq]
@@ -263,6 +393,11 @@ set unplaced $new_cells
 for { set round 0 } { [llength $unplaced] > 0 && $round < 10 } { incr round } {
   set still {}
   foreach inst $unplaced {
+    if { [dict exists $anchors $inst] } {
+      $inst setLocation {*}[dict get $anchors $inst]
+      $inst setPlacementStatus PLACED
+      continue
+    }
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -290,12 +425,55 @@ if { [llength $unplaced] > 0 } {
 }
 
 # Fillers and decaps near the new cells give way; the others stay, and every start cell is locked.
+# The new cells lie in a few groups (the APB corner and each handshake port), each with a region
+# of its own; regions that meet are joined.
 set region_margin [expr { 20 * $dbu }]
-set xs [lmap inst $new_cells { lindex [$inst getLocation] 0 }]
-set ys [lmap inst $new_cells { lindex [$inst getLocation] 1 }]
-set region [list [expr { [tcl::mathfunc::min {*}$xs] - $region_margin }] [expr { [tcl::mathfunc::min {*}$ys] - $region_margin }] \
-  [expr { [tcl::mathfunc::max {*}$xs] + $region_margin }] [expr { [tcl::mathfunc::max {*}$ys] + $region_margin }]]
+set regions {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  lappend regions [list [expr { $x - $region_margin }] [expr { $y - $region_margin }] \
+    [expr { $x + $region_margin }] [expr { $y + $region_margin }]]
+}
+proc merge_boxes { boxes } {
+  set joined 1
+  while { $joined } {
+    set joined 0
+    set separate {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set index -1
+      foreach other $separate {
+        incr index
+        lassign $other u0 v0 u1 v1
+        if { $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1 } {
+          lset separate $index [list [expr { min($x0, $u0) }] [expr { min($y0, $v0) }] [expr { max($x1, $u1) }] [expr { max($y1, $v1) }]]
+          set joined 1
+          set box ""
+          break
+        }
+      }
+      if { $box ne "" } {
+        lappend separate $box
+      }
+    }
+    set boxes $separate
+  }
+  return $boxes
+}
+set regions [merge_boxes $regions]
+utl::info FLW 1129 "ECO: [llength $regions] regions: [lmap box $regions { lmap value $box { expr { $value / double($dbu) } } }] um."
+
+proc in_regions { x y } {
+  foreach box $::regions {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
 set removed_fill {}
+set removed_boxes {}
 set locked {}
 foreach inst [$block getInsts] {
   if { $inst in $new_cells } {
@@ -304,9 +482,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [regexp {^(FILLER|DECAP)} [$master getName]] } {
     lassign [$inst getLocation] x y
-    lassign $region x0 y0 x1 y1
-    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+    if { [in_regions $x $y] } {
       lappend removed_fill [list [$inst getName] [$master getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+      set box [$inst getBBox]
+      lappend removed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbInst_destroy $inst
       continue
     }
@@ -316,7 +495,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-utl::info FLW 1111 "ECO: [llength $removed_fill] fill cells taken out in the new cells' region."
+utl::info FLW 1111 "ECO: [llength $removed_fill] fill cells taken out in the new cells' regions."
 
 detailed_placement
 set moved 0.0
@@ -356,7 +535,7 @@ foreach fill $removed_fill {
 }
 
 # The placer keeps its own map of the rows from before the fill was put back, so its filler
-# step would fill over it: the gaps in the region are filled here instead, widest cell first.
+# step would fill over it: the gaps in the regions are filled here instead, widest cell first.
 set fill_masters {}
 foreach name $::env(FILL_CELLS) {
   if { [string match *_R $name] } {
@@ -364,44 +543,48 @@ foreach name $::env(FILL_CELLS) {
   }
 }
 set fill_masters [lsort -decreasing -command { apply {{a b} { expr { [$a getWidth] - [$b getWidth] }}} } $fill_masters]
-lassign $region x0 y0 x1 y1
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if { [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1 } {
-    continue
-  }
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
+# A fill cell taken out across a region's edge leaves its whole width to fill.
 set gap_fill 0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if { [$row_box yMin] < $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
-    continue
-  }
-  set site_width [[$row getSite] getWidth]
-  set spans [lsort -integer -index 0 [expr { [dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {} }]]
-  set x [expr { max([$row_box xMin], [$row_box xMin] + (($x0 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width) }]
-  lappend spans [list [expr { min([$row_box xMax], $x1) }] [expr { min([$row_box xMax], $x1) }]]
-  foreach span $spans {
-    lassign $span start end
-    while { $x < $start } {
-      foreach master $fill_masters {
-        if { $x + [$master getWidth] <= $start } {
-          break
-        }
-      }
-      if { $x + [$master getWidth] > $start } {
-        utl::error FLW 1118 "ECO: a gap of [expr { $start - $x }] at ($x, [$row_box yMin]) takes no fill cell."
-      }
-      set fill [odb::dbInst_create $block $master "IRQ_FILL_$gap_fill"]
-      $fill setOrient [$row getOrient]
-      $fill setLocation $x [$row_box yMin]
-      $fill setPlacementStatus PLACED
-      incr gap_fill
-      incr x [$master getWidth]
+foreach region [merge_boxes [concat $regions $removed_boxes]] {
+  lassign $region x0 y0 x1 y1
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1 } {
+      continue
     }
-    set x [expr { max($x, $end) }]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] < $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1 } {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set spans [lsort -integer -index 0 [expr { [dict exists $occupied [$row_box yMin]] ? [dict get $occupied [$row_box yMin]] : {} }]]
+    set x [expr { max([$row_box xMin], [$row_box xMin] + (($x0 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width) }]
+    set end [expr { [$row_box xMin] + ((min([$row_box xMax], $x1) - [$row_box xMin]) / $site_width) * $site_width }]
+    lappend spans [list $end $end]
+    foreach span $spans {
+      lassign $span start end
+      while { $x < $start } {
+        foreach master $fill_masters {
+          if { $x + [$master getWidth] <= $start } {
+            break
+          }
+        }
+        if { $x + [$master getWidth] > $start } {
+          utl::error FLW 1118 "ECO: a gap of [expr { $start - $x }] at ($x, [$row_box yMin]) takes no fill cell."
+        }
+        set fill [odb::dbInst_create $block $master "IRQ_FILL_$gap_fill"]
+        $fill setOrient [$row getOrient]
+        $fill setLocation $x [$row_box yMin]
+        $fill setPlacementStatus PLACED
+        incr gap_fill
+        incr x [$master getWidth]
+      }
+      set x [expr { max($x, $end) }]
+    }
   }
 }
 utl::info FLW 1113 "ECO: [expr { [llength $removed_fill] - $restored }] fill cells under new cells removed, $restored put back, $gap_fill new ones in the gaps."
@@ -421,15 +604,6 @@ proc leaf_nets { pattern } {
     }
   }
   return $leaves
-}
-
-proc driver_location { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  utl::error FLW 1114 "ECO: clock net [$net getName] has no driver."
 }
 
 proc nearest { inst candidates location_proc } {

@@ -1,7 +1,7 @@
 # TIMING OF THE ECO TOP
 # The routed ECO top with its own extraction, in the flow's constraints with the interrupt
 # output: the worst slack of each corner, and the paths into every endpoint that the ECO
-# added or changed.
+# added or changed, the handshake ports included.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lappend endpoints [get_ports irq]
+lappend endpoints [get_ports irq] {*}[get_ports {vox_ready rb_valid pready}]
 utl::info FLW 1120 "ECO timing: [llength $endpoints] endpoints of the change."
 
 set report [open $::env(REPORTS_DIR)/irq_eco_timing_$::env(IRQ_STAGE).txt w]
@@ -68,6 +68,9 @@ foreach corner $::env(CORNERS) {
 close $report
 report_checks -through [get_cells -quiet {u_apb_regs/irq_*}] -path_delay min -scenes [sta::find_scene fast] -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/irq_eco_hold_paths.txt
 report_checks -through [get_cells -quiet {u_apb_regs/irq_*}] -path_delay max -scenes [sta::find_scene slow] -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/irq_eco_setup_paths.txt
+
+report_checks -through [get_cells handshake_*] -path_delay max -scenes [sta::find_scene slow] -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/irq_eco_handshake_paths.txt
+report_checks -through [get_cells handshake_*] -path_delay min -scenes [sta::find_scene fast] -group_path_count 3 -format full_clock_expanded >> $::env(REPORTS_DIR)/irq_eco_handshake_paths.txt
 
 if { [info exists ::env(IRQ_SDC_OUT)] } {
   write_sdc $::env(IRQ_SDC_OUT)

@@ -19,13 +19,27 @@ module rbb_irq_eco (
   input  logic        snap_valid_next_base,
   input  logic        core_reset_seen_next_base,
   input  logic        snap_gate_enable_base,  // release 1.0's enable of u_snap_apb_gate
+  input  logic        vox_ready_held,    // release 1.0's drive of each port's buffer
+  input  logic        rb_valid_held,
+  input  logic        pready_held,
+  input  logic        core_reset_vox_n,  // core_rst_n near each port
+  input  logic        core_reset_rb_n,
+  input  logic        apb_reset_pready_n, // apb_rst_n near pready
   output logic [3:0]  prdata_next,
   output logic        pslverr_next,
   output logic        snap_valid_next,
   output logic        core_reset_seen_next,
   output logic        snap_gate_enable,
+  output logic        vox_ready,
+  output logic        rb_valid,
+  output logic        pready,
   output logic        irq
 );
+
+  // HANDSHAKES IN RESET
+  assign vox_ready = vox_ready_held & core_reset_vox_n;
+  assign rb_valid  = rb_valid_held & core_reset_rb_n;
+  assign pready    = pready_held & apb_reset_pready_n;
 
   // SNAPSHOT AFTER PRESETN
   // The first request after presetn is acknowledged and not taken: snap_valid and

@@ -150,7 +150,8 @@ fi
 
 # TOP SIGN-OFF BESIDE THE TOP'S OWN CHECKS AND THE INTERRUPT ECO
 # The ECO starts from the routed top that top_final wrote and is signed off as rbb_top_irq
-# once its final step has run; the checks of both tops run one after the other.
+# once its final step has run. The checks of the ECO top follow those of the base top, beside
+# both sign-off runs, so that the two tops' flat timing never loads at once.
 if passed top_final; then
   step signoff_top signoff run signoff/rbb_top.toml -j "$TOP_SIGNOFF_JOBS" \
     --out "$BUILD_DIR/signoff/rbb_top" "${signoff_flags[@]}" &
@@ -169,13 +170,18 @@ if passed top_final; then
   step targets_top make targets-top BUILD_DIR="$BUILD_DIR" TOP_SLICE_SOURCE=final TOP_BUILD_SLICE=no
   step clock_targets_top make top-clock-check "${top_final_views[@]}" TOP_CORES=2
   step flat_timing make flat-timing BUILD_DIR="$BUILD_DIR"
-  [ -n "${irq_pid:-}" ] && wait $irq_pid
+  if [ -n "${irq_pid:-}" ]; then
+    while kill -0 "$irq_pid" 2>/dev/null && [ ! -f "$OUT/irq_final.status" ]; do
+      sleep 20
+    done
+  fi
   if passed irq_final; then
     step scan_sim_top_irq make irq-scan-sim BUILD_DIR="$BUILD_DIR"
     step targets_top_irq make irq-targets BUILD_DIR="$BUILD_DIR"
     step clock_targets_top_irq make irq-clock-check BUILD_DIR="$BUILD_DIR" TOP_CORES=2
     step flat_timing_irq make irq-flat-timing BUILD_DIR="$BUILD_DIR"
   fi
+  [ -n "${irq_pid:-}" ] && wait $irq_pid
   wait $signoff_pid
 fi
 
