@@ -157,6 +157,15 @@ scan-sim-slice:
 scan-sim-top:
 	tests/scan/run.sh top
 
+# THROUGHPUT BOUND
+# Each tile's cycles in RTL simulation of the top against the completion bound; not part of CI or
+# sign-off. tests/throughput/run.sh --self-test also runs the check without the per-offset
+# allowance, which must fail.
+.PHONY: throughput-bound
+
+throughput-bound:
+	BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) tests/throughput/run.sh
+
 # FLAT TIMING
 # Both levels in one sta session for each mode and corner, every placement of the slice from the
 # slice's own netlist and SPEF. Two sessions of two threads run at a time.

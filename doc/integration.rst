@@ -482,10 +482,14 @@ Known limits
 ------------
 
 - A full tile meets 24,000 cycles only while its heaviest slice lists at most
-  632 entries, and its queries run at 6 a cycle up to 584. Tiles whose heaviest
-  slice lies between 632 and the split threshold of 768 are slower, roughly in
-  proportion to the load. The LOAD register reports the heaviest list of the
-  last tile.
+  632 entries, and its queries run at 6 a cycle up to 584, and only when the
+  hash spreads it like a random tile. A heavier slice, up to the split
+  threshold of 768, takes at most 24,000 x L / 632 cycles for L entries. A tile
+  built against the hash takes longer: a run of one slice's voxels is taken at
+  one voxel every two cycles, and the query phase lasts at least as many cycles
+  as its busiest owner reads windows (interface specification, section Tile
+  sequence and throughput, with the bound that every simulated tile met). The
+  LOAD register reports the heaviest list of the last tile.
 - A tile flagged for a split is still processed in full.
 - Voxels dropped for overflow have no pairs. The tile-last beat carries the
   overflow flag (``rb_data[108]``), so the gather/scatter engine can tell.

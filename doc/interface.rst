@@ -214,15 +214,48 @@ The split and overflow flags of a tile are latched at the end of its ingest and
 copied to the drain flags when its queries start, so a later tile's ingest can't
 change the flags that its tile-last beat carries.
 
-A full tile of 4,096 voxels whose queries hit at most half the time completes
-within 24,000 cycles (first voxel accepted to tile-last beat accepted, with
-``rb_ready`` held at 1) as long as no slice lists more than 632 voxels. Up to
-584 voxels in the heaviest slice its queries also run at 6 or more a cycle.
-Heavier slices lengthen the query phase roughly in proportion, which is a known
-limit below the split threshold of 768. A slice that lists nearly 1,024 voxels
-has almost every window full and passed, so each miss there reads tens of
-windows. The skewed tile of the design review (R1), with 1,012 voxels in one
-slice and few hits, takes about 685,000 cycles.
+The figures below count cycles from the transfer of a tile's first voxel to the
+transfer of its tile-last beat, with ``rb_ready`` held at 1, and hold for tiles
+that the hash spreads like random ones: each slice's voxels spread through the
+stream, its home windows spread over its table, and each offset's queries spread
+over the owners. For such a tile of 4,096 voxels whose queries hit at most half
+the time:
+
+- It completes within 24,000 cycles as long as no slice lists more than 632
+  voxels, and within 24,000 x L / 632 cycles for a heaviest list of L entries up
+  to the split threshold of 768.
+- Up to 584 voxels in the heaviest slice its queries run at 6 or more a cycle.
+
+Other tiles take longer, because a slice takes one insert and a probe engine one
+window at a time:
+
+- A run of voxels of one slice is taken at one voxel every two cycles. An insert
+  to the window of the slice's previous insert takes four, and each full window
+  that an insert passes adds three.
+- A probe engine reads at most one window a cycle, so the query phase lasts at
+  least as many cycles as its busiest owner reads windows. Where one owner's
+  reads dominate, as in a slice that lists nearly 1,024 voxels and has almost
+  every window full, a tile takes about one ``clk`` cycle per window read of its
+  busiest owner. The skewed tile of the design review (R1), with 1,012 voxels in
+  one slice and few hits, takes 688,061 cycles (Throughput bound run record).
+
+Every tile that we simulated, from random ones to R1, completed within
+
+    B = I + 25 + sum over offsets k of (max(R_k, L + 1) + 150) + 30 + X
+
+cycles. I is the ingest: the voxels taken in order, each one cycle after the one
+before and no earlier than its slice has finished the previous insert (two
+cycles, four to the previous insert's window, three more for each full window
+passed). R_k is the number of windows that the busiest owner of offset k reads,
+each query from its home window to the window that holds the coordinate, or to
+the first window with an empty slot or a clear overflow bit. L is the heaviest
+list, X the part of offset 25's drain that its queries do not hide, and 25 and
+30 cycles are the hand-over to the queries and the tail after the last answer.
+The 150 cycles an offset are fitted to those runs (140 at most was needed), not
+derived. The bound is not proven for a list order that sends each slice's
+queries of one offset to one owner at a time, since a generator waits for the
+owner of its next query: an offset can then take up to the sum of its owners'
+reads.
 
 APB registers
 -------------

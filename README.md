@@ -109,8 +109,8 @@ abstract fakeram SRAM models and is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| tile cycles, full lidar tile, 48% hits | at most 24,000 | 18,873 | bench `+test=workload`, top sign-off, release 1.0 |
-| queries per cycle, lidar tile | at least 6.0 | 7.24 | same |
+| tile cycles, full lidar tile, 48% hits, spread by the hash like a random tile | at most 24,000 | 18,873 | bench `+test=workload`, top sign-off, release 1.0 |
+| queries per cycle, lidar tile, spread like a random tile | at least 6.0 | 7.24 | same |
 | tile cycles and queries per cycle, goals of the specification | at most 24,000, at least 6.0 | 20,879 (worst tile), 6.38 (low-hit tile) | same, `goals` |
 | line and branch coverage, top / slice | 90% | 100% / 100% lines; 100% / 99.5% branches | sign-off of each level, release 1.0 |
 | mutants caught, top / slice | 85% of 30 (26) | 29 of 30 / 28 of 30; control 19 of 20 / 16 of 20 | same |
@@ -230,8 +230,12 @@ Open, and weak points found by measurement or reasoning:
   an estimate. The real SRAMs are merged and checked at chip assembly.
 
 Known limits: a full tile meets 24,000 cycles only while its heaviest slice
-lists at most 632 voxels, and 6 queries a cycle up to 584 (interface
-specification, section Tile sequence and throughput). The planned sizes were
+lists at most 632 voxels, and 6 queries a cycle up to 584, and only when the
+hash spreads it like a random tile. A run of one slice's voxels is taken at one
+voxel every two cycles, and the query phase lasts at least as many cycles as
+its busiest owner reads windows, so tiles built against the hash take longer
+(interface specification, section Tile sequence and throughput, with a bound
+that held on every simulated tile but is not proven). The planned sizes were
 corrected after synthesis: about 24,000 cells a slice and 44,000 at the top, so
 the spine is 48 um wide rather than 30.
 
