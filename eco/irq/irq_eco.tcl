@@ -171,7 +171,7 @@ proc reset_branch { port root_name } {
       set previous [dict get $::first_buffers $net]
       continue
     }
-    set buffer [odb::dbInst_create $::block [$::db findMaster $::env(IRQ_BRANCH_BUFFER)] handshake_reset_${port}_$k]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::env(IRQ_BRANCH_BUFFER)] handshake_reset_buffer_${port}_$k]
     set next [odb::dbNet_create $::block handshake_reset_${port}_$k]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $next
@@ -369,6 +369,19 @@ set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin $layer [$reference_box xMin] $y [$reference_box xMax] [expr { $y + $height }]
 $bpin setPlacementStatus [$reference getPlacementStatus]
 utl::info FLW 1109 "ECO: pin irq on [$layer getName] at ([expr { [$reference_box xMin] / double($dbu) }], [expr { $y / double($dbu) }]) um."
+
+# A netlist writer can't give a cell and a net one name, so every new name is checked against both.
+foreach inst $new_cells {
+  if { [$block findNet [$inst getName]] != "NULL" } {
+    utl::error FLW 1131 "ECO: the new cell [$inst getName] has the name of a net."
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$block findInst [$net getName]] != "NULL" } {
+      utl::error FLW 1131 "ECO: the net [$net getName] has the name of a cell."
+    }
+  }
+}
 
 # PLACEMENT
 # Each new cell starts at the mean of the placed cells and pins it joins, repeated until the
