@@ -916,9 +916,9 @@ release 1.0's routed and extracted top (``6_final.odb``):
   changed pins to the new logic;
 - puts each handshake port's AND in front of the buffer that drives the pin,
   and feeds its reset input through a branch of its own: a buffer beside the
-  driver of a net of the reset's buffer tree, and a repeater every 80 um on the
-  way to the gate. The tree net is the one whose driver's arrival plus 0.6 ps
-  for each um to the gate is least. Each tree net so sees one buffer input,
+  driver of a net of the reset's buffer tree, and a repeater every 50 um on the
+  way to the gate (BUFx4f). The tree net is the one whose driver's arrival plus
+  0.8 ps for each um to the gate is least. Each tree net so sees one buffer input,
   since the core reset's tree drives some of the top's slowest paths, and
   gates that take the same net share its first buffer;
 - places only the new cells, in free sites beside ``u_apb_regs``, the

@@ -41,6 +41,7 @@ lappend endpoints [get_ports irq] {*}[get_ports {vox_ready rb_valid pready}]
 utl::info FLW 1120 "ECO timing: [llength $endpoints] endpoints of the change."
 
 set report [open $::env(REPORTS_DIR)/irq_eco_timing_$::env(IRQ_STAGE).txt w]
+set missed {}
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   set line [format "%s: setup WNS %.1f ps, hold WNS %.1f ps (whole top)" $corner \
@@ -63,6 +64,9 @@ foreach corner $::env(CORNERS) {
       [expr { $check == "max" ? "setup" : "hold" }] {*}$worst]
     puts $report $line
     utl::info FLW 1122 "ECO timing, $line"
+    if { [lindex $worst 0] < 0 } {
+      lappend missed $line
+    }
   }
 }
 close $report
@@ -74,4 +78,7 @@ report_checks -through [get_cells handshake_*] -path_delay min -scenes [sta::fin
 
 if { [info exists ::env(IRQ_SDC_OUT)] } {
   write_sdc $::env(IRQ_SDC_OUT)
+}
+if { [llength $missed] > 0 } {
+  utl::error FLW 1132 "ECO timing: the change misses [join $missed {; }]."
 }
