@@ -18,8 +18,8 @@ On 15 cores shared with other jobs, the sixth try's ECO took 35 minutes (23
 of them in detailed routing, which sweeps the whole die), the extraction and
 timing 8 and the final steps 15.
 
-Seventh run: the handshake gates
---------------------------------
+Seventh to ninth runs: the handshake gates
+------------------------------------------
 
 Release 1.1 gained a third patch, eco/irq/rtl_handshake.patch (design review,
 E12): ``vox_ready``, ``rb_valid`` and ``pready`` are registers that clear on
@@ -29,56 +29,76 @@ synchronised reset. The new reset-edge test of the bench fails on the first
 two patches alone (12 errors in the functional mode, 13 in scan mode) and
 passes with the third.
 
-The seventh run starts from a new base. ``make signoff`` ran on a clean clone
-of ``2cef87b`` with an empty HOME (22:24 to 01:39 UTC) and built and signed off
-both levels again::
+These runs start from a new base. ``make signoff`` ran on a clean clone of
+``2cef87b`` with an empty HOME (22:24 to 01:39 UTC, 3 h 15 min) and built and
+signed off both levels again, with release 1.0's figures (setup +3.06 ps at
+SS, hold +1.23 ps at FF, port registers 47.8 ps, IR 1.32%, 381.0 mW)::
 
     signoff_slice   SIGNOFF PASS rbb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff_top     SIGNOFF PASS rbb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     scan_sim_top    SCAN PASS: 68 chains, 49931 scan flops, longest chain 3947, 75008 shift cycles, 17 state checks
     targets_top     TARGETS PASSED
-    flat_timing     flat timing: 999 s for 4 sessions (every session passed)
+    flat_timing     FLAT TIMING PASS (4 sessions, 999 s)
 
 That run's own ECO steps (``2cef87b``, without the third patch) were stopped at
-their start, and the ECO's stages of commit ``7afcceb`` ran on its build in
-their place (``make irq-synth``, ``irq-eco``, ``irq-timing``, ``irq-final``,
-then sign-off and the own checks). Between the two commits the base's RTL,
-constraints and flow scripts are the same, so the base top is the one that
-``make signoff`` at ``7afcceb`` builds. This is not yet one ``make signoff``
-of all three levels from a clean clone.
+their start. The ECO's stages of later commits ran on its build in their place
+(``make irq-synth``, ``irq-eco``, ``irq-timing``, ``irq-final``, then sign-off
+and the own checks). From ``2cef87b`` on, the base's RTL, constraints and flow
+scripts are unchanged, so the base top is the one that ``make signoff`` builds
+at the later commits too. This is not one ``make signoff`` of all three levels
+from a clean clone.
 
 The mapped change has 203 cells again (46 flops; the interrupt logic took 154
-gates in this mapping and the three handshake ANDs 3). Each AND goes in front
-of the buffer that drives its pin, and its reset comes through a branch of its
-own from the tree net with the least arrival plus 0.6 ps per um::
+gates in this mapping and the handshake ANDs 3). Each AND goes in front of the
+buffer that drives its pin, and its reset comes through a branch of its own
+from the tree net with the least arrival plus a cost per um. Three runs:
+
+- Seventh run, ``7afcceb``: BUFx2 repeaters every 80 um. It routed with 0
+  violations and timed +207.0 ps at ``rb_valid``, but each branch buffer and
+  its output net had one name, and the ECO top's scan shift simulation did not
+  build (Verilator: "Found definition of 'handshake_reset_pready_0' as a CELL
+  but expected a variable"). The buffers were renamed, and the ECO now stops
+  (FLW-1131) when a new cell has a net's name or a new net a cell's; that check
+  was seen to stop the seventh run's naming on the placed top.
+- Eighth run, ``835432b``: the same placement and route, and ``rb_valid`` at
+  -52.0 ps at SS. Three BUFx2 stages of 80 um took 75 to 98 ps each. Why the
+  seventh run read 259 ps less delay on the same placement was not traced.
+  The branches now repeat every 50 um with BUFx4f, and ``irq-timing`` stops
+  (FLW-1132) when a path of the change misses.
+- Ninth run, ``bf1b648``: ``rb_valid`` +28.9 ps at SS. This is the run that
+  stands.
+
+FLW-1132 was seen to stop ``irq-timing`` on the eighth run's database.
+The ninth run::
 
     [INFO FLW-1130] ECO: the gate of vox_ready takes core_rst_n from core_rst_n (arrival 740.6 ps, 9.3 um away) through 1 buffer(s).
-    [INFO FLW-1130] ECO: the gate of rb_valid takes core_rst_n from core_rst_n (arrival 740.8 ps, 245.9 um away) through 4 buffer(s).
+    [INFO FLW-1130] ECO: the gate of rb_valid takes core_rst_n from core_rst_n (arrival 741.9 ps, 245.9 um away) through 5 buffer(s).
     [INFO FLW-1130] ECO: the gate of pready takes apb_rst_n from apb_rst_n (arrival 343.8 ps, 21.7 um away) through 1 buffer(s).
-    [INFO FLW-1108] ECO: 208 cells, 46 of them flops.
-    [INFO FLW-1129] ECO: 6 regions: {-20.0 142.034 107.264 217.82} {367.72 166.57 407.72 206.57} {119.536 173.05 168.284 213.59} ...
-    [INFO FLW-1113] ECO: 319 fill cells under new cells removed, 15453 put back, 321 new ones in the gaps.
-    [INFO FLW-1116] ECO: 325 nets to route.
+    [INFO FLW-1108] ECO: 209 cells, 46 of them flops.
+    [INFO FLW-1129] ECO: 7 regions: {-20.0 142.034 107.264 217.82} {367.72 166.57 407.72 206.57} {119.536 173.05 168.284 213.59} ...
+    [INFO FLW-1113] ECO: 319 fill cells under new cells removed, 17454 put back, 323 new ones in the gaps.
+    [INFO FLW-1116] ECO: 326 nets to route.
     [INFO FLW-1124] ECO: 9 wires held, 3 of them as obstacles near the changed nets.
-    violations after iterations 0 to 6: 1179, 326, 279, 37, 3, 3, 0
+    violations after iterations 0 to 6: 1150, 314, 289, 29, 3, 3, 0
 
 The first branch buffer sits beside the core reset's driver and serves both
-``vox_ready``'s gate and the three repeaters to ``rb_valid`` on the east edge.
-With the pin's buffer the ECO adds 209 cells. It took 43 minutes on 15 cores
-shared with the base top's sign-off (29 of them in detailed routing).
+``vox_ready``'s gate and the four repeaters to ``rb_valid`` on the east edge.
+With the pin's buffer the ECO adds 210 cells. It took 14 minutes on 12 threads
+(9 in detailed routing).
 
 The flow's timing of the routed ECO (``make irq-timing``)::
 
-    slow: setup WNS 2.8 ps, hold WNS 10.0 ps (whole top)
-    fast: setup WNS 170.7 ps, hold WNS 1.2 ps (whole top)
-    slow setup: worst slack of the change 207.0 ps at rb_valid
+    slow: setup WNS 2.8 ps, hold WNS 11.5 ps (whole top)
+    fast: setup WNS 170.9 ps, hold WNS 1.2 ps (whole top)
+    slow setup: worst slack of the change 28.9 ps at rb_valid
     fast hold: worst slack of the change 8.0 ps at u_apb_regs/snap_prev[3]$_DFF_P_/SI
 
-The new port paths start at the reset synchronisers' second stages: at SS
-``u_core_reset/stage2`` reaches ``rb_valid`` with 207.0 ps and ``vox_ready``
-with 274.1 ps of slack, and ``u_apb_reset/stage2`` reaches ``pready`` with
-4,672.9 ps. The registers' own paths to the ports keep 132.5 ps
-(``rb_valid``), 142.8 ps (``vox_ready``) and 89.3 ps (``pready``).
+The new port paths start at the reset synchronisers' second stages. At SS
+``u_core_reset/stage2`` reaches ``rb_valid`` with 28.9 ps of slack (each
+BUFx4f stage 47 to 60 ps) and ``vox_ready`` with 245.2 ps, and
+``u_apb_reset/stage2`` reaches ``pready`` with 4,664.5 ps. The registers' own
+paths to the ports keep 132.5 ps (``rb_valid``), 143.9 ps (``vox_ready``) and
+88.8 ps (``pready``).
 
 The change
 ----------

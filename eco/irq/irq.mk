@@ -68,7 +68,7 @@ irq-final:
 irq-clean:
 	rm -rf $(IRQ_DIR) $(IRQ_RESULTS) $(IRQ_REPORTS) $(IRQ_LOGS)
 
-# The APB corner of the ECO top with its new cells highlighted (runs/rbb_top_irq_apb.png).
+# The middle channel of the ECO top with its new cells highlighted (runs/rbb_top_irq_apb.png).
 irq-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(IRQ_RESULTS)/6_final.odb PICTURE_FILE=$(IRQ_REPORTS)/rbb_top_irq_apb.png \
 		$(OPENROAD_EXE) -gui -no_init -threads 1 eco/irq/irq_picture.tcl \

@@ -12,8 +12,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # The global router follows every change from here, so that only the changed nets get new
-# global routes.
+# global routes. The new nets stay off M6 and M7, which carry the clock tree's trunk and
+# branches: the layer range takes effect only when set before the incremental start, and new
+# nets on M6 beside a branch of region 1's channel tap once moved its port registers' clock by
+# 5 ps.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(IRQ_TOP_LAYER)
 global_route -start_incremental
 
 # BASE REGISTERS AND NETS
@@ -719,9 +723,15 @@ foreach net $changed {
 close $report
 utl::info FLW 1116 "ECO: [llength $changed] nets to route."
 global_connect
-# The new nets stay off M6 and M7, which carry the clock trunk with its wider spacing.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(IRQ_TOP_LAYER)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/irq_eco_congestion.rpt
+set top_level [[[$db getTech] findLayer $::env(IRQ_TOP_LAYER)] getRoutingLevel]
+foreach net $changed {
+  foreach guide [$net getGuides] {
+    if { [[$guide getLayer] getRoutingLevel] > $top_level } {
+      utl::error FLW 1133 "ECO: [$net getName] has a global route on [[$guide getLayer] getName], above $::env(IRQ_TOP_LAYER)."
+    }
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # HELD WIRES
