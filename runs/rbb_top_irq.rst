@@ -100,8 +100,47 @@ BUFx4f stage 47 to 60 ps) and ``vox_ready`` with 245.2 ps, and
 paths to the ports keep 132.5 ps (``rb_valid``), 143.9 ps (``vox_ready``) and
 88.8 ps (``pready``).
 
-The change
-----------
+Sign-off of the ninth run
+-------------------------
+
+``signoff run signoff/rbb_top_irq.toml -j 12`` (DRC on the command's 312-window
+sample included)::
+
+    SIGNOFF FAIL rbb_top_irq (not signed off): 29 passed; failed: clocks, record; not applicable: antenna, rebuilt, faults
+    fail port_skew/func/SS/clk: 0.050947 ns (at most 0.05), u_apb_regs/snap_core[60]$_DFF_P_/CLK at 0.4311, mean 0.3802; 1 of 319 port registers over
+    error run: runs/signoff.csv has no row for rbb_top_irq: run once with --record, and commit it
+    frozen: cells_added 210, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 451
+    slack output_setup/func/SS pass 0.028445 ns, u_core_reset/stage2$_DFF_P_/QN to rb_valid
+
+In release 1.0 (the same build) ``snap_core[60]`` sat at 426.1 ps against a
+mean of 378.2 ps (47.8 ps). The ECO moved it 5.0 ps later and the mean 2.0 ps.
+The extracted loads of region 1's channel-tap clock nets show why:
+``clknet_1_0_0_clock_spine_channel_1_regs`` rose from 14.45 to 17.09 fF, 2.5
+fF of it coupling to three new interrupt nets (``u_apb_regs/irq_eco_net_150``
++1.57 fF, ``_200`` +0.54, ``_126`` +0.36). That clock net runs on M6 and M7,
+and so did those nets (``irq_eco_net_150``: 71 um on M6). Their global routes
+reached M7 although the ECO limits new nets to M5: ``set_routing_layers``
+came after ``global_route -start_incremental`` and had no effect. The sixth
+run had the same fault and 48.6 ps.
+
+Own checks on the ninth run's database all passed::
+
+    make irq-scan-sim      SCAN PASS: 68 chains, 49977 scan flops, longest chain 3993, 75882 shift cycles, 17 state checks
+    make irq-targets       TARGETS PASSED (hold buffers 8.21%, SLVT 11.6%, chains 3,946 to 3,993)
+    make irq-clock-check   every CHECK passes: tap spread 3.6 / 2.9 ps, insertion 433.7 / 284.5 ps, skew 79.1 / 65.9 ps (shift 446.0 / 91.4 ps at SS)
+    make irq-flat-timing   FLAT TIMING PASS, four sessions: setup +5.8 ps at SS (u_core_reset/stage2 to rb_valid), hold +1.2 ps at FF
+
+Tenth run
+---------
+
+The layer range is now set before the incremental start. That alone still
+left a guide on M6 (``u_apb_regs/irq_eco_net_97``), which the new check
+FLW-1133 caught in the first minute, so the ECO now also moves each changed
+net's guides on M6 and M7 two layers down, to the layer of the same direction
+in the same gcell, and checks them again::
+
+    [INFO FLW-1134] ECO: 100 guides of the new nets moved down below M5.
+
 
 Two RTL patches make release 1.1 (eco/irq/rtl.patch, the interrupt, and
 eco/irq/rtl_snapshot.patch, which discards the snapshot request that waited

@@ -71,6 +71,10 @@ rbb_top             DRC draw, seed 2        --        --        --              
 rbb_top_irq         ECO, plain route        +2.98     0         +1.2             --        8 (M6)    +190 cells        Release 1.1: interrupt ECO
 rbb_top_irq         ECO, held wires         +2.8      0         +0.5             --        91 rules  +204 cells        Release 1.1: interrupt ECO
 rbb_top_irq         ECO, trunk held         +2.96     0         +1.17            --        0         +204 cells        Release 1.1: interrupt ECO
+both                make signoff 2cef87b    +3.06     0         +1.23            --        0         both PASS         Release 1.1: interrupt ECO, seventh to ninth runs
+rbb_top_irq         ECO 7, 7afcceb          +2.8      0         +1.2             --        0 router  names clash       Release 1.1: interrupt ECO, seventh to ninth runs
+rbb_top_irq         ECO 8, 835432b          -52.0     -52.0     +1.2             --        0 router  +210 cells        Release 1.1: interrupt ECO, seventh to ninth runs
+rbb_top_irq         sign-off, ECO 9         +3.3      0         +1.2             --        0         +210 cells        Sign-off of the ninth run (clocks 50.9 ps)
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

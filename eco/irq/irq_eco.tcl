@@ -724,7 +724,34 @@ close $report
 utl::info FLW 1116 "ECO: [llength $changed] nets to route."
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/irq_eco_congestion.rpt
-set top_level [[[$db getTech] findLayer $::env(IRQ_TOP_LAYER)] getRoutingLevel]
+
+# The incremental route still gives some new nets guides on M6 and M7. Each such guide moves two
+# layers down, to the layer of the same direction in the same gcell, so that the guides stay
+# joined; the detailed router then keeps the nets on IRQ_TOP_LAYER and below.
+set tech [$db getTech]
+set top_level [[$tech findLayer $::env(IRQ_TOP_LAYER)] getRoutingLevel]
+proc lower_layer { layer } {
+  if { $layer == "NULL" || [$layer getRoutingLevel] <= $::top_level } {
+    return $layer
+  }
+  return [$::tech findRoutingLayer [expr { [$layer getRoutingLevel] - 2 * (([$layer getRoutingLevel] - $::top_level + 1) / 2) }]]
+}
+set lowered 0
+foreach net $changed {
+  foreach guide [$net getGuides] {
+    if { [[$guide getLayer] getRoutingLevel] <= $top_level } {
+      continue
+    }
+    set box [$guide getBox]
+    set moved [odb::dbGuide_create $net [lower_layer [$guide getLayer]] [lower_layer [$guide getViaLayer]] \
+      [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+    $moved setIsJumper [$guide isJumper]
+    $moved setIsConnectedToTerm [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    incr lowered
+  }
+}
+utl::info FLW 1134 "ECO: $lowered guides of the new nets moved down below $::env(IRQ_TOP_LAYER)."
 foreach net $changed {
   foreach guide [$net getGuides] {
     if { [[$guide getLayer] getRoutingLevel] > $top_level } {

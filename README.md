@@ -17,68 +17,69 @@ H-tree in the 48 um spine.
 ## Status
 
 **Release 1.1** adds an interrupt (`irq`, IRQ_STATUS at 0x02C, IRQ_ENABLE at
-0x030; interface specification, section Interrupt) as a functional ECO on
-release 1.0's routed top, with the partitions frozen. Its RTL is two patches
-in `eco/irq/` on the locked RTL (the interrupt, and a fix of the snapshot that
-waited through `presetn`), and its layout is a scripted stage of make on
-release 1.0's `6_final.odb` (runs/rbb_top_irq.rst). What stands now:
+0x030; interface specification, section Interrupt) and holds the handshake
+outputs `vox_ready`, `rb_valid` and `pready` at 0 from the edge at which
+their domain's reset acts (section Resets; in release 1.0 each could still
+complete one transfer on that edge). It is a functional ECO on release 1.0's
+routed top, with the partitions frozen: three patches in `eco/irq/` on the
+locked RTL (the interrupt, the snapshot that waited through `presetn`, and
+the handshakes in reset) and a scripted stage of make on release 1.0's
+`6_final.odb` (runs/rbb_top_irq.rst, seventh to ninth runs). What stands now:
 
-- The patched sources pass sign-off's bench, coverage and mutant checks
-  (`signoff run signoff/rbb_top_irq.toml --only lock,design,bench,coverage,mutants`:
-  12 runs including the interrupt run; mutants 30 of 30, control 19 of 20
-  with one of them hung, and 103 surviving as in release 1.0), and the
-  four-state reset simulation of the patched copy checks `irq`.
-- The ECO was run on a copy of the release 1.0 build (not yet inside a `make
-  signoff` from a clean clone): 204 cells added (46 flops), none moved,
-  resized or removed, 435 nets rerouted (the 313 with new or moved pins and
-  122 neighbours that the router moved), with the clock trunk's wires held.
-  Its sign-off without the drawn DRC passes: `signoff run
-  signoff/rbb_top_irq.toml --only` every layout, logic and timing check, 23
-  passed (the bench, coverage, mutant, gate-level and RTL checks passed on
-  the same RTL and netlist in the run before). Its drawn DRC (`--only drc`, 312
-  of 1,560 windows) passes. These are partial runs on a copy of the build,
-  not one `SIGNOFF PASS`, so `rbb_top_irq` is **not signed off** yet. An earlier try that held every other wire failed sign-off's routing
-  check with 91 spacing faults (runs/rbb_top_irq.rst).
-- Not yet done: `make signoff` from a clean clone with all three levels
-  (the script runs the ECO after the base top), its `--release` run after a
-  `--record` run for the new configuration, and `make handoff` with the ECO
-  top's views on that build.
+- `make signoff` ran on a clean clone of `2cef87b` (empty HOME) and signed
+  off both base levels again with release 1.0's figures: `SIGNOFF PASS
+  rbb_slice: 29 passed` and `SIGNOFF PASS rbb_top: 30 passed`, with every own
+  check of the base top passing. Its ECO steps, from before the third patch,
+  were stopped, and the ECO's stages of commit `bf1b648` ran on that build.
+  From `2cef87b` on, the base's RTL, constraints and flow scripts are
+  unchanged. This is not one `make signoff` of all three levels from a clean
+  clone.
+- The ECO (ninth run): 210 cells added (46 flops, 157 gates, the pin's buffer
+  and five buffers of the reset branches), none moved, resized or removed,
+  451 nets rerouted. `signoff run signoff/rbb_top_irq.toml -j 12` on it:
+  **SIGNOFF FAIL** `rbb_top_irq (not signed off): 29 passed; failed: clocks,
+  record`. `clocks` fails on the port registers' clock at SS: 50.9 ps from
+  the mean against 50 (`u_apb_regs/snap_core[60]`; 47.8 in release 1.0).
+  `record` fails because runs/signoff.csv has no row for `rbb_top_irq` yet.
+  Every other check passed, bench, gate-level simulation, equivalence, LVS,
+  routing and the drawn DRC sample among them.
+- Cause of the clock miss: the ECO's new interrupt nets were routed on M6 and
+  M7 beside a branch of region 1's channel tap
+  (`clknet_1_0_0_clock_spine_channel_1_regs`, 14.45 to 17.09 fF), because the
+  layer limit of the new nets was set after the incremental global route had
+  started and had no effect. The fix (the limit set first, guides above M5
+  moved down, and a check that stops the ECO otherwise) is committed and was
+  not yet run to sign-off.
+- Own checks on the ninth run's database all pass: scan shift simulation (68
+  chains, 49,977 flops), `make irq-targets`, `make irq-clock-check` in both
+  modes and flat timing in all four sessions.
 
-<img src="runs/rbb_top_irq_apb.png" alt="APB corner of the ECO top" width="700">
+<img src="runs/rbb_top_irq_apb.png" alt="middle channel of the ECO top" width="700">
 
-The APB corner of the ECO top (west edge strip and the middle channel, 125 x
-65 um, `make irq-picture`): the 204 cells of release 1.1 highlighted among
-release 1.0's, which did not move.
+The middle channel of the ECO top (394 x 80 um strip, `make irq-picture`,
+ninth run): the interrupt's cells in green at the APB corner on the west
+edge, and the handshake gates and the reset branch to the east edge in yellow,
+among release 1.0's cells, which did not move.
 
-Release 1.1 figures, from the ECO run on the copy of the release 1.0 build
-(runs/rbb_top_irq.rst, the sixth try, stages at commit `393f4fa`), beside
-release 1.0's:
+Release 1.1 figures, from the ninth run (ECO stages at `bf1b648` on the
+build of `make signoff` at `2cef87b`), beside release 1.0's from the same
+build:
 
 | figure | limit | release 1.0 | release 1.1 ECO top | run |
 |---|---|---|---|---|
-| cells added / moved / removed | only what the change needs | -- | 204 / 0 / 0 (46 flops, 157 gates, the pin's buffer) | sign-off `frozen` |
-| nets rerouted | only what the change needs | -- | 435 (313 with new or moved pins, 122 moved by the router) | same |
-| setup at SS, sign-off | 0 | +3.1 ps | +3.0 ps | sign-off of the ECO top |
-| hold at FF / SS, sign-off, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +8.0 ps | same |
-| port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | 48.6 / 42.6 ps | same |
-| routing rules, sign-off | 0 | 0 | 0 | same |
-| DRC, sign-off's sample of 312 windows | 0 | 0 | 0 | `signoff run --only drc` |
-| IR drop, power | 1.5% | 1.32%, 380.8 mW | 1.32%, 380.9 mW | same |
-| change's own paths, setup SS / hold FF | 0 | -- | +4,157.4 / +10.3 ps | `make irq-timing` |
-| H-tree tap spread, SS / FF | 25 ps | 3.6 / 2.9 ps | 3.6 / 2.9 ps | `make irq-clock-check` |
-| insertion, SS / FF (shift SS) | 600 ps | 428.8 / 281.0 (438.6) ps | 431.3 / 282.6 (444.8) ps | same |
-| flop skew across both levels, SS / FF (shift SS) | 100 ps | 76.0 / 63.6 (85.8) ps | 76.8 / 64.1 (90.2) ps | same |
-| flat timing, setup SS / hold FF / feature bus hold | 0 | +25.7 / +1.2 / +75.0 ps | +25.8 / +0.5 / +75.0 ps (both modes) | `make irq-flat-timing` |
-| own targets (hold buffers, SLVT, chains) | 10%, 35%, within 10% | 8.23%, 11.6%, 3,946-3,947 | 8.21%, 11.6%, 3,946-3,993 | `make irq-targets` |
+| cells added / moved / removed | only what the change needs | -- | 210 / 0 / 0 | sign-off `frozen` |
+| nets rerouted | only what the change needs | -- | 451 | same |
+| setup at SS, sign-off | 0 | +3.1 ps | +3.3 ps | sign-off of each top |
+| hold at FF / SS, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +11.5 ps | same |
+| new handshake paths at SS (`rb_valid`, `vox_ready`, `pready`) | 0 | -- | +28.4 / +245.2 / +4,664.5 ps | sign-off; `make irq-timing` |
+| port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | **50.9** / 44.4 ps | sign-off |
+| routing rules, DRC sample of 312 windows | 0 | 0 / 0 | 0 / 0 | same |
+| IR drop, power | 1.5% | 1.32%, 381.0 mW | 1.32%, 381.0 mW | same |
+| H-tree tap spread, insertion, skew at SS | 25, 600, 100 ps | 3.6, 428.8, 76.0 ps | 3.6, 433.7, 79.1 ps | `make irq-clock-check` |
+| shift-mode insertion, skew at SS | 600, 100 ps | 438.6, 85.8 ps | 446.0, 91.4 ps | same |
+| flat timing, setup SS / hold FF | 0 | +25.7 / +1.2 ps | +5.8 / +1.2 ps (setup on `u_core_reset/stage2` to `rb_valid`) | `make irq-flat-timing` |
+| hold buffers, SLVT, chains (targets) | 10%, 35%, within 10% | 8.23%, 11.6%, 3,946-3,947 | 8.21%, 11.6%, 3,946-3,993 | `make irq-targets` |
 | scan shift simulation | pass | 68 chains, 49,931 flops | 68 chains, 49,977 flops | `make irq-scan-sim` |
-| hand-off views | HANDOFF PASS | HANDOFF PASS | HANDOFF PASS (`rbb_top_irq`, LEF with `irq`, Liberty with an arc from `pclk`), on the fifth try's database | `make handoff` on this build |
-
-The ECO moved every `clk` arrival of the top by about 2 ps (taps 220.1
-against 218.3 ps at SS) with no clock wire rerouted: the new wires beside the
-clock's entry at the west edge add capacitance near the trunk. Every margin
-is still met, but the ECO took 0.8 of the 2.2 ps left to the port registers'
-limit, 4.4 ps of the shift-mode skew margin, and 0.7 ps of flat timing's hold
-at FF (+0.5 ps, against +1.2 in sign-off of the same top).
 
 **Release 1.0** is the `make signoff` run on a clean clone of commit
 `64ed41d` (empty HOME, the locked limits beside it, an empty pending list,
@@ -165,13 +166,17 @@ clock-report modes), `make handoff`, and `make signoff` inside a session
 
 Open, and weak points found by measurement or reasoning:
 
-- Release 1.1 is not yet signed off from a clean clone: `make signoff` with
-  all three levels, a `--record` run for `rbb_top_irq` and then its
-  `--release` run are still to come. The ECO's figures come from a copy of
-  the release 1.0 build.
-- The ECO's new wires near the clock's entry moved every `clk` arrival
-  about 2 ps later; the port registers now lie 48.6 ps from the mean against
-  50 (47.8 in release 1.0).
+- Release 1.1 is **not signed off**. The ninth run's sign-off fails
+  `clocks` (port registers 50.9 ps from the mean against 50) and `record`
+  (no row yet). Still to come: the ECO with its layer limit in force, a
+  `--record` run for `rbb_top_irq`, one `make signoff` of all three levels
+  from a clean clone, its `--release` run, and `make handoff` with the ECO
+  top's views. The ECO's figures come from the build of `make signoff` at
+  `2cef87b`, with the ECO stages of a later commit.
+- The handshake gates put the core reset synchroniser's second stage on the
+  `rb_valid` port path through five buffers across the middle channel:
+  +28.4 ps at SS in sign-off, +5.8 ps in flat timing (which reads the mean
+  clock arrival with the partitions' flops).
 - A sticky bit that software clears by CLEAR and the core sets again before
   the next snapshot raises no interrupt (design review, E4); the
   specification gives the software rule, and no hardware fix is built.
