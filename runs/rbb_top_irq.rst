@@ -140,6 +140,31 @@ net's guides on M6 and M7 two layers down, to the layer of the same direction
 in the same gcell, and checks them again::
 
     [INFO FLW-1134] ECO: 100 guides of the new nets moved down below M5.
+    violations after iterations 0 to 4: 1799, 347, 279, 42, 0
+    slow setup: worst slack of the change 22.9 ps at rb_valid (irq-timing)
+
+The branch of region 1's channel tap then carried 15.96 fF instead of 17.09
+(14.45 in release 1.0), with almost no coupling left to the new nets. The
+clock path to ``snap_core[60]`` still comes 4.9 ps later than in release 1.0
+at SS (the flow's constraints with the extraction of each top, both corners
+loaded):
+
+========================================== ============ ============ ======
+stage                                      release 1.0  tenth run    change
+========================================== ============ ============ ======
+``clock_port_buffer`` (load 17.37, 19.13)  24.02 ps     24.42 ps     +0.4
+``clock_feed_buffer``                      35.82 ps     37.41 ps     +1.6
+``clkbuf_0_clock_spine_channel_1``         68.32 ps     70.26 ps     +1.9
+``u_snap_core_gate`` and its tree          108.25 ps    109.11 ps    +0.9
+``snap_core[60]/CLK`` arrival              1392.54 ps   1397.43 ps   +4.9
+========================================== ============ ============ ======
+
+The first part is the clock's entry on the west edge, whose net gained 1.76
+fF from the new wires beside it (the ``irq`` pin and the ``pready`` gate's
+branch lie there), and moves every ``clk`` register alike. The second is the
+trunk of region 1's channel tap, 1.0 fF heavier (35.81 to 36.81 fF) from new
+wires under it in the middle channel, and moves only that region's registers, which include
+``snap_core[60]``, the furthest of the port registers from the mean.
 
 
 Two RTL patches make release 1.1 (eco/irq/rtl.patch, the interrupt, and
