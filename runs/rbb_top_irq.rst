@@ -166,6 +166,34 @@ trunk of region 1's channel tap, 1.0 fF heavier (35.81 to 36.81 fF) from new
 wires under it in the middle channel, and moves only that region's registers, which include
 ``snap_core[60]``, the furthest of the port registers from the mean.
 
+Sign-off of the tenth run
+-------------------------
+
+``signoff run signoff/rbb_top_irq.toml --record -j 12`` (40 minutes, DRC on the
+312-window sample included)::
+
+    SIGNOFF FAIL rbb_top_irq (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+    fail port_skew/func/SS/clk: 0.050731 ns (at most 0.05), u_apb_regs/snap_core[60]$_DFF_P_/CLK at 0.4311, mean 0.3804; 1 of 319 port registers over
+    frozen: cells_added 210, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 452
+    slack setup/func/SS 0.002594 ns, rb_ready to u_merge/u_beat1_gate/u_icg/ENA
+    slack output_setup/func/SS 0.023062 ns, u_core_reset/stage2$_DFF_P_/QN to rb_valid
+    slack hold/func/FF 0.001234 ns
+
+The record run wrote the figures to runs/signoff.csv; they were not
+committed, since the layout will change. Own checks on the tenth run's
+database all passed::
+
+    make irq-scan-sim      SCAN PASS: 68 chains, 49977 scan flops, longest chain 3993, 75882 shift cycles, 17 state checks
+    make irq-targets       TARGETS PASSED (hold buffers 8.21%, SLVT 11.6%, chains 3,946 to 3,993)
+    make irq-clock-check   every CHECK passes: tap spread 3.6 / 2.9 ps, insertion 433.7 ps, skew 78.9 ps at SS (shift 447.9 / 93.0 ps)
+    make irq-flat-timing   FLAT TIMING PASS, four sessions: setup 0.0 ps at SS (u_core_reset/stage2 to rb_valid, met by under 0.05 ps), hold +1.2 ps at FF
+
+Two attempts (the ninth and the tenth runs) have missed the port registers'
+clock limit by 0.9 and 0.7 ps. The next keeps the ECO's wires away from the
+clock's entry on the west edge and from the trunk of region 1's channel tap,
+for example by a lower layer limit inside those regions or by reset branches
+that leave the middle channel's west part.
+
 
 Two RTL patches make release 1.1 (eco/irq/rtl.patch, the interrupt, and
 eco/irq/rtl_snapshot.patch, which discards the snapshot request that waited
@@ -362,11 +390,11 @@ output with an arc from ``pclk`` (694.6 ps at SS at the largest load).
 Not run
 -------
 
-- ``make signoff`` from a clean clone with all three levels. The ECO ran here
-  on a copy of release 1.0's build, whose databases came from ``64ed41d``.
-- A ``--record`` run of ``signoff/rbb_top_irq.toml``, which its ``--release``
-  run needs (runs/signoff.csv has no row for it yet).
-- ``make handoff`` on the sixth try's database.
-- A single sign-off run with every check: the sixth try's checks ran in two
-  runs (DRC apart), and the bench, coverage, mutant, gate-level and RTL checks
-  in the fifth try's run, on the same RTL and netlist.
+- ``make signoff`` from a clean clone with all three levels. The seventh to
+  tenth runs used the build of ``make signoff`` at ``2cef87b`` with the ECO
+  stages of later commits.
+- A ``--record`` run of ``signoff/rbb_top_irq.toml`` whose figures are
+  committed, and its ``--release`` run.
+- ``make handoff`` on the tenth run's database (the last hand-off of the ECO
+  top was the fifth try's).
+- A sign-off of the ECO top that passes: the tenth run fails ``clocks``.

@@ -75,6 +75,7 @@ both                make signoff 2cef87b    +3.06     0         +1.23           
 rbb_top_irq         ECO 7, 7afcceb          +2.8      0         +1.2             --        0 router  names clash       Release 1.1: interrupt ECO, seventh to ninth runs
 rbb_top_irq         ECO 8, 835432b          -52.0     -52.0     +1.2             --        0 router  +210 cells        Release 1.1: interrupt ECO, seventh to ninth runs
 rbb_top_irq         sign-off, ECO 9         +3.3      0         +1.2             --        0         +210 cells        Sign-off of the ninth run (clocks 50.9 ps)
+rbb_top_irq         sign-off, ECO 10        +2.6      0         +1.2             --        0         +210 cells        Sign-off of the tenth run (clocks 50.7 ps)
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -24,60 +24,62 @@ complete one transfer on that edge). It is a functional ECO on release 1.0's
 routed top, with the partitions frozen: three patches in `eco/irq/` on the
 locked RTL (the interrupt, the snapshot that waited through `presetn`, and
 the handshakes in reset) and a scripted stage of make on release 1.0's
-`6_final.odb` (runs/rbb_top_irq.rst, seventh to ninth runs). What stands now:
+`6_final.odb` (runs/rbb_top_irq.rst, seventh to tenth runs). What stands now:
 
 - `make signoff` ran on a clean clone of `2cef87b` (empty HOME) and signed
   off both base levels again with release 1.0's figures: `SIGNOFF PASS
   rbb_slice: 29 passed` and `SIGNOFF PASS rbb_top: 30 passed`, with every own
   check of the base top passing. Its ECO steps, from before the third patch,
-  were stopped, and the ECO's stages of commit `bf1b648` ran on that build.
+  were stopped, and the ECO's stages of later commits ran on that build
+  (the tenth run from `9f3eb7f`).
   From `2cef87b` on, the base's RTL, constraints and flow scripts are
   unchanged. This is not one `make signoff` of all three levels from a clean
   clone.
-- The ECO (ninth run): 210 cells added (46 flops, 157 gates, the pin's buffer
+- The ECO (tenth run): 210 cells added (46 flops, 157 gates, the pin's buffer
   and five buffers of the reset branches), none moved, resized or removed,
-  451 nets rerouted. `signoff run signoff/rbb_top_irq.toml -j 12` on it:
-  **SIGNOFF FAIL** `rbb_top_irq (not signed off): 29 passed; failed: clocks,
-  record`. `clocks` fails on the port registers' clock at SS: 50.9 ps from
+  452 nets rerouted. `signoff run signoff/rbb_top_irq.toml --record -j 12` on
+  it: **SIGNOFF FAIL** `rbb_top_irq (not signed off): 29 passed; failed:
+  clocks`. `clocks` fails on the port registers' clock at SS: 50.7 ps from
   the mean against 50 (`u_apb_regs/snap_core[60]`; 47.8 in release 1.0).
-  `record` fails because runs/signoff.csv has no row for `rbb_top_irq` yet.
   Every other check passed, bench, gate-level simulation, equivalence, LVS,
-  routing and the drawn DRC sample among them.
-- Cause of the clock miss: the ECO's new interrupt nets were routed on M6 and
-  M7 beside a branch of region 1's channel tap
-  (`clknet_1_0_0_clock_spine_channel_1_regs`, 14.45 to 17.09 fF), because the
-  layer limit of the new nets was set after the incremental global route had
-  started and had no effect. The fix (the limit set first, guides above M5
-  moved down, and a check that stops the ECO otherwise) is committed and was
-  not yet run to sign-off.
-- Own checks on the ninth run's database all pass: scan shift simulation (68
+  routing and the drawn DRC sample among them. Its figures were not
+  committed to runs/signoff.csv, since the layout will change.
+- Cause of the clock miss, measured: `snap_core[60]`'s clock comes 4.9 ps
+  later than in release 1.0. 2.0 ps of it come from new wires beside the
+  clock's entry on the west edge and move every register alike; 1.9 ps come
+  from new wires under the trunk of region 1's channel tap (1.0 fF more) and
+  move that region's registers only. The ninth run (50.9 ps) also had new
+  interrupt nets on M6 and M7 beside a branch of that tap, because the ECO's
+  layer limit took no effect; the tenth keeps them at M5 and below.
+- Own checks on the tenth run's database all pass: scan shift simulation (68
   chains, 49,977 flops), `make irq-targets`, `make irq-clock-check` in both
-  modes and flat timing in all four sessions.
+  modes and flat timing in all four sessions (setup 0.0 ps at SS on the new
+  `u_core_reset/stage2` to `rb_valid` path, met by under 0.05 ps).
 
 <img src="runs/rbb_top_irq_apb.png" alt="middle channel of the ECO top" width="700">
 
 The middle channel of the ECO top (394 x 80 um strip, `make irq-picture`,
-ninth run): the interrupt's cells in green at the APB corner on the west
+ninth run, placed as the tenth): the interrupt's cells in green at the APB corner on the west
 edge, and the handshake gates and the reset branch to the east edge in yellow,
 among release 1.0's cells, which did not move.
 
-Release 1.1 figures, from the ninth run (ECO stages at `bf1b648` on the
+Release 1.1 figures, from the tenth run (ECO stages at `9f3eb7f` on the
 build of `make signoff` at `2cef87b`), beside release 1.0's from the same
 build:
 
 | figure | limit | release 1.0 | release 1.1 ECO top | run |
 |---|---|---|---|---|
 | cells added / moved / removed | only what the change needs | -- | 210 / 0 / 0 | sign-off `frozen` |
-| nets rerouted | only what the change needs | -- | 451 | same |
-| setup at SS, sign-off | 0 | +3.1 ps | +3.3 ps | sign-off of each top |
-| hold at FF / SS, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +11.5 ps | same |
-| new handshake paths at SS (`rb_valid`, `vox_ready`, `pready`) | 0 | -- | +28.4 / +245.2 / +4,664.5 ps | sign-off; `make irq-timing` |
-| port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | **50.9** / 44.4 ps | sign-off |
+| nets rerouted | only what the change needs | -- | 452 | same |
+| setup at SS, sign-off | 0 | +3.1 ps | +2.6 ps | sign-off of each top |
+| hold at FF / SS, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +11.6 ps | same |
+| new handshake paths at SS (`rb_valid`, `vox_ready`, `pready`) | 0 | -- | +23.1 / +241.0 / +4,670.3 ps | sign-off; `make irq-timing` |
+| port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | **50.7** / 44.3 ps | sign-off |
 | routing rules, DRC sample of 312 windows | 0 | 0 / 0 | 0 / 0 | same |
 | IR drop, power | 1.5% | 1.32%, 381.0 mW | 1.32%, 381.0 mW | same |
-| H-tree tap spread, insertion, skew at SS | 25, 600, 100 ps | 3.6, 428.8, 76.0 ps | 3.6, 433.7, 79.1 ps | `make irq-clock-check` |
-| shift-mode insertion, skew at SS | 600, 100 ps | 438.6, 85.8 ps | 446.0, 91.4 ps | same |
-| flat timing, setup SS / hold FF | 0 | +25.7 / +1.2 ps | +5.8 / +1.2 ps (setup on `u_core_reset/stage2` to `rb_valid`) | `make irq-flat-timing` |
+| H-tree tap spread, insertion, skew at SS | 25, 600, 100 ps | 3.6, 428.8, 76.0 ps | 3.6, 433.7, 78.9 ps | `make irq-clock-check` |
+| shift-mode insertion, skew at SS | 600, 100 ps | 438.6, 85.8 ps | 447.9, 93.0 ps | same |
+| flat timing, setup SS / hold FF | 0 | +25.7 / +1.2 ps | 0.0 / +1.2 ps (setup on `u_core_reset/stage2` to `rb_valid`) | `make irq-flat-timing` |
 | hold buffers, SLVT, chains (targets) | 10%, 35%, within 10% | 8.23%, 11.6%, 3,946-3,947 | 8.21%, 11.6%, 3,946-3,993 | `make irq-targets` |
 | scan shift simulation | pass | 68 chains, 49,931 flops | 68 chains, 49,977 flops | `make irq-scan-sim` |
 
@@ -166,16 +168,17 @@ clock-report modes), `make handoff`, and `make signoff` inside a session
 
 Open, and weak points found by measurement or reasoning:
 
-- Release 1.1 is **not signed off**. The ninth run's sign-off fails
-  `clocks` (port registers 50.9 ps from the mean against 50) and `record`
-  (no row yet). Still to come: the ECO with its layer limit in force, a
-  `--record` run for `rbb_top_irq`, one `make signoff` of all three levels
-  from a clean clone, its `--release` run, and `make handoff` with the ECO
-  top's views. The ECO's figures come from the build of `make signoff` at
-  `2cef87b`, with the ECO stages of a later commit.
+- Release 1.1 is **not signed off**. The tenth run's sign-off fails `clocks`
+  (port registers 50.7 ps from the mean against 50; the ninth run read 50.9).
+  Two attempts have missed it. The next is to keep the ECO's wires away from
+  the clock's entry and from region 1's channel-tap trunk. Still to come
+  after it: a `--record` run for `rbb_top_irq`, one `make signoff` of all
+  three levels from a clean clone, its `--release` run, and `make handoff`
+  with the ECO top's views. The ECO's figures come from the build of `make
+  signoff` at `2cef87b`, with the ECO stages of a later commit.
 - The handshake gates put the core reset synchroniser's second stage on the
   `rb_valid` port path through five buffers across the middle channel:
-  +28.4 ps at SS in sign-off, +5.8 ps in flat timing (which reads the mean
+  +23.1 ps at SS in sign-off, 0.0 ps in flat timing (which reads the mean
   clock arrival with the partitions' flops).
 - A sticky bit that software clears by CLEAR and the core sets again before
   the next snapshot raises no interrupt (design review, E4); the
