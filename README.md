@@ -58,10 +58,11 @@ the handshakes in reset) and a scripted stage of make on release 1.0's
 
 <img src="runs/rbb_top_irq_apb.png" alt="middle channel of the ECO top" width="700">
 
-The middle channel of the ECO top (394 x 80 um strip, `make irq-picture`,
-ninth run, placed as the tenth): the interrupt's cells in green at the APB corner on the west
-edge, and the handshake gates and the reset branch to the east edge in yellow,
-among release 1.0's cells, which did not move.
+The middle channel of the ECO top (394 x 80 um strip, `make irq-picture` on
+the ninth run, whose placement the tenth shares): the interrupt's cells in
+green at the APB corner on the west edge, and the handshake gates and the
+reset branch to the east edge in yellow, among release 1.0's cells, which did
+not move.
 
 Release 1.1 figures, from the tenth run (ECO stages at `9f3eb7f` on the
 build of `make signoff` at `2cef87b`), beside release 1.0's from the same
