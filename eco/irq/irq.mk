@@ -45,7 +45,8 @@ irq-eco: irq-map
 	cp $(IRQ_BASE_RESULTS)/6_final.sdc $(IRQ_RESULTS)/6_0_base.sdc
 	$(call irq_script,irq_eco.tcl,5_eco,IRQ_ECO_NETLIST=$(IRQ_MAP)/rbb_irq_eco.json \
 		IRQ_SCAN_FLOP=SDFHx1_ASAP7_75t_L IRQ_PORT_BUFFER=BUFx2_ASAP7_75t_R IRQ_BASE_REPORTS=$(IRQ_BASE_REPORTS) \
-		IRQ_TOP_LAYER=M5 IRQ_BRANCH_BUFFER=BUFx4f_ASAP7_75t_R IRQ_TAP_PS_PER_UM=0.8 IRQ_REPEATER_UM=50)
+		IRQ_TOP_LAYER=M5 IRQ_BRANCH_BUFFER=BUFx4f_ASAP7_75t_R IRQ_TAP_PS_PER_UM=0.8 IRQ_REPEATER_UM=50 \
+		IRQ_CLOCK_BAND_LAYERS="M6 M7" IRQ_CLOCK_BAND_END_UM=0.3)
 
 # Extraction and timing of the routed ECO in sessions of their own; the timing session also
 # writes the flow constraints with the interrupt output for the final steps.

@@ -787,6 +787,201 @@ set route_region [list \
   [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $dbu_margin }]]
 lassign $route_region rx0 ry0 rx1 ry1
 
+# CLOCK KEEP-OUT BANDS
+# The router may route again any base net next to a changed one, and it leaves the net's
+# guides where it must: in the tenth run three base nets that had run on M2 to M4 came back on
+# M6 at minimum spacing beside the trunk of region 1's channel tap (2.1 fF), and that region's
+# port registers came 1.9 ps later. For the route, the track on each side of every clock wire
+# of IRQ_CLOCK_BAND_LAYERS inside the route region is an obstruction where that track and the
+# next one are free; each band ends IRQ_CLOCK_BAND_END_UM short of any other shape, so that no
+# line-end rule binds against it. The bands go again after the route.
+set band_layers {}
+foreach name $::env(IRQ_CLOCK_BAND_LAYERS) {
+  set layer [$tech findLayer $name]
+  if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+    utl::error FLW 1135 "ECO: $name is not a routing layer."
+  }
+  lappend band_layers $layer
+}
+set band_bin [expr { 5 * $dbu }]
+set band_end [expr { round($::env(IRQ_CLOCK_BAND_END_UM) * $dbu) }]
+set occupied [dict create]
+proc occupy { layer x0 y0 x1 y1 {owner 0} } {
+  if { $layer ni $::band_layers || $x1 < $::rx0 || $x0 > $::rx1 || $y1 < $::ry0 || $y0 > $::ry1 } {
+    return
+  }
+  for { set bx [expr { $x0 / $::band_bin }] } { $bx <= $x1 / $::band_bin } { incr bx } {
+    for { set by [expr { $y0 / $::band_bin }] } { $by <= $y1 / $::band_bin } { incr by } {
+      dict lappend ::occupied "[$layer getName],$bx,$by" [list $x0 $y0 $x1 $y1 $owner]
+    }
+  }
+}
+proc occupy_via { via box {owner 0} } {
+  foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+    occupy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
+  }
+}
+set clock_shapes {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    set clock [expr { [$net getSigType] == "CLOCK" }]
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          occupy_via $via [$shape getBox] [$net getId]
+        } else {
+          set layer [$shape getTechLayer]
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+          occupy $layer $x0 $y0 $x1 $y1 [$net getId]
+          if { $clock && $layer in $band_layers } {
+            lappend clock_shapes [list $layer $x0 $y0 $x1 $y1 [$net getId]]
+          }
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] } {
+        set via [$sbox getTechVia]
+        if { $via == "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        occupy_via $via $sbox
+      } else {
+        occupy [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  occupy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      occupy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    foreach layer $band_layers {
+      occupy $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# The free parts of [lo, hi] once every occupied interval is taken out.
+proc cut_intervals { lo hi taken } {
+  set free [list [list $lo $hi]]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span a b
+    set next {}
+    foreach interval $free {
+      lassign $interval c d
+      if { $b <= $c || $a >= $d } {
+        lappend next $interval
+        continue
+      }
+      if { $a > $c } {
+        lappend next [list $c $a]
+      }
+      if { $b < $d } {
+        lappend next [list $b $d]
+      }
+    }
+    set free $next
+  }
+  return $free
+}
+
+set bands {}
+foreach clock_shape $clock_shapes {
+  lassign $clock_shape layer x0 y0 x1 y1 clock_net
+  set horizontal [expr { [$layer getDirection] == "HORIZONTAL" }]
+  set long [expr { $horizontal ? $x1 - $x0 : $y1 - $y0 }]
+  set wide [expr { $horizontal ? $y1 - $y0 : $x1 - $x0 }]
+  if { $long < 4 * $wide || $x1 < $rx0 || $x0 > $rx1 || $y1 < $ry0 || $y0 > $ry1 } {
+    continue
+  }
+  set spacing [$layer getSpacing]
+  set width [$layer getWidth]
+  foreach side {-1 1} {
+    if { $horizontal } {
+      set near [expr { $side > 0 ? $y1 + $spacing : $y0 - $spacing - $width }]
+      set band [list $x0 $near $x1 [expr { $near + $width }]]
+    } else {
+      set near [expr { $side > 0 ? $x1 + $spacing : $x0 - $spacing - $width }]
+      set band [list $near $y0 [expr { $near + $width }] $y1]
+    }
+    lassign $band bx0 by0 bx1 by1
+    set taken {}
+    set reach [expr { max($band_end, 2 * $spacing + $width) }]
+    for { set i [expr { ($bx0 - $reach) / $band_bin }] } { $i <= ($bx1 + $reach) / $band_bin } { incr i } {
+      for { set j [expr { ($by0 - $reach) / $band_bin }] } { $j <= ($by1 + $reach) / $band_bin } { incr j } {
+        if { ![dict exists $occupied "[$layer getName],$i,$j"] } {
+          continue
+        }
+        foreach rect [dict get $occupied "[$layer getName],$i,$j"] {
+          lassign $rect ox0 oy0 ox1 oy1 owner
+          # The clock net's own shapes keep a spacing from the band; any other shape keeps
+          # the next track free as well, and a line end's keep-out along the band.
+          if { $owner == $clock_net } {
+            set across $spacing
+            set along $spacing
+          } else {
+            set across [expr { 2 * $spacing + $width }]
+            set along $band_end
+          }
+          if { $horizontal } {
+            set hit [expr { $ox0 - $along < $bx1 && $ox1 + $along > $bx0 && $oy0 - $across < $by1 && $oy1 + $across > $by0 }]
+          } else {
+            set hit [expr { $ox0 - $across < $bx1 && $ox1 + $across > $bx0 && $oy0 - $along < $by1 && $oy1 + $along > $by0 }]
+          }
+          if { $hit } {
+            if { $horizontal } {
+              lappend taken [list [expr { $ox0 - $along }] [expr { $ox1 + $along }]]
+            } else {
+              lappend taken [list [expr { $oy0 - $along }] [expr { $oy1 + $along }]]
+            }
+          }
+        }
+      }
+    }
+    foreach interval [cut_intervals [expr { $horizontal ? $bx0 : $by0 }] [expr { $horizontal ? $bx1 : $by1 }] $taken] {
+      lassign $interval a b
+      if { $b - $a < $band_end } {
+        continue
+      }
+      if { $horizontal } {
+        lappend bands [odb::dbObstruction_create $block $layer $a $by0 $b $by1]
+      } else {
+        lappend bands [odb::dbObstruction_create $block $layer $bx0 $a $bx1 $b]
+      }
+    }
+  }
+}
+set band_length 0
+foreach obstruction $bands {
+  set box [$obstruction getBBox]
+  set band_length [expr { $band_length + max([$box getDX], [$box getDY]) }]
+}
+utl::info FLW 1136 [format "ECO: %d keep-out bands (%.1f um) beside %d clock wires on %s for the route." \
+  [llength $bands] [expr { $band_length / double($dbu) }] [llength $clock_shapes] $::env(IRQ_CLOCK_BAND_LAYERS)]
+
 proc hold_shapes { net wire } {
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
@@ -920,6 +1115,9 @@ foreach net [dict keys $held] {
 }
 foreach inst $dont_touch_insts {
   $inst setDoNotTouch 1
+}
+foreach obstruction $bands {
+  odb::dbObstruction_destroy $obstruction
 }
 foreach net $changed {
   if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
