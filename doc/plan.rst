@@ -940,7 +940,16 @@ release 1.0's routed and extracted top (``6_final.odb``):
   trunk's wires and moved every ``clk`` arrival by about 3 ps. Holding every
   other wire as well left corner-spacing faults that the router does not
   check against held shapes, so the router sees the other wires as they are
-  and may route a neighbour again.
+  and may route a neighbour again;
+- keeps such neighbours off the clock trunk: for the route, the track on each
+  side of every M6 or M7 clock wire in the route region is an obstruction
+  where that track and the next are free, ending 0.3 um short of any other
+  shape so that no line-end rule binds against it, and the obstructions go
+  again after the route. Without them the router took three base nets that
+  had run on M2 to M4 back onto M6 at minimum spacing beside the trunk of
+  region 1's channel tap (2.1 fF), and that region's port registers came
+  1.9 ps later. The guides of such nets do not stop it: theirs lie on M1 and
+  M2, and the router leaves guides where it must.
 
 ``make irq-timing`` extracts the result and times the whole top and every
 endpoint of the change, and ``make irq-final`` runs the flow's fill, final

@@ -764,8 +764,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # HELD WIRES
 # The router writes back every wire it reads, and on the base top that dropped the tapers of
 # the clock trunk's non-default wires and moved every clk arrival by about 3 ps. The wires with
-# a non-default rule are therefore detached and their nets made special for the route; near
-# the changed nets their shapes stand as special wires, which the router only avoids.
+# a non-default rule are therefore detached and their nets made special for the route, and
+# their shapes stand as special wires, which the router only avoids. All of them do: with
+# only those near the change standing, a net that the router took again elsewhere was laid
+# over a held wire that it could not see (an LVS short between two clock nets).
 # Afterwards each wire goes back to its net unchanged. Every other wire stays with its net, so
 # that the router keeps all spacing rules against it and may route it again: holding those
 # as special shapes too left 91 corner-spacing and end-of-line faults that the router does not
@@ -786,6 +788,34 @@ set route_region [list \
   [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $dbu_margin }] \
   [expr { [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $dbu_margin }]]
 lassign $route_region rx0 ry0 rx1 ry1
+
+# The base's clock nets as they are before the route, so that the log names any that the
+# router takes again (FLW-1137).
+proc wire_signature { wire } {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set point [$path_shape cget -point]
+        lappend shapes [list V [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set clock_wires [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" && $net ni $changed } {
+    dict set clock_wires $net [wire_signature [$net getWire]]
+  }
+}
 
 # CLOCK KEEP-OUT BANDS
 # The router may route again any base net next to a changed one, and it leaves the net's
@@ -920,12 +950,14 @@ foreach clock_shape $clock_shapes {
   set spacing [$layer getSpacing]
   set width [$layer getWidth]
   foreach side {-1 1} {
+    # The band stops IRQ_CLOCK_BAND_END_UM short of the wire's own ends, whose line-end
+    # keep-outs reach sideways.
     if { $horizontal } {
       set near [expr { $side > 0 ? $y1 + $spacing : $y0 - $spacing - $width }]
-      set band [list $x0 $near $x1 [expr { $near + $width }]]
+      set band [list [expr { $x0 + $band_end }] $near [expr { $x1 - $band_end }] [expr { $near + $width }]]
     } else {
       set near [expr { $side > 0 ? $x1 + $spacing : $x0 - $spacing - $width }]
-      set band [list $near $y0 [expr { $near + $width }] $y1]
+      set band [list $near [expr { $y0 + $band_end }] [expr { $near + $width }] [expr { $y1 - $band_end }]]
     }
     lassign $band bx0 by0 bx1 by1
     set taken {}
@@ -937,11 +969,14 @@ foreach clock_shape $clock_shapes {
         }
         foreach rect [dict get $occupied "[$layer getName],$i,$j"] {
           lassign $rect ox0 oy0 ox1 oy1 owner
-          # The clock net's own shapes keep a spacing from the band; any other shape keeps
-          # the next track free as well, and a line end's keep-out along the band.
+          # The clock net's other shapes keep a spacing from the band across it; any other
+          # shape keeps the next track free as well. Both keep a line end's keep-out along it.
           if { $owner == $clock_net } {
+            if { $ox0 == $x0 && $oy0 == $y0 && $ox1 == $x1 && $oy1 == $y1 } {
+              continue
+            }
             set across $spacing
-            set along $spacing
+            set along $band_end
           } else {
             set across [expr { 2 * $spacing + $width }]
             set along $band_end
@@ -960,6 +995,9 @@ foreach clock_shape $clock_shapes {
           }
         }
       }
+    }
+    if { ($horizontal ? $bx1 - $bx0 : $by1 - $by0) < $band_end } {
+      continue
     }
     foreach interval [cut_intervals [expr { $horizontal ? $bx0 : $by0 }] [expr { $horizontal ? $bx1 : $by1 }] $taken] {
       lassign $interval a b
@@ -1007,7 +1045,6 @@ proc hold_shapes { net wire } {
 }
 
 set held [dict create]
-set obstacles 0
 set dont_touch_insts {}
 foreach inst [$block getInsts] {
   if { [$inst isDoNotTouch] } {
@@ -1023,19 +1060,7 @@ foreach net [$block getNets] {
   if { $wire == "NULL" || [$net getNonDefaultRule] == "NULL" } {
     continue
   }
-  # The net's guides cover its wire.
-  set near 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if { [$box xMax] >= $rx0 && [$box xMin] <= $rx1 && [$box yMax] >= $ry0 && [$box yMin] <= $ry1 } {
-      set near 1
-      break
-    }
-  }
-  if { $near || [llength [$net getGuides]] == 0 } {
-    hold_shapes $net $wire
-    incr obstacles
-  }
+  hold_shapes $net $wire
   # The router checks every net's guides against its pins, so a held net keeps them aside.
   set guides {}
   foreach guide [$net getGuides] {
@@ -1057,7 +1082,7 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held $net [list $wire $guides $iterms $dont_touch]
 }
-utl::info FLW 1124 "ECO: [dict size $held] wires held, $obstacles of them as obstacles near the changed nets."
+utl::info FLW 1124 "ECO: [dict size $held] wires held as obstacles."
 
 set route_args {}
 if { [info exists ::env(OR_SEED)] } {
@@ -1119,6 +1144,13 @@ foreach inst $dont_touch_insts {
 foreach obstruction $bands {
   odb::dbObstruction_destroy $obstruction
 }
+set rerouted_clocks {}
+dict for {net signature} $clock_wires {
+  if { [$net getWire] == "NULL" || [wire_signature [$net getWire]] ne $signature } {
+    lappend rerouted_clocks [$net getName]
+  }
+}
+utl::info FLW 1137 "ECO: [llength $rerouted_clocks] clock nets of the base routed again: $rerouted_clocks"
 foreach net $changed {
   if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     utl::error FLW 1117 "ECO: [$net getName] has no wire after the route."
