@@ -194,6 +194,128 @@ clock's entry on the west edge and from the trunk of region 1's channel tap,
 for example by a lower layer limit inside those regions or by reset branches
 that leave the middle channel's west part.
 
+Eleventh run: the clock trunk kept clear
+----------------------------------------
+
+The tenth run's database against release 1.0's, in sign-off's extraction at
+SS, shows where the clock load came from. The trunk of region 1's channel tap
+(``clock_spine_channel_1``, M6 and M7) gained 2.1 fF of coupling to three
+*base* nets, ``net10388`` (1.60 fF), ``net10363`` (0.53 fF) and ``net10347``.
+They ran on M2 to M4 in release 1.0; the router, clearing its markers around
+the new wires, took them up again and put them on M6 at minimum spacing (32
+nm) beside the trunk, for 8 to 14 um each. The ECO's layer limit binds only
+the changed nets. The first branch of the snapshot's gated clock
+(``clknet_0_u_apb_regs/snap_core_clk``) gained 0.6 fF the same way, 0.4 fF of
+it from the base net ``u_offset_seq/_1373_``. The clock entry's net
+``clock_port`` gained 1.76 fF with no single coupling over 0.02 fF (small
+ones along its M6 run at y = 190 um, short M6 pieces of seven interrupt nets
+among them); that part moves every ``clk`` register alike and leaves the port
+registers' spread as it is.
+
+Two tries on the same placement:
+
+- Every base net routed on M5 and below had its guides on M6 and M7 moved
+  down, as the new nets' are: 401 nets, 1,281 guides. The route came out as
+  in the tenth run, since the three nets' stored guides lie on M1 and M2 only
+  and the router leaves a net's guides where it must. Not kept.
+- For the route, the track on each side of every M6 or M7 clock wire in the
+  route region is an obstruction where that track and the next one are free,
+  ending 0.3 um short of any other shape; the obstructions are removed after
+  the route (eco/irq/irq_eco.tcl, section Clock keep-out bands). A first
+  version on M3 to M7, which stopped the bands one spacing from other shapes,
+  left 36,190 router markers after the first iteration, mostly line-end
+  keep-out and end-of-line faults on M3 against existing wires, and was
+  stopped. The version that stands, at ``94b0da5``::
+
+    [INFO FLW-1136] ECO: 1597 keep-out bands (5157.8 um) beside 5022 clock wires on M6 M7 for the route.
+    violations after iterations 0 to 6: 1829, 378, 306, 51, 1, 1, 0
+
+``net10388`` now runs on M6 two tracks further out (96 nm from the trunk),
+``net10347`` at 224 nm, and ``net10363`` no longer beside it. The flow's
+extraction of the result (``make irq-timing``):
+
+=============================================== =========== =========== ==========
+net (total capacitance, SS)                     release 1.0 tenth run   this run
+=============================================== =========== =========== ==========
+``clock_spine_channel_1`` (region 1's trunk)    32.37 fF    33.37 fF    32.53 fF
+``clknet_0_u_apb_regs/snap_core_clk``           9.87 fF     10.47 fF    10.17 fF
+``clknet_4_4__leaf_u_apb_regs/snap_core_clk``   5.91 fF     6.24 fF     6.23 fF
+``clock_port`` (the clock's entry)              15.04 fF    16.80 fF    16.80 fF
+=============================================== =========== =========== ==========
+
+::
+
+    slow: setup WNS 3.2 ps, hold WNS 10.1 ps (whole top)
+    fast: setup WNS 171.1 ps, hold WNS 1.2 ps (whole top)
+    slow setup: worst slack of the change 24.3 ps at rb_valid
+    fast hold: worst slack of the change 8.9 ps at u_apb_regs/snap_prev[3]$_DFF_P_/SI
+
+On this database (the build of ``make signoff`` at ``2cef87b`` with the ECO
+stages of ``94b0da5``), ``signoff run signoff/rbb_top_irq.toml --only
+parasitics,clocks,slack -j 4`` read the port registers at SS 48.8 ps from the
+mean (``snap_core[60]`` at 429.0 ps, mean 380.3 ps; 44.8 at TT, 42.7 at FF).
+``clocks`` then failed only on the pending row of the tenth run, since nothing
+failed under it, and the row was removed (``2deb498``). A second run of every
+check but the function group and ``drc`` (``-j 5``) passed 21 and failed two::
+
+    fail rules/Short/M3: 1 ... clock_side_south_east and clock_spine_tap_6 at 218.673 142.467 um
+    fail shorts: 1 shorts: clock_side_south_east to clock_spine_tap_6 on M3 at 218.673 142.470 um
+
+``clock_spine_tap_6`` had been routed again and laid over an M3 piece of
+``clock_side_south_east``, a held trunk wire. Only the held wires near the
+change stood as obstacles, so the router could not see that one; the same
+hole was there in the earlier runs, where no net happened to be routed over a
+held wire.
+
+Twelfth run
+-----------
+
+``dcf600c`` holds every trunk wire as an obstacle, stops each band
+IRQ_CLOCK_BAND_END_UM short of its own wire's ends and of the clock net's other
+shapes, and logs the base's clock nets that the router routed again::
+
+    [INFO FLW-1136] ECO: 1305 keep-out bands (4523.3 um) beside 5022 clock wires on M6 M7 for the route.
+    [INFO FLW-1124] ECO: 9 wires held as obstacles.
+    violations after iterations 0 to 6: 1821, 370, 298, 48, 1, 1, 0
+    [INFO FLW-1137] ECO: 17 clock nets of the base routed again: clock_spine_tap_6 clock_spine_tap_7 ...
+
+The 17 are two H-tree tap nets (``clock_spine_tap_6`` and ``_7``), seven
+first branches of crossbar slot clocks, three leaves of the snapshot's gated
+clock and five leaves of region 1's channel tap. The tenth run, without bands,
+had routed nine base clock nets again (the same three snapshot leaves and six
+of region 1's channel-tap leaves, by comparing its wires with the base's);
+why the bands add the two tap nets and the slot clocks was not traced.
+
+The flow's extraction gives region 1's trunk 32.50 fF, the two tap nets 4.01
+and 4.92 fF (release 1.0 4.02 and 4.75), and ``make irq-timing``::
+
+    slow: setup WNS 2.9 ps, hold WNS 10.0 ps (whole top)
+    fast: setup WNS 170.9 ps, hold WNS 1.2 ps (whole top)
+    slow setup: worst slack of the change 24.6 ps at rb_valid
+    fast hold: worst slack of the change 8.9 ps at u_apb_regs/snap_prev[3]$_DFF_P_/SI
+
+On this database (ECO stages of ``dcf600c``, tree clean but for a run
+record), every check but the function group, ``drc``, ``goals`` and
+``record`` (``signoff run signoff/rbb_top_irq.toml --only lock,design,size,
+equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,
+ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+levels -j 4``, 23 minutes)::
+
+    SIGNOFF PARTIAL rbb_top_irq (not signed off): 23 passed; not applicable: antenna; not run: bench,
+        coverage, mutants, gatesim, rtl, drc, rebuilt, goals, faults, record
+    pass port_skew/func/SS/clk: 0.048613 ns (at most 0.05), u_apb_regs/snap_core[60]$_DFF_P_/CLK at 0.429, mean 0.3804
+    pass port_skew/func/TT/clk 44.6 ps, FF/clk 42.6 ps
+    slack setup/func/SS 0.002745 ns, rb_ready to u_merge/u_beat1_gate/u_icg/ENA
+    slack output_setup/func/SS 0.024796 ns, u_core_reset/stage2$_DFF_P_/QN to rb_valid
+    slack hold/func/FF and hold/shift/FF 0.001234 ns
+    frozen: cells_added 210, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 469
+    routing: 0 violations, 0 shorts, 0 opens; lvs 7 of 7; ir 1.23 % / 1.32 %; power 381 mW
+
+The port registers' clock is 48.6 ps from the mean at SS against 50, 2.1 ps
+better than the tenth run and 0.8 ps worse than release 1.0. The bench,
+coverage, mutants and gate-level simulation ran on the tenth run's netlist,
+which this one shares; ``drc`` was left to the ``make signoff`` run below.
+
 
 Two RTL patches make release 1.1 (eco/irq/rtl.patch, the interrupt, and
 eco/irq/rtl_snapshot.patch, which discards the snapshot request that waited

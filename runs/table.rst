@@ -76,6 +76,8 @@ rbb_top_irq         ECO 7, 7afcceb          +2.8      0         +1.2            
 rbb_top_irq         ECO 8, 835432b          -52.0     -52.0     +1.2             --        0 router  +210 cells        Release 1.1: interrupt ECO, seventh to ninth runs
 rbb_top_irq         sign-off, ECO 9         +3.3      0         +1.2             --        0         +210 cells        Sign-off of the ninth run (clocks 50.9 ps)
 rbb_top_irq         sign-off, ECO 10        +2.6      0         +1.2             --        0         +210 cells        Sign-off of the tenth run (clocks 50.7 ps)
+rbb_top_irq         sign-off, ECO 11        +3.0      0         +1.2             --        1 short   +210 cells        Eleventh run: the clock trunk kept clear (clocks 48.8 ps)
+rbb_top_irq         sign-off, ECO 12        +2.7      0         +1.2             --        0         +210 cells        Twelfth run (clocks 48.6 ps; no drc)
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:
