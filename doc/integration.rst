@@ -268,9 +268,9 @@ APB
 The APB slave runs on ``pclk`` with a 12-bit byte address and 32-bit registers
 at word addresses. It has no wait states, with two exceptions: a CLEAR write
 holds ``pready`` at 0 while an earlier CLEAR is still crossing to the core, for
-at most 6 wait cycles, and an access waits through ``presetn`` and the three
-rising ``pclk`` edges after its release. Unlisted
-and unaligned addresses and writes to read-only registers complete with
+at most 6 wait cycles (10 in scan mode), and an access waits through
+``presetn`` and the three rising ``pclk`` edges after its release (one ``clk``
+edge in scan mode). Unlisted and unaligned addresses and writes to read-only registers complete with
 ``pslverr`` = 1. The register map, the snapshot rules and the behaviour in reset
 are in the interface specification, sections APB registers and Resets.
 

@@ -57,7 +57,9 @@ as in functional operation, except that ``clk`` replaces ``pclk`` and both reset
 bypass their synchronisers. Each reset then acts at the first rising ``clk`` edge
 after it falls instead of the third, and every count given in ``pclk`` cycles is
 a count of ``clk`` cycles. No voxel or beat transfers and no access completes at
-that first edge or at any later edge until after the release.
+that first edge or at any later edge until after the release, and after the
+release of ``presetn`` no access completes at the first rising ``clk`` edge,
+where an access waits, instead of the first three.
 
 Tiles and indices
 -----------------
@@ -320,7 +322,7 @@ A CLEAR write is passed to the core by a handshake and acts there within 8
 ``pclk`` cycles. An event in the same cycle as its clear sets the bit again, and
 a duplicate or drop in the cycle in which the counter clear acts is counted after
 the clear. A CLEAR write that meets an earlier one still crossing waits until
-that handshake has returned to idle, at most 6 wait cycles.
+that handshake has returned to idle, at most 6 wait cycles (10 in scan mode).
 
 Interrupt
 ---------
@@ -448,7 +450,7 @@ a full store half                the owner stalls; nothing is lost
 a slow ``rb_ready``              every stage stalls in turn; nothing is lost
 an APB access in core reset      see Resets
 a CLEAR write during a CLEAR     ``pready`` stays 0 until the first has crossed,
-                                 at most 6 wait cycles
+                                 at most 6 wait cycles (10 in scan mode)
 a handshake cut by a reset       see Resets
 an IRQ_STATUS clear and a new    the bit stays set, and ``irq`` stays 1 if it is
 event of the same source in one  enabled (release 1.1)
