@@ -270,9 +270,10 @@ at word addresses. It has no wait states, with two exceptions: a CLEAR write
 holds ``pready`` at 0 while an earlier CLEAR is still crossing to the core, for
 at most 6 wait cycles (10 in scan mode), and an access waits through
 ``presetn`` and the three rising ``pclk`` edges after its release (one ``clk``
-edge in scan mode). Unlisted and unaligned addresses and writes to read-only registers complete with
-``pslverr`` = 1. The register map, the snapshot rules and the behaviour in reset
-are in the interface specification, sections APB registers and Resets.
+edge in scan mode). Unlisted and unaligned addresses and writes to read-only
+registers complete with ``pslverr`` = 1. The register map, the snapshot rules
+and the behaviour in reset are in the interface specification, sections APB
+registers and Resets.
 
 Scan
 ----
@@ -457,21 +458,27 @@ the block):
 - The netlists instantiate the fakeram macros by name. The LEF abstracts hold
   no SRAM detail.
 
-``make handoff`` ran on the databases of release 1.0 and wrote every view of
-both levels, in 4 minutes (manifest of that run: both levels of commit
-``64ed41d``, trees clean; ``HANDOFF PASS``). Both levels are signed off in
-that run (``SIGNOFF PASS``). The top's own timing on the partition's views
-read hold +1.2 ps at FF, and flat timing of the same netlists with every
-instance's SPEF read +1.2 ps too, so the partition's views (late arcs and the
-early-launch table) hide no hold miss there.
+``make handoff`` ran on the databases of release 1.1, those of the ``make
+signoff`` run of commit ``dcf600c`` on a clean clone, and wrote every view of
+the three levels in 3 minutes (``HANDOFF PASS``; manifest: all three of commit
+``dcf600c``). The manifest reads the trees of both tops as modified (1 file):
+the clone's git status names only runs/signoff.csv, which the same run's slice
+sign-off had written in record mode before the tops' final stages. All three
+levels are signed off in that run (``SIGNOFF PASS``). On release 1.0's
+databases (commit ``64ed41d``, trees clean) the hand-off passed too, and there
+the top's own timing on the partition's views read hold +1.2 ps at FF, as did
+flat timing of the same netlists with every instance's SPEF, so the
+partition's views (late arcs and the early-launch table) hide no hold miss
+there. In release 1.1 flat timing reads hold +1.2 ps at FF as well.
 
 Open items
 ----------
 
-- Margins at the top are thin in release 1.0: setup +3.1 ps at SS (input
-  ``rb_ready``), hold +1.2 ps at FF, and the port registers' clock 47.8 ps
-  from the mean against sign-off's 50 (``u_apb_regs/snap_core[60]``, on the
-  far leaves of the west channel tap). A chip-level change of the clock's
+- Margins at the top are thin: in release 1.1, setup +2.7 ps at SS (input
+  ``rb_ready``), hold +1.2 ps at FF, the port registers' clock 48.6 ps from
+  the mean against sign-off's 50 (``u_apb_regs/snap_core[60]``, on the far
+  leaves of the west channel tap; 47.8 ps in release 1.0), and ``rb_valid``
+  +24.8 ps of its output budget at SS. A chip-level change of the clock's
   arrival at the block, or of the ``rb_ready`` driver's timing, eats into
   them first.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows, and on a

@@ -316,6 +316,78 @@ better than the tenth run and 0.8 ps worse than release 1.0. The bench,
 coverage, mutants and gate-level simulation ran on the tenth run's netlist,
 which this one shares; ``drc`` was left to the ``make signoff`` run below.
 
+make signoff of dcf600c
+-----------------------
+
+``make signoff SIGNOFF_RECORD=1`` on a clean clone of ``dcf600c``, with an
+empty HOME (``env -i``), 15 cores, started 07:37 UTC and passed every step in
+4 h 25 min (build/make_signoff/summary.txt)::
+
+    signoff_slice          SIGNOFF PASS rbb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    scan_sim_slice         SCAN PASS: 8 chains, 4268 scan flops, longest chain 534, 8559 shift cycles, 14 state checks
+    targets_slice          TARGETS PASSED
+    scan_sim_top           SCAN PASS: 68 chains, 49931 scan flops, longest chain 3947, 75008 shift cycles, 17 state checks
+    targets_top            TARGETS PASSED
+    clock_targets_top      every CHECK passes
+    flat_timing            flat timing: 1186 s for 4 sessions (FLAT TIMING PASS)
+    signoff_top            SIGNOFF PASS rbb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    irq_eco                51 min (4 threads)
+    scan_sim_top_irq       SCAN PASS: 68 chains, 49977 scan flops, longest chain 3993, 75882 shift cycles, 17 state checks
+    targets_top_irq        TARGETS PASSED
+    clock_targets_top_irq  every CHECK passes
+    flat_timing_irq        flat timing: 712 s for 4 sessions (FLAT TIMING PASS)
+    signoff_top_irq        SIGNOFF PASS rbb_top_irq: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a recording run: its figures were written to
+runs/signoff.csv (committed from this run), not compared. The base levels
+came out as release 1.0's (setup +3.06 ps at SS, hold +1.23 ps at FF, port
+registers 47.8 ps); the ECO's route logged the twelfth run's markers and
+FLW-1137 list, and every figure that the twelfth run's sign-off measured
+comes out the same here::
+
+    frozen     cells_added 210, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 469
+    clocks     port_skew/func/SS/clk 0.048613 ns (at most 0.05), u_apb_regs/snap_core[60]$_DFF_P_/CLK at 0.429, mean 0.3804
+               port_skew/func/TT/clk 0.044617 ns, FF/clk 0.042594 ns
+    slack      setup/func/SS 0.002745 ns, rb_ready to u_merge/u_beat1_gate/u_icg/ENA
+               output_setup/func/SS 0.024796 ns, u_core_reset/stage2$_DFF_P_/QN to rb_valid
+               hold/func/SS 0.009989 ns; hold/func/FF and hold/shift/FF 0.001234 ns
+    routing    0 violations, 0 shorts, 0 of 62733 signal nets open
+    drc        0 violations on 312 of the die's 1560 windows (the command's sample)
+    ir         1.2269 % VDD, 1.3193 % VSS (9.23 mV at u_slice6); power 380.97 mW
+    mutants    30 of 30; control 19 of 20 (survivor 103, argued equivalent in the README)
+    goals      20,879 tile cycles at most, 6.376 queries a cycle at least, die 149,613 um2
+
+Own checks of the ECO top in the same run: ``make irq-clock-check`` (tap
+spread 3.6 ps, insertion 431.6 ps and skew 76.7 ps at SS; 2.9, 282.8 and 64.0
+ps at FF; shift mode 447.4 and 92.5 ps at SS), ``make irq-targets`` (8,585
+hold buffers, 8.21%; 11.6% SLVT; chains of 3,946 to 3,993 flops) and ``make
+irq-flat-timing`` (setup +1.9 ps at SS on ``u_core_reset/stage2`` to
+``rb_valid``, hold +10.0 ps at SS and +1.2 ps at FF, both modes).
+
+On the same build, after it (the clone's tree then differed from ``dcf600c``
+only in runs/signoff.csv, as the recording run had written it)::
+
+    signoff run signoff/rbb_slice.toml --release -j 4
+        SIGNOFF PASS rbb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/rbb_top.toml --release -j 4
+        SIGNOFF PASS rbb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/rbb_top_irq.toml --release -j 8      (50 min)
+        SIGNOFF PASS rbb_top_irq: 31 passed; not applicable: antenna, rebuilt, faults
+        record: 22 of 22 items passed (every figure equal to the recorded one)
+    make handoff
+        HANDOFF PASS: build/handoff (commit dcf600c, rbb_top_irq dcf600c), 3 minutes
+    signoff run signoff/rbb_top_irq.toml --only drc --seed 2 -j 8      (37 min)
+        drc: 0 violations on another 312 of the die's 1560 windows
+
+The hand-off's manifest reads the trees of both tops as modified (1 file):
+runs/signoff.csv, which the run's slice sign-off wrote before the tops' final
+stages. The two DRC draws share 206 windows, so together they read 418 of the
+1,560. A window was told apart by the centre of its shapes' extent on one
+layer, rounded to 2 um; layers 2 and 25 gave the same count (a script in a
+scratch folder, not in the project).
+
+Fifth and sixth tries: the change
+---------------------------------
 
 Two RTL patches make release 1.1 (eco/irq/rtl.patch, the interrupt, and
 eco/irq/rtl_snapshot.patch, which discards the snapshot request that waited
@@ -512,11 +584,5 @@ output with an arc from ``pclk`` (694.6 ps at SS at the largest load).
 Not run
 -------
 
-- ``make signoff`` from a clean clone with all three levels. The seventh to
-  tenth runs used the build of ``make signoff`` at ``2cef87b`` with the ECO
-  stages of later commits.
-- A ``--record`` run of ``signoff/rbb_top_irq.toml`` whose figures are
-  committed, and its ``--release`` run.
-- ``make handoff`` on the tenth run's database (the last hand-off of the ECO
-  top was the fifth try's).
-- A sign-off of the ECO top that passes: the tenth run fails ``clocks``.
+- DRC on the 1,142 windows of the ECO top that neither draw read.
+- A test of E11 of its own (design review).

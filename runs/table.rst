@@ -78,6 +78,7 @@ rbb_top_irq         sign-off, ECO 9         +3.3      0         +1.2            
 rbb_top_irq         sign-off, ECO 10        +2.6      0         +1.2             --        0         +210 cells        Sign-off of the tenth run (clocks 50.7 ps)
 rbb_top_irq         sign-off, ECO 11        +3.0      0         +1.2             --        1 short   +210 cells        Eleventh run: the clock trunk kept clear (clocks 48.8 ps)
 rbb_top_irq         sign-off, ECO 12        +2.7      0         +1.2             --        0         +210 cells        Twelfth run (clocks 48.6 ps; no drc)
+all three           make signoff dcf600c    +2.7      0         +1.2             --        0         three PASS        make signoff of dcf600c
 =================== ======================= ========= ========= ================ ========= ========= ================= ===============================
 
 Runs of the models and the bench:

@@ -24,64 +24,60 @@ complete one transfer on that edge). It is a functional ECO on release 1.0's
 routed top, with the partitions frozen: three patches in `eco/irq/` on the
 locked RTL (the interrupt, the snapshot that waited through `presetn`, and
 the handshakes in reset) and a scripted stage of make on release 1.0's
-`6_final.odb` (runs/rbb_top_irq.rst, seventh to tenth runs). What stands now:
+`6_final.odb` (runs/rbb_top_irq.rst). What stands now:
 
-- `make signoff` ran on a clean clone of `2cef87b` (empty HOME) and signed
-  off both base levels again with release 1.0's figures: `SIGNOFF PASS
-  rbb_slice: 29 passed` and `SIGNOFF PASS rbb_top: 30 passed`, with every own
-  check of the base top passing. Its ECO steps, from before the third patch,
-  were stopped, and the ECO's stages of later commits ran on that build
-  (the tenth run from `9f3eb7f`).
-  From `2cef87b` on, the base's RTL, constraints and flow scripts are
-  unchanged. This is not one `make signoff` of all three levels from a clean
-  clone.
-- The ECO (tenth run): 210 cells added (46 flops, 157 gates, the pin's buffer
-  and five buffers of the reset branches), none moved, resized or removed,
-  452 nets rerouted. `signoff run signoff/rbb_top_irq.toml --record -j 12` on
-  it: **SIGNOFF FAIL** `rbb_top_irq (not signed off): 29 passed; failed:
-  clocks`. `clocks` fails on the port registers' clock at SS: 50.7 ps from
-  the mean against 50 (`u_apb_regs/snap_core[60]`; 47.8 in release 1.0).
-  Every other check passed, bench, gate-level simulation, equivalence, LVS,
-  routing and the drawn DRC sample among them. Its figures were not
-  committed to runs/signoff.csv, since the layout will change.
-- Cause of the clock miss, measured: `snap_core[60]`'s clock comes 4.9 ps
-  later than in release 1.0. 2.0 ps of it come from new wires beside the
-  clock's entry on the west edge and move every register alike; 1.9 ps come
-  from new wires under the trunk of region 1's channel tap (1.0 fF more) and
-  move that region's registers only. The ninth run (50.9 ps) also had new
-  interrupt nets on M6 and M7 beside a branch of that tap, because the ECO's
-  layer limit took no effect; the tenth keeps them at M5 and below.
-- Own checks on the tenth run's database all pass: scan shift simulation (68
-  chains, 49,977 flops), `make irq-targets`, `make irq-clock-check` in both
-  modes and flat timing in all four sessions (setup 0.0 ps at SS on the new
-  `u_core_reset/stage2` to `rb_valid` path, met by under 0.05 ps).
+- `make signoff SIGNOFF_RECORD=1` on a clean clone of commit `dcf600c`
+  (empty HOME, 15 cores) passed every step in 4 h 25 min: `SIGNOFF PASS
+  rbb_slice: 28 passed`, `SIGNOFF PASS rbb_top: 29 passed` (the base top)
+  and `SIGNOFF PASS rbb_top_irq: 30 passed; not applicable: antenna,
+  rebuilt, faults, record`, with the scan shift simulation, own targets,
+  clock targets and flat timing of both tops (runs/rbb_top_irq.rst, section
+  make signoff of dcf600c). `record` is not applicable in a recording run;
+  its figures are in runs/signoff.csv. Release 1.1 is **signed off**.
+- On that run's databases, `signoff run --release` of each level (the
+  release bars, figures compared with the record):
+  `SIGNOFF PASS rbb_slice: 29 passed`, `SIGNOFF PASS rbb_top: 30 passed`
+  and `SIGNOFF PASS rbb_top_irq: 31 passed; not applicable: antenna,
+  rebuilt, faults`. `make handoff` after them: `HANDOFF PASS`, every view of
+  the three levels from those databases (integration notes, section Hand-off
+  views).
+- The commits after `dcf600c` change only records and documents.
+- The ECO: 210 cells added (46 flops, 157 gates, the pin's buffer and five
+  buffers of the reset branches), none moved, resized or removed, 469 nets
+  rerouted. For its route the track beside every M6/M7 clock wire near the
+  change is kept free, and every held clock wire stands as an obstacle, so
+  that no net that the router routes again runs at minimum spacing beside
+  the clock trunk or touches it. Without the free tracks, three rerouted
+  base nets put region 1's port registers 1.9 ps later and missed the 50 ps
+  limit (50.7 ps, tenth run).
 
 <img src="runs/rbb_top_irq_apb.png" alt="middle channel of the ECO top" width="700">
 
 The middle channel of the ECO top (394 x 80 um strip, `make irq-picture` on
-the ninth run, whose placement the tenth shares): the interrupt's cells in
+the database of the make signoff run of `dcf600c`): the interrupt's cells in
 green at the APB corner on the west edge, and the handshake gates and the
 reset branch to the east edge in yellow, among release 1.0's cells, which did
 not move.
 
-Release 1.1 figures, from the tenth run (ECO stages at `9f3eb7f` on the
-build of `make signoff` at `2cef87b`), beside release 1.0's from the same
-build:
+Release 1.1 figures, from the `make signoff` run of `dcf600c`, beside release
+1.0's from the same run (its base top came out with release 1.0's figures):
 
 | figure | limit | release 1.0 | release 1.1 ECO top | run |
 |---|---|---|---|---|
 | cells added / moved / removed | only what the change needs | -- | 210 / 0 / 0 | sign-off `frozen` |
-| nets rerouted | only what the change needs | -- | 452 | same |
-| setup at SS, sign-off | 0 | +3.1 ps | +2.6 ps | sign-off of each top |
-| hold at FF / SS, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +11.6 ps | same |
-| new handshake paths at SS (`rb_valid`, `vox_ready`, `pready`) | 0 | -- | +23.1 / +241.0 / +4,670.3 ps | sign-off; `make irq-timing` |
-| port registers against the mean, `clk`, SS / FF | 50 ps | 47.8 / 42.1 ps | **50.7** / 44.3 ps | sign-off |
-| routing rules, DRC sample of 312 windows | 0 | 0 / 0 | 0 / 0 | same |
+| nets rerouted | only what the change needs | -- | 469 | same |
+| setup at SS, sign-off | 0 | +3.1 ps | +2.7 ps | sign-off of each top |
+| hold at FF / SS, both modes | 0 | +1.2 / +9.5 ps | +1.2 / +10.0 ps | same |
+| new handshake path at SS (`rb_valid`) | 0 | -- | +24.8 ps | same |
+| port registers against the mean, `clk`, SS / TT / FF | 50 ps | 47.8 / 44.0 / 42.1 ps | 48.6 / 44.6 / 42.6 ps | same |
+| routing rules, shorts, opens | 0 | 0 | 0 | same |
+| DRC, the command's sample of 312 of 1,560 windows | 0 | 0 | 0 | same |
 | IR drop, power | 1.5% | 1.32%, 381.0 mW | 1.32%, 381.0 mW | same |
-| H-tree tap spread, insertion, skew at SS | 25, 600, 100 ps | 3.6, 428.8, 76.0 ps | 3.6, 433.7, 78.9 ps | `make irq-clock-check` |
-| shift-mode insertion, skew at SS | 600, 100 ps | 438.6, 85.8 ps | 447.9, 93.0 ps | same |
-| flat timing, setup SS / hold FF | 0 | +25.7 / +1.2 ps | 0.0 / +1.2 ps (setup on `u_core_reset/stage2` to `rb_valid`) | `make irq-flat-timing` |
-| hold buffers, SLVT, chains (targets) | 10%, 35%, within 10% | 8.23%, 11.6%, 3,946-3,947 | 8.21%, 11.6%, 3,946-3,993 | `make irq-targets` |
+| bench goals: worst tile cycles, lowest queries per cycle | 24,000, 6.0 | 20,879, 6.38 | 20,879, 6.38 | same |
+| H-tree tap spread, insertion, skew at SS | 25, 600, 100 ps | 3.6, 428.8, 76.0 ps | 3.6, 431.6, 76.7 ps | `make irq-clock-check` |
+| shift-mode insertion, skew at SS | 600, 100 ps | 438.6, 85.8 ps | 447.4, 92.5 ps | same |
+| flat timing, setup SS / hold FF | 0 | +25.7 / +1.2 ps | +1.9 / +1.2 ps (setup on `u_core_reset/stage2` to `rb_valid`) | `make irq-flat-timing` |
+| hold buffers, SLVT (targets) | 10%, 35% | 8.23%, 11.6% | 8.21%, 11.6% | `make irq-targets` |
 | scan shift simulation | pass | 68 chains, 49,931 flops | 68 chains, 49,977 flops | `make irq-scan-sim` |
 
 **Release 1.0** is the `make signoff` run on a clean clone of commit
@@ -143,7 +139,7 @@ abstract fakeram SRAM models and is an estimate.
 | flat timing, both levels | 0 | setup +25.7 ps at SS; hold +9.5 ps at SS, +1.2 ps at FF, both modes; feature bus hold +75.0 ps at FF | `make flat-timing`, release 1.0 |
 | scan chains, balance | within 10% | slice 8 x 533-534, top 4 x 3,946-3,947 | stitch reports, release 1.0 |
 | scan shift simulation, final netlists | pass | slice 8 chains, 4,268 flops; top 68 chains, 49,931 flops | `make scan-sim-slice`, `scan-sim-top`, release 1.0 |
-| `make signoff` time | about 4 hours | 4 h 1 min on 15 cores | release 1.0 |
+| `make signoff` time | about 4 hours | 4 h 1 min on 15 cores; with release 1.1's ECO top, 4 h 25 min | release 1.0; make signoff of `dcf600c` |
 
 Records: runs/make_signoff.rst (the runs at `74c489b` and `a1d2db9`, the
 schedule from commit `de6942d`, the port-register clock attempt, the release
@@ -152,7 +148,8 @@ report and flat timing), runs/rbb_slice_route.rst (fourth run),
 runs/rbb_top_route.rst (hold by path class at global route, the routed ECO
 trials, the run at `8affc09` / `736c424`, the top's IR drop and bump plan at
 sign-off, the top run started at `d427e48`, its second routed ECO, top run
-5), runs/table.rst (every run), doc/port_slack.rst (measured slack of each
+5), runs/rbb_top_irq.rst (release 1.1: the ECO's tries and runs, and the make
+signoff run of `dcf600c`), runs/table.rst (every run), doc/port_slack.rst (measured slack of each
 partition port group in all eight placements, release 1.0).
 
 Closed: the specification and the review table (doc/design_review.rst names
@@ -160,7 +157,8 @@ each finding's test or run), the reference and queueing models, the RTL of
 both levels, the testbenches of both levels, mutants of both levels, constraints
 by mode, the four-state reset simulation, coverage, scan chains and shift
 constraints, both levels from RTL to signed-off GDS in one `make signoff` from
-a clean clone (release 1.0), the routed ECO and touch-up stages of both
+a clean clone (release 1.0), release 1.1's ECO top signed off beside them in
+one `make signoff` from a clean clone, the routed ECO and touch-up stages of both
 levels, the partition's views (one corner a session), flat timing with its
 per-placement boundary table and per-port-group slack, the own target scripts
 (per-clock skew, chain trace through lockup latches, register count in both
@@ -169,27 +167,19 @@ clock-report modes), `make handoff`, and `make signoff` inside a session
 
 Open, and weak points found by measurement or reasoning:
 
-- Release 1.1 is **not signed off**. The tenth run's sign-off fails `clocks`
-  (port registers 50.7 ps from the mean against 50; the ninth run read 50.9).
-  Two attempts have missed it. The next is to keep the ECO's wires away from
-  the clock's entry and from region 1's channel-tap trunk. Still to come
-  after it: a `--record` run for `rbb_top_irq`, one `make signoff` of all
-  three levels from a clean clone, its `--release` run, and `make handoff`
-  with the ECO top's views. The ECO's figures come from the build of `make
-  signoff` at `2cef87b`, with the ECO stages of a later commit.
 - The handshake gates put the core reset synchroniser's second stage on the
   `rb_valid` port path through five buffers across the middle channel:
-  +23.1 ps at SS in sign-off, 0.0 ps in flat timing (which reads the mean
+  +24.8 ps at SS in sign-off, +1.9 ps in flat timing (which reads the mean
   clock arrival with the partitions' flops).
 - A sticky bit that software clears by CLEAR and the core sets again before
   the next snapshot raises no interrupt (design review, E4); the
   specification gives the software rule, and no hardware fix is built.
-
 - Margins are thin at the top: setup +3.1 ps at SS on the input `rb_ready`
-  into `u_merge`'s beat-1 clock gate (the routed ECO's estimate was +16.8 ps;
-  the re-route took it to -2.2 ps, and the touch-up's four faster cells to
-  +3.1), hold +1.2 ps at FF, and the port registers' clock 47.8 ps from the
-  mean against 50 (`u_apb_regs/snap_core[60]`, on the far leaves of region
+  into `u_merge`'s beat-1 clock gate in release 1.0, +2.7 ps in release 1.1
+  (the routed ECO's estimate was +16.8 ps; the re-route took it to -2.2 ps,
+  and the touch-up's four faster cells to +3.1), hold +1.2 ps at FF, and the
+  port registers' clock 47.8 ps (release 1.1: 48.6 ps) from the mean against
+  50 (`u_apb_regs/snap_core[60]`, on the far leaves of region
   1's channel tap, which come 40 to 60 ps after the region's other
   registers). Balancing that channel tap's tree, or giving the west edge
   strip a tap of its own on the clock feed, would widen the last margin;
@@ -200,10 +190,12 @@ Open, and weak points found by measurement or reasoning:
   also counts the partitions' earlier flops in the mean clock arrival
   (integration notes, section Setup at `rb_ready`). The margin is sign-off's.
 - The top's DRC is read by sign-off on 312 of its 1,560 windows (the
-  command's sample), and passes there; a second draw on the release top
-  (`signoff run --only drc --seed 2`, another 312 windows) passed too, 0
-  violations. How far the two draws overlap was not computed, and the
-  remaining windows were not run.
+  command's sample), and passes there; a second draw (`signoff run --only drc
+  --seed 2`, another 312 windows) passed too, 0 violations, on release 1.0's
+  top and on release 1.1's. On release 1.1's top the two draws share 206
+  windows, so 418 of the 1,560 were read (windows told apart by the extent
+  of their shapes on two layers, runs/rbb_top_irq.rst); the rest were not
+  run. The overlap on release 1.0's top was not computed.
 - Clock review: C11 (the shift clock mux as an instantiated cell) is not
   done, since it changes the RTL after the freeze. C3 and C6 are met by
   measurement without the fix they propose (tap spread 3.6 ps, hold buffers
